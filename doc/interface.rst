@@ -1,0 +1,331 @@
+Buteo-RTE interface
+===================
+
+Buteo-RTE sits between one port's link layer and the switch crossbar. It takes
+512-bit beats from the link layer, looks up a source route for every message
+head, writes the chosen route into the head and passes the beat on to the
+crossbar. This note gives what is seen at the ports and through the register
+ring, fully enough to write a testbench from. The block's inner structure is in
+the plan (Buteo-RTE plan, doc/plan.rst).
+
+We use these conventions throughout:
+
+- A transfer on a valid/ready interface happens at a rising edge where both
+  valid and ready are high. "Accepted in cycle n" means that edge ends cycle n.
+- A cycle without a clock name is a ``clk_core`` cycle.
+- Every field is little-endian: bit 0 is the least significant.
+- The top-level parameter ``LANES`` (2 to 4, default 4) sets the number of
+  lookup lanes.
+
+Ports
+-----
+
+============================ ===== ========= ====================================================
+Port                         Dir   Clock     Function
+============================ ===== ========= ====================================================
+``clk_core``                 in              core clock, 709 ps, shared with the crossbar
+``clk_link``                 in              link clock, 1000 ps, asynchronous to ``clk_core``
+``clk_ring``                 in              register ring clock, 4000 ps, asynchronous
+``scan_clk``                 in              scan shift clock, 10 ns
+``rst_core_n``               in    async     core reset, active low
+``rst_link_n``               in    async     link reset, active low
+``rst_ring_n``               in    async     ring reset, active low
+``in_valid``                 in    clk_link  beat offered by the link layer
+``in_ready``                 out   clk_link  beat accepted
+``in_data[511:0]``           in    clk_link  beat, four slots
+``out_valid``                out   clk_core  beat offered to the crossbar
+``out_ready``                in    clk_core  beat taken by the crossbar
+``out_data[511:0]``          out   clk_core  beat, four slots
+``nak_valid``                in    clk_core  NAK offered by the crossbar
+``nak_ready``                out   clk_core  NAK accepted
+``nak_data[127:0]``          in    clk_core  the NAKed head, as it was sent
+``evt_valid``                in    clk_core  link-down event offered by the fabric manager
+``evt_ready``                out   clk_core  event accepted
+``evt_prefix[47:0]``         in    clk_core  failed path prefix, eight 6-bit hops
+``evt_len[3:0]``             in    clk_core  prefix length in hops, 1 to 8
+``ring_in_valid``            in    clk_ring  ring frame from the previous node
+``ring_in_data[39:0]``       in    clk_ring  ring frame
+``ring_out_valid``           out   clk_ring  ring frame to the next node
+``ring_out_data[39:0]``      out   clk_ring  ring frame
+``test_mode``                in    static    1 in scan shift and capture
+``scan_en``                  in    scan_clk  1 in shift, 0 in capture
+``scan_in[7:0]``             in    scan_clk  scan chain inputs
+``scan_out[7:0]``            out   scan_clk  scan chain outputs
+============================ ===== ========= ====================================================
+
+Every output is driven from a register. ``out_ready`` is not registered at
+the pin: it drives the enables of the output register, so that the next beat
+is loaded at the edge that takes the current one.
+
+In functional mode ``test_mode`` and ``scan_en`` must be 0. ``scan_in`` is then
+ignored and ``scan_out`` is 0 until scan chains are stitched into the layout.
+
+Slots and heads
+---------------
+
+A beat holds four 128-bit slots. Slot k occupies bits 128k+127 to 128k of
+``in_data`` and ``out_data``. A slot whose bit 127 is 1 holds a message head,
+and every message is exactly one slot. A slot whose bit 127 is 0 is empty.
+Empty input slots are not forwarded, and empty output slots are all zeros.
+
+=========== ========== ======================================================
+Bits        Field      Meaning
+=========== ========== ======================================================
+127         head       1 for a message head
+126:84      body       carried unchanged
+83:82       rank       rank of the route the head was sent on, written here
+81:74       flow       flow number, 0 to 255
+73:64       dest       destination, 0 to 1,023
+63:0        route      source route stack, written here
+=========== ========== ======================================================
+
+The link layer may leave ``rank`` and ``route`` at any value. The block
+overwrites both on every head it sends.
+
+Route stacks
+------------
+
+Every destination has four ranked 64-bit source-route stacks. Rank 0 is the
+preferred route.
+
+=========== ============ ===================================================
+Bits        Field        Meaning
+=========== ============ ===================================================
+63:52       generation   carried unchanged, for the manager's bookkeeping
+51:48       hops         number of valid hops, 1 to 8; 0 marks an unused stack
+47:0        hop[7:0]     egress hop i in bits 6i+5 to 6i, hop 0 first
+=========== ============ ===================================================
+
+A stack is usable when its hop count is not 0, its health bit is 1 and it
+matches no pending event. A stack matches an event of prefix P and length L
+when its hop count is at least L and hop i equals prefix hop i for every i
+below L.
+
+Each stack has one health bit. Health bits are cleared by link-down events and
+written by route writes, as described below. After a core reset every health
+bit is 0.
+
+Lookup
+------
+
+A head taken from the link is sent on the usable stack of lowest rank. The
+block writes that stack into ``route`` and its rank into ``rank``. A head with
+no usable stack is dropped, and the counter ``DROP_NEW`` counts it.
+
+Heads leave in the order in which they arrived, except where resends are
+placed between them. Heads in one beat keep their slot order. Dispatch sends
+beats through the lanes with a fixed latency, so the order per flow at
+``out_*`` is the dispatch order.
+
+The latency from the core-side FIFO output register to the egress register is
+7 core cycles at four lanes and 8 cycles for the last slots of a beat at two
+or three lanes. The bound is 8 cycles.
+
+Output beats
+------------
+
+Each cycle in which dispatch issues at least one head produces one output
+beat. The head handled by lane i stands in slot i of the output beat. At four
+lanes an input slot k leaves in output slot k, unless it was empty and a
+resend took its lane. At two or three lanes an input beat leaves as two output
+beats, slots 0 to LANES-1 first. Output beats without a head are never sent.
+
+``out_valid`` stays high until ``out_ready`` takes the beat, and ``out_data``
+does not change while ``out_valid`` is high and ``out_ready`` is low. The
+crossbar may lower ``out_ready`` at any time, but ``out_ready`` must never
+depend on ``nak_ready``. The crossbar therefore keeps NAK storage for every
+head it holds.
+
+Link events
+-----------
+
+An event names a failed path prefix. The block holds at most four pending
+events. ``evt_ready`` is high when a free entry exists that no accepted event
+has claimed. An event accepted in cycle n is checked by every lookup whose
+stage L4 falls in cycle n+2 or later. Such lookups treat a matching stack as
+unusable until the event retires.
+
+The scanner reads every destination once per pass, starting at the scan
+position reached when the event arrived, and clears the health bits of every
+matching stack in every lane's copy. An event retires when the scan position
+has come round to its starting point and the last clear has been written.
+A pass takes at most 16 x 1,024 = 16,384 cycles under any traffic, and about
+3,500 cycles at four lanes with full link traffic. The counter
+``EVENTS_RETIRED`` counts retired events.
+
+Two events may name the same prefix. Both are kept and each retires on its
+own pass.
+
+NAK return and replay
+---------------------
+
+The crossbar returns a head that it could not deliver on ``nak_*`` exactly as
+it was sent, with the rank and route that this block wrote. Every NAK is
+written to the replay queue of 128 entries. ``nak_ready`` is high while a
+queue entry is free that no accepted NAK has claimed.
+
+A resend goes out on the usable stack of lowest rank above the rank it was
+sent on. A resend with no such stack is dropped and counted by
+``DROP_RESEND``. Resends leave in the order in which their NAKs arrived.
+
+While a flow has NAKs in the replay queue it is draining. A new head of a
+draining flow, and the rest of its beat, wait at dispatch. A flow stops
+draining when all three of these hold:
+
+- its newest resend has been dispatched,
+- that resend has left on ``out_*``,
+- ``NAK_HOLD`` = 64 further cycles with ``nak_ready`` high have passed without
+  another NAK of that flow.
+
+The crossbar must present the NAK of a head within ``NAK_HOLD`` cycles after
+the head's transfer on ``out_*``, not counting cycles in which ``nak_ready`` is
+low. This bound keeps a new head of a flow from overtaking an older head whose
+NAK is still on its way.
+
+When the replay queue holds 96 entries or more, dispatch takes no new beats
+from the FIFO and issues only resends, so that the queue drains even when
+every head fails.
+
+Register ring
+-------------
+
+Configuration and status go over a daisy chain of ring nodes, one per switch
+port. Every node registers the frame on ``ring_in_*`` and drives it on
+``ring_out_*`` one ``clk_ring`` cycle later. There is no ready. A frame is
+valid when its valid bit is high.
+
+=========== ========= =======================================================
+Bits        Field     Meaning
+=========== ========= =======================================================
+39:34       hop       nodes still to pass before the addressed one
+33          response  1 in a response frame
+32          write     1 for a write request
+31          done      response: 1 when the access was performed
+30:24       address   register address
+23:16       reserved  0
+15:0        data      write data, or read data in a response
+=========== ========= =======================================================
+
+A request frame with a hop count above 0 leaves with its hop count less one. A
+request with a hop count of 0 is for this node. The node takes it and sends an
+empty frame (valid low) in its place. Response frames pass unchanged.
+
+The node performs a taken request in the core clock domain through a toggle
+handshake and sends the response, with the request's address, in the first
+ring cycle whose incoming frame is empty. A request that arrives while an
+earlier one is still open gets an immediate response with ``done`` at 0 and
+is not performed. A request in flight at a core reset is dropped, and the node
+answers it with ``done`` at 0. A request in flight at a ring reset is dropped
+without a response. The ring master then sees the access as not done. An
+access is never performed twice, and a reset never starts one.
+
+Registers
+---------
+
+Registers are 16 bits. Writes to read-only bits and to unused addresses are
+ignored, and reads of them return 0. Every register is reset by ``rst_core_n``.
+
+========= =============== ====== ============================================
+Address   Name            Access Fields
+========= =============== ====== ============================================
+0x00      ``CTRL``        RW     bit 0 ``enable``: dispatch takes beats from
+                                 the FIFO
+0x01      ``STATUS``      RO     bit 0 ``ready``: health clear after reset
+                                 finished; bit 1 ``busy``: table access open;
+                                 bits 6:4 pending events; bit 8 ``link_up``:
+                                 FIFO flush finished
+0x02      ``ROUTE_DEST``  RW     bits 9:0 destination; bit 15 ``upper``:
+                                 ranks 2 and 3 when 1, ranks 0 and 1 when 0
+0x03      ``ROUTE_CMD``   WO     bit 0 write the holding register to every
+                                 lane's table; bit 1 read lane 0's table into
+                                 the holding register
+0x04      ``ID``          RO     0xB700 + LANES
+0x08-0x0F ``ROUTE_DATA``  RW     holding register, 16 bits each; 0x08 holds
+                                 bits 15:0; the lower rank's stack is bits
+                                 63:0
+0x10      ``DROP_NEW``    RO     heads dropped without a usable stack
+0x11      ``DROP_RESEND`` RO     resends dropped without a usable stack
+0x12      ``NAKS``        RO     NAKs accepted
+0x13      ``EVENTS``      RO     events retired
+========= =============== ====== ============================================
+
+The counters wrap at 2^16.
+
+After a core reset, ``enable`` is 0 and the block clears every health bit in
+every lane's copy, which takes 64 cycles. ``ready`` is then set. The manager
+writes the routes it wants, each write setting the health bits of stacks that
+match no pending event, and then sets ``enable``. Heads are accepted into the
+FIFO while ``enable`` is 0, but none is dispatched. This rule keeps stale health
+bits from surviving a reset that discarded the events which would have
+cleared them.
+
+Route writes and reads
+----------------------
+
+A route write replaces two stacks of one destination (ranks 0 and 1, or ranks
+2 and 3) in every lane's table in the same cycle. The new stacks are compared
+against the pending events in the same pass through the lane, and their two
+health bits are written with the result: 0 for a matching or unused stack, 1
+otherwise.
+
+``ROUTE_CMD`` is written and the ring response returns only when the table
+operation has been performed, so ``busy`` is never seen high over the ring.
+A route read takes the two stacks of lane 0 into the holding register.
+
+Where requests meet
+-------------------
+
+=============================================== ==================================================
+Case                                            Outcome
+=============================================== ==================================================
+health clear in cycle n, lookup of that word    applied if the lookup's L4 is in n+1 or later
+event accepted in cycle n, lookup               compared if the lookup's L4 is in n+2 or later
+route write, lookup dispatched before it        reads the old stacks and the old health bits
+route write, lookup dispatched after it         reads the new stacks and their new health bits
+route write, pending event                      the new stacks are compared against it
+route write, scan read or clear in flight       the write waits until no scan read or clear is
+                                                outstanding, and no scan read starts until the
+                                                write's health bits are written
+scan clear, route write health write, one word  never in the same cycle, because of the row above
+NAK of a head that was itself a resend          queued again, and resent above its new rank
+new heads of a draining flow                    wait at dispatch with the rest of their beat
+two events with the same prefix                 both pending, each retires on its own pass
+ring access during a core reset                 answered with ``done`` at 0
+ring access during a ring reset                 not taken; no response
+ring request while one is open                  answered at once with ``done`` at 0
+beat offered during a link or core reset        not accepted; ``in_ready`` is low until both
+                                                FIFO sides are out of reset and the flush is done
+event or NAK offered during a core reset        not accepted; ``evt_ready`` and ``nak_ready`` low
+full FIFO                                       ``in_ready`` low; the link layer holds the beat
+full event table                                ``evt_ready`` low until an event retires
+full replay queue                               ``nak_ready`` low until a resend leaves the queue
+no egress credit                                dispatch waits; no lane stalls
+``out_ready`` low                               the beat on ``out_data`` holds; dispatch stops when
+                                                the credits run out
+=============================================== ==================================================
+
+Resets
+------
+
+Each reset is asynchronous at its pin and synchronized into its own domain.
+Each must be held low for at least 16 cycles of its own clock, with that clock
+running.
+
+============ ==================================================================
+Reset        Effect
+============ ==================================================================
+rst_link_n   flushes the beat FIFO on both sides by handshake; beats in the
+             FIFO are lost; ``in_ready`` low until the flush has finished
+rst_core_n   flushes the FIFO; discards pending events, the replay queue, the
+             egress buffer and all heads in the lanes; keeps the route tables;
+             clears every health bit after the reset; answers an open ring
+             access with ``done`` at 0; resets the registers
+rst_ring_n   drops an open ring access without a response; does not reach
+             the core registers
+============ ==================================================================
+
+A flush is a handshake. The side in reset stops and raises a flush request.
+The other side stops reading or writing and acknowledges. Only then are both
+pointers reset. A pointer therefore never changes while the other side uses
+it. The first access after a reset may come in the first cycle in which the
+corresponding ready is high.
