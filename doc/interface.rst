@@ -6,7 +6,7 @@ Buteo-RTE sits between one port's link layer and the switch crossbar. It takes
 head, writes the chosen route into the head and passes the beat on to the
 crossbar. This note gives what is seen at the ports and through the register
 ring, fully enough to write a testbench from. The block's inner structure is in
-the plan (Buteo-RTE plan, doc/plan.rst).
+the Buteo-RTE plan.
 
 We use these conventions throughout:
 
@@ -131,7 +131,9 @@ resend took its lane. At two or three lanes an input beat leaves as two output
 beats, slots 0 to LANES-1 first. Output beats without a head are never sent.
 
 ``out_valid`` stays high until ``out_ready`` takes the beat, and ``out_data``
-does not change while ``out_valid`` is high and ``out_ready`` is low. The
+does not change while ``out_valid`` is high and ``out_ready`` is low. A core
+reset is the only exception: it empties the egress buffer, and ``out_valid``
+falls in the first cycle of the reset. The
 crossbar may lower ``out_ready`` at any time, but ``out_ready`` must never
 depend on ``nak_ready``. The crossbar therefore keeps NAK storage for every
 head it holds.
@@ -140,7 +142,8 @@ Link events
 -----------
 
 An event names a failed path prefix. The block holds at most four pending
-events. ``evt_ready`` is high when a free entry exists that no accepted event
+events. ``evt_len`` must lie between 1 and 8. The outcome of other lengths is not
+specified. ``evt_ready`` is high when a free entry exists that no accepted event
 has claimed. An event accepted in cycle n is checked by every lookup whose
 stage L4 falls in cycle n+2 or later. Such lookups treat a matching stack as
 unusable until the event retires.
@@ -150,8 +153,8 @@ position reached when the event arrived, and clears the health bits of every
 matching stack in every lane's copy. An event retires when the scan position
 has come round to its starting point and the last clear has been written.
 A pass takes at most 16 x 1,024 = 16,384 cycles under any traffic, and about
-3,500 cycles at four lanes with full link traffic. The counter
-``EVENTS_RETIRED`` counts retired events.
+3,500 cycles at four lanes with full link traffic. The counter ``EVENTS``
+counts retired events.
 
 Two events may name the same prefix. Both are kept and each retires on its
 own pass.
@@ -173,7 +176,8 @@ draining flow, and the rest of its beat, wait at dispatch. A flow stops
 draining when all three of these hold:
 
 - its newest resend has been dispatched,
-- that resend has left on ``out_*``,
+- that resend has left on ``out_*``, or was dropped for want of a usable
+  stack,
 - ``NAK_HOLD`` = 64 further cycles with ``nak_ready`` high have passed without
   another NAK of that flow.
 
@@ -183,8 +187,9 @@ low. This bound keeps a new head of a flow from overtaking an older head whose
 NAK is still on its way.
 
 When the replay queue holds 96 entries or more, dispatch takes no new beats
-from the FIFO and issues only resends, so that the queue drains even when
-every head fails.
+from the FIFO. Lanes then carry only resends, scan reads and table
+operations, so that the queue drains even when every head fails, and a scan
+pass keeps its bound.
 
 Register ring
 -------------
@@ -268,8 +273,10 @@ against the pending events in the same pass through the lane, and their two
 health bits are written with the result: 0 for a matching or unused stack, 1
 otherwise.
 
-``ROUTE_CMD`` is written and the ring response returns only when the table
-operation has been performed, so ``busy`` is never seen high over the ring.
+The ring response to a ``ROUTE_CMD`` write returns only when the table
+operation has been performed. Setting both bits performs the write only. A
+route write issued before ``ready`` waits until the clear after reset has
+finished.
 A route read takes the two stacks of lane 0 into the holding register.
 
 Where requests meet
@@ -323,6 +330,10 @@ rst_core_n   flushes the FIFO; discards pending events, the replay queue, the
 rst_ring_n   drops an open ring access without a response; does not reach
              the core registers
 ============ ==================================================================
+
+A reset pin is synchronized before it acts, so a reset takes effect a few
+cycles after the pin falls. Beats accepted until the flush begins are lost
+with the rest of the FIFO's contents.
 
 A flush is a handshake. The side in reset stops and raises a flush request.
 The other side stops reading or writing and acknowledges. Only then are both

@@ -1,0 +1,166 @@
+Buteo-RTE design review
+=======================
+
+Each row is a fault shown by working a concrete case through the design, R1
+to R11 in the architecture before design work began and C1 to C5 in Buteo-RTE
+plan, with its fix now in the plan or in Buteo-RTE interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 30 15 6
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R1
+     - With ``out_ready`` registered at the pin, the block learns of a taken
+       beat one cycle late. It can neither load the next beat nor hold the
+       current one safely, so ``out_valid`` drops every other cycle and the
+       link runs at 0.705 beats/ns.
+     - high
+     - ``out_ready`` drives the output register's clock-gate enables and the
+       buffer read pointer directly (333 ps at SS). Only the credit to
+       dispatch is registered.
+     - workload, random
+     - planned
+   * - R2
+     - After an ``out_ready`` stall with the FIFO full, eight credits cover
+       only eight beats of a loop of about ten cycles, so the egress falls to
+       1.13 beats/ns.
+     - medium
+     - Buffer depth derived from the credit loop in the plan (10 entries,
+       5,120 flops), and carried in the cell estimate.
+     - workload (lookup rate after a stall)
+     - planned
+   * - R3
+     - At two lanes and full link rate the FIFO never empties. No scan read
+       issues, events never retire, ``evt_ready`` stays low, and NAKs fill
+       the queue. At four lanes resends starve the same way when the crossbar
+       takes 65% of cycles.
+     - high
+     - An age counter per kind of waiting work. After 16 cycles the FIFO beat
+       is held back one cycle, which bounds a scan pass at 16,384 cycles.
+     - saturate
+     - planned
+   * - R4
+     - A ring write gives a destination already passed by the scan a stack
+       through a failed hop, with its health bit set. Once the event retires,
+       heads use the failed link.
+     - high
+     - A route write is a lane operation in every copy in one cycle, from a
+       holding register. Its new stacks are compared with the pending events
+       and their health bits written from the result.
+     - events
+     - planned
+   * - R5
+     - The clock controllers' synchronizer and pulse counter run on the port
+       clock. On a chain they lose bits in shift, and a capture gives 0, 1 or
+       3 pulses.
+     - high
+     - The controllers' flops stay off the chains. The counter is cleared
+       while the synchronized ``scan_en`` is high.
+     - controller bench, scan shift simulation on the final netlist
+     - planned
+   * - R6
+     - A reset of one side of the ring handshake clears its toggle while the
+       other keeps its value. A ring reset then starts an access that no
+       master sent, and a core reset repeats the last one.
+     - high
+     - Peer resets between the sides. A side leaving reset loads its toggle
+       from the other's synchronized toggle, and an access in flight is
+       dropped.
+     - reset_core, reset_ring, ring
+     - planned
+   * - R7
+     - A link reset clears the write pointer in the same edge that launches
+       the peer reset. The two cross on separate synchronizers, so the core
+       can see a pointer of 0 for one cycle and read an old entry again.
+     - high
+     - The flush is a handshake. The other side stops and acknowledges before
+       both pointers are reset. The minimum reset lengths follow from it.
+     - reset_link, reset_core, reset_all
+     - planned
+   * - R8
+     - A ready taken from fullness alone accepts a second transfer while the
+       first still sits in the pin register, and that transfer finds no
+       entry. Events and the replay queue both overflow this way.
+     - high
+     - Each ready counts the transfers already accepted into pin registers
+       and later stages.
+     - backtoback
+     - planned
+   * - R9
+     - At two lanes the core is about 330 x 165 um, too low for two tiers of
+       84 um macros. At three lanes the south band is about 17 um, too shallow
+       for the FIFO and replay macros.
+     - high at 2 or 3 lanes
+     - The floorplan script derives the arrangement from ``LANES`` (R90 route
+       macros at two lanes, FIFO and replay macros in the north band at
+       three) and stops before placement when it does not fit.
+     - floorplan run at the chosen ``LANES``, floorplan check in CI
+     - planned
+   * - R10
+     - L4 as first planned needs about 656 ps with clock-to-output, setup,
+       derate and uncertainty, before the event-table wires from the spine,
+       while L3 leaves about 290 ps unused.
+     - medium
+     - The per-hop equality moves into L3 after the bank select, against a
+       copy of the event table in each lane.
+     - placed timing at SS, L3 and L4 paths in the run record
+     - planned
+   * - R11
+     - The farthest sinks lie about 435 um from the clock pins with no buffer
+       sites over the macros. A conventional tree gives 370 to 405 ps against
+       the 380 ps limit, before derate.
+     - medium
+     - A written split of the insertion (70 controller, 180 trunk on M7 with
+       SLVT buffers, 100 branches and leaves, 30 reserve), checked at SS with
+       the derate.
+     - insertion and skew check on the routed layout in every mode
+     - planned
+   * - C1
+     - A flow stops draining while a NAK of one of its earlier heads can
+       still arrive, so new heads of the flow overtake that head's resend.
+     - high
+     - A flow stays draining until its newest resend has left and
+       ``NAK_HOLD`` (64) further cycles with ``nak_ready`` high have passed.
+     - replay (late NAK), Murphi replay model
+     - planned
+   * - C2
+     - A scan read of the old stack produces a clear that lands after a route
+       write, and disables the new stack just written.
+     - medium
+     - Route write and scan interlock in dispatch. The write waits for every
+       outstanding scan read and clear, and no scan read starts until its
+       health bits are written.
+     - events, lane assertion, Murphi lane model
+     - planned
+   * - C3
+     - A core reset during a scan discards the pending events but keeps the
+       health bits, so routes through the failed link stay marked healthy.
+     - high
+     - Every health bit is cleared after a core reset, and ``CTRL.enable``
+       stays low until the manager has rewritten its routes.
+     - reset_core
+     - planned
+   * - C4
+     - With the replay queue full, ``nak_ready`` is low. If the crossbar then
+       holds ``out_ready`` low until it can return its NAKs, neither side
+       moves.
+     - high
+     - ``out_ready`` never depends on ``nak_ready`` (Buteo-RTE interface,
+       Output beats). With 96 or more entries queued, dispatch takes no new
+       beats and sends only resends.
+     - saturate, Murphi replay model
+     - planned
+   * - C5
+     - Forwarding gives the health bit of a newly written stack to a lookup
+       that read the old stack, which can then route over a failed link.
+     - high
+     - Route-write health bits are written at the write's L4, so forwarding
+       reaches only lookups dispatched after the write.
+     - events, lane assertion
+     - planned

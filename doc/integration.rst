@@ -1,0 +1,137 @@
+Buteo-RTE integration notes
+===========================
+
+Buteo-RTE is placed once per switch port, between the port's link layer and
+the crossbar, which both abut its south edge. It is one flat block,
+``buteo_rte``, in ASAP7 at 1.41 GHz. What is seen at its ports and registers is
+specified in Buteo-RTE interface, and its structure, clocking and floorplan in
+Buteo-RTE plan. These notes give what the chip needs to place it and what its
+neighbours must keep.
+
+Views
+-----
+
+The Makefile builds every view from the routed database.
+
+=========== ===============================================================
+View        Content
+=========== ===============================================================
+GDS         the block with its macros, layers up to M7
+LEF         outline, pins, and obstructions on M1 to M7 over the whole block
+Liberty     timing model in the functional mode at SS (0.63 V, 100 C), TT
+            and FF
+netlist     routed Verilog netlist with scan chains stitched and the SRAM
+            macros as instances
+SPEF        extracted parasitics, one file per corner
+SDC         one file per mode: ``func``, ``shift`` and ``capture``
+=========== ===============================================================
+
+The chip routes over the block from M8 upward. The block's power grid is fed
+over its M7 straps. Static IR drop inside the block is held to 3% on each rail,
+so the chip's drop down to those straps comes on top of it and must be
+budgeted at the chip level.
+
+The SRAM macros are the kit's ``fakeram_256x128``, ``fakeregfile_64x64`` and
+``fakeregfile_128x64``, whose views carry typical timing only. Timing that
+rests on them is an estimate until characterized views replace them.
+
+Pins
+----
+
+The core is about 442 x 221 um at four lanes (est.). The LEF gives the exact
+pin positions. Every bus is in ascending bit order from west to east, with its
+valid and ready pins at its west end.
+
+======== ========================================================= ===========
+Edge     Pins                                                      Layers
+======== ========================================================= ===========
+south    ``in_*`` on the west half, 514 pins, for the link layer   M5, M7
+south    ``out_*`` then ``nak_*`` on the east half, 644 pins, for  M5, M7
+         the crossbar
+north    clocks and resets at the centre, ``evt_*`` east of them,
+         ``test_mode``, ``scan_en`` and ``scan_in`` at the west
+         end, ``scan_out`` at the east end
+west     ``ring_in_*`` at the south end, bit 0 southmost
+east     ``ring_out_*`` at the south end, bit 0 southmost
+======== ========================================================= ===========
+
+Clocks
+------
+
+============ ======== ===============================================
+Clock        Period   Source
+============ ======== ===============================================
+``clk_core`` 709 ps   switch core PLL, the crossbar's clock too
+``clk_link`` 1000 ps  the port's link layer
+``clk_ring`` 4000 ps  the register ring
+``scan_clk`` 10 ns    tester, used in shift only
+============ ======== ===============================================
+
+The three functional clocks are asynchronous to one another. Insertion delay
+inside the block is at most 380 ps from pin to flop in func and capture, to
+match the crossbar's clk_core tree, and skew at most 60 ps in each domain. The
+Liberty model carries the measured insertion.
+
+Resets
+------
+
+``rst_core_n``, ``rst_link_n`` and ``rst_ring_n`` are active low and
+asynchronous at the pin. Each must be held low for at least 16 cycles of its
+own clock with that clock running. The order of the resets is free, and they
+may overlap in any way. The FIFO flush after a link or core reset needs both
+clk_link and clk_core running, and ``in_ready`` stays low until it is done.
+
+With ``test_mode`` at 1 each reset pin acts on its domain directly, without
+its synchronizer, so the test patterns drive the resets as control inputs.
+
+After a core reset the fabric manager waits for ``STATUS.ready``, writes the
+routes it wants and then sets ``CTRL.enable``. Until then beats are taken into
+the FIFO but no head leaves.
+
+Rules for the neighbours
+------------------------
+
+The crossbar must keep these rules (Buteo-RTE interface, Output beats and NAK
+return and replay):
+
+- it returns a NAKed head on ``nak_*`` exactly as it was sent, within
+  ``NAK_HOLD`` = 64 cycles after the head's transfer on ``out_*``, not
+  counting cycles in which ``nak_ready`` is low,
+- ``out_ready`` never depends on ``nak_ready``, so the crossbar keeps NAK
+  storage for every head that it holds.
+
+The fabric manager offers only events of length 1 to 8 hops.
+
+The ring master needs a timeout. A request in flight at a ring reset is dropped
+without a response, and the core may or may not have performed it. The node
+answers every other request within about 24 ring cycles (est.) once an empty
+frame reaches it, so the timeout must cover that time and the ring's round
+trip. Every register access can be repeated without harm, so the master
+repeats an access that timed out.
+
+Test mode
+---------
+
+- ``test_mode`` is static: 1 in shift and capture, 0 in functional mode, where
+  ``scan_en`` must also be 0.
+- ``scan_en`` is 1 in shift and 0 in capture, timed to ``scan_clk`` like
+  ``scan_in``. After it rises, the first shift edge comes at least two scan
+  periods (20 ns) later, so that the ring clock switch has closed its ring
+  side.
+- Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, balanced in length
+  (about 1,560 flops each, est.), shifted by ``scan_clk`` at up to 100 MHz in
+  every domain.
+- ``clk_core`` and ``clk_link`` must run in shift and capture, because the
+  clock controllers work on them. Each controller gives exactly two pulses of
+  its port clock at full rate, starting about twelve port cycles after
+  ``scan_en`` falls. ``scan_en`` must then stay low for at least 16 cycles of
+  ``clk_link`` (16 ns, est., to be measured by the controller bench) before it
+  rises again.
+- In capture the ring domain is clocked by the edges applied to ``clk_ring``,
+  from two ring cycles after ``scan_en`` falls.
+
+Sign-off state
+--------------
+
+The block is not signed off yet. Results at each mode and corner, and every
+miss with its figure, are to be filled from the sign-off runs.

@@ -1,0 +1,749 @@
+Buteo-RTE plan
+==============
+
+Buteo-RTE is the ingress edge of one switch port. It takes 512-bit beats from
+the port's link layer on ``clk_link`` and moves them into ``clk_core`` through
+a two-clock FIFO. There, lookup lanes resolve the destination of every message
+head against four ranked source routes, write the best healthy one into the
+head and pass the beat on to the crossbar. Link-down events from the fabric
+manager clear route health bits in the background while lookups go on. Heads
+that the crossbar NAKs are sent again on the next rank, in order per flow.
+Configuration and status go over a register ring on ``clk_ring``.
+
+The block is one flat level, ``buteo_rte``, in ASAP7 at 1.41 GHz (709 ps). At
+the planned four lanes it holds about 80,000 cells (est.) and 47 SRAM macros.
+The parameter ``LANES`` (2 to 4) sets the lane count, and lookups per cycle
+equal it. What is seen at the ports and registers is specified in Buteo-RTE
+interface. This note gives the structure behind it, its clocking and floorplan,
+and the sizes and margins that follow from them.
+
+Figures marked est. are estimates that the first synthesis and placement will
+replace. The SRAM views in the kit are abstracts with typical timing only
+(218 ps access, 50 ps setup), so every figure that rests on them is an
+estimate too.
+
+Units
+-----
+
+=============== =========== ====================================================
+Unit            Clock       Function
+=============== =========== ====================================================
+``ingress``     clk_link    input register, FIFO write side, Gray write pointer,
+                            ``in_ready``
+``beat_fifo``   both        64 beats of 512 bits in eight 64x64 macros
+``dispatch``    clk_core    reads one beat a cycle, checks flow drain state,
+                            fills idle lanes with resends, scan reads and table
+                            operations, keeps the age counters and egress
+                            credits
+``lane``        clk_core    one per lane: route-table copy, health copy, bank
+                            select, pending-event compare, rank select, stamp
+``scanner``     clk_core    pending-event table, scan position, health-clear
+                            broadcast to every copy
+``replay``      clk_core    NAK intake, replay queue, flow-state array, drain
+                            state
+``egress``      clk_core    credit-managed output buffer and the ``out_*`` link
+``ring_node``   clk_ring    frame registers, node decode, toggle handshake into
+                            clk_core
+``csr``         clk_core    registers, route holding register, table access
+``clock_ctrl``  both        on-chip clock controller, one each for clk_core and
+                            clk_link
+=============== =========== ====================================================
+
+SRAMs, clock gates, synchronizers and the clock controllers' cells sit behind
+wrappers. Every register bank with an enable is clock gated through the
+clock-gate wrapper.
+
+Lookup pipeline
+---------------
+
+The beat at the FIFO output goes through eight register stages to the egress
+register. The RTL and the testbench use these stage names.
+
+===== ===== =================================================================
+Stage Cycle Work
+===== ===== =================================================================
+L0    0     FIFO output register
+L1    1     dispatch decision, lane input registers
+L2    2     lane address register beside the macros, route and health reads
+            issued
+L3    3     SRAM read, bank select, per-hop equality of the four stacks
+            against the lane's copy of the pending events, health bits with
+            forwarding
+L4    4     hop matches reduced by prefix length, health mask, rank select
+L5    5     route and rank stamped into the head, lane output register
+L6    6     return register beside the egress
+L7    7     egress register
+===== ===== =================================================================
+
+Latency is 7 cycles against the bound of 8, so one cycle is held in reserve.
+Slot k of a beat goes to lane k mod ``LANES``. At four lanes a beat takes one
+cycle. At two and three lanes it takes two, and its last slots reach L7 in
+cycle 8. The lanes never stall. Everything that could stop them is decided at
+L1.
+
+Outside these stages, a beat takes 5 or 6 core cycles from its transfer on
+``in_*`` to L0 (link pin register, FIFO write, the write pointer's
+synchronizer and the read into L0), depending on the phase between the
+clocks. From L7 it reaches ``out_valid`` one cycle later when the output
+buffer is empty. The testbench sees only the ports, so it takes 5 and 1 cycles
+off the port-to-port latency, which makes its lookup latency an upper bound.
+
+We split the compare between L3 and L4 because L4 alone would need about
+650 ps at SS while L3 had about 290 ps unused. Each lane keeps its own copy of
+the four pending events beside its channel. The copy is loaded from the event
+pin register with a bypass, so an event accepted in cycle n is compared by
+every lookup whose L4 falls in cycle n+2 or later.
+
+Dispatch
+~~~~~~~~
+
+In each cycle dispatch fills the lanes in this order of preference:
+
+- the slots of the FIFO beat, when ``CTRL.enable`` is 1, no head of the beat
+  belongs to a draining flow and the replay queue holds fewer than 96 entries,
+- one resend from the replay queue, whose macros have one read port,
+- one scan read.
+
+Heads, new or resent, go only against a free egress credit. Scan reads need
+none, so they keep their idle lanes when the queue holds 96 or more or the
+credits are spent. A route write takes every lane in a cycle of its own, with
+no lookup in any lane, and a route read takes lane 0.
+
+Each of the three kinds of waiting work (resends, scan reads, table operations)
+has an age counter. When one reaches 16 cycles, dispatch holds the FIFO beat
+back for one cycle and that kind takes a lane ahead of the others (a table
+operation takes all of them). Resends take one lane a cycle at most, so a scan
+read behind them still finds a lane in any cycle that the FIFO beat leaves to
+them.
+
+Each cycle in which dispatch issues at least one head takes one egress credit
+and produces one output beat, with the head of lane i in slot i.
+
+Health bits and route writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Health writes (scan clears, route-write results and the clear after a core
+reset) reach every lane's copy in the same cycle, one masked write a cycle. A
+write performed in cycle n is applied by every lookup whose L4 falls in cycle
+n+1 or later. The RTL forwards by word address and mask into L3 and L4, because
+a read and a write of one macro address in the same cycle are never relied on.
+
+A route write comes from the ring as one whole macro word (ranks 0 and 1, or
+ranks 2 and 3, of one destination), staged in the CSR holding register because
+the 256x128 macro has no write mask. Dispatch issues it in every lane in the
+same cycle. The macro is written from L2. The new stacks pass through the
+lane's L3 and L4 compare against the pending events, and the two health bits
+are written at the write's L4. A lookup dispatched before the write therefore
+reads the old stacks and old health bits, and one dispatched after it reads
+the new ones. While a route write is in flight no scan read is issued, and the
+write waits until every scan read and clear already issued has been written.
+
+Scanner
+~~~~~~~
+
+The event table holds four pending events: prefix, length and the scan
+position at arrival. A scan read takes one destination through an idle lane.
+Any lane serves, because the copies are equal. The lane's L3 and L4 give the
+four match bits, and the scanner turns them into one masked clear of the
+health word, written to every copy. One scan read is issued per cycle at most,
+because each health copy takes one write a cycle. An event retires when the
+scan position has come round to its arrival position and its last clear has
+been written. ``evt_ready`` is low while the free entries do not exceed the
+events already accepted into the pin register.
+
+Replay and flow order
+~~~~~~~~~~~~~~~~~~~~~
+
+A NAK is registered at the pin and written to the replay queue, one a cycle.
+A resend goes through a lane on the usable stack of lowest rank above the rank
+it was sent on. A head that was sent on rank 3, or that finds no higher usable
+stack, is dropped and counted. A head is therefore resent at most three
+times.
+
+The flow-state array keeps one 32-bit entry per flow: the queue position of
+the flow's newest resend and the time at which it left. A 256-bit register
+mirrors which flows are draining, because dispatch must check four heads a
+cycle. A flow starts to drain when a NAK of it is accepted, and stops as set
+out in Buteo-RTE interface, NAK return and replay. The hold is timed on a
+counter that advances only in cycles with ``nak_ready`` high. A resend that is
+dropped for want of a usable stack counts as having left in the cycle it was
+dropped, so its flow does not drain for ever.
+
+Lane latency is fixed, so egress order per flow equals dispatch order.
+
+Egress
+~~~~~~
+
+L7 writes into the output buffer, which feeds the output register behind
+``out_data``. Dispatch issues a beat only against a free credit, so the buffer
+never overflows and no lane waits. ``out_ready`` is not registered at the pin.
+It drives the clock-gate enables of the output register and the buffer read
+pointer directly, because a registered ready cannot tell whether the beat on
+``out_data`` was taken, and the link would then run at half rate. Only the
+credit returned to dispatch is registered.
+
+Every ready that the block drives (``in_ready``, ``evt_ready``, ``nak_ready``)
+is computed from the free entries less the transfers already accepted into pin
+registers and later stages, so an accepted transfer always finds an entry.
+
+Memories
+--------
+
+==================== ===== ======================= ==========================
+Use                  Count Macro                   Write clock, read clock
+==================== ===== ======================= ==========================
+beat FIFO            8     ``fakeregfile_64x64``   clk_link, clk_core
+route table          32    ``fakeram_256x128``     clk_core, single port
+health bits          4     ``fakeregfile_64x64``   clk_core
+replay queue         2     ``fakeregfile_128x64``  clk_core
+flow state           1     ``fakeregfile_128x64``  clk_core
+==================== ===== ======================= ==========================
+
+The counts are for four lanes. Route table and health macros scale with
+``LANES``, so there are 38 macros at three lanes and 29 at two.
+
+- Beat FIFO: 64 entries of 512 bits, macro m holding bits 64m+63 to 64m. The
+  write side uses ``wclk`` on clk_link and the read side ``rclk`` on clk_core.
+- Route table: eight macros per lane in four banks, bank b = dest[9:8]. One
+  macro of the bank holds ranks 0 and 1 and the other ranks 2 and 3, at
+  address dest[7:0], the lower rank in bits 63:0. A lookup enables the pair of
+  one bank and the bank select takes its 256 bits.
+- Health bits: one macro per lane, word dest[9:4], bit 4 x dest[3:0] + rank.
+  The write mask lets a clear touch only its bits, so clears need no read.
+- Replay queue: 128 entries of 128 bits, each a whole head with its rank, the
+  low half in one macro and the high half in the other.
+- Flow state: 256 flows of 32 bits, two flows per word (word flow[7:1], half
+  flow[0]), written with the mask.
+
+Clocks and modes
+----------------
+
+Four clocks enter the block, and each keeps its port name in the constraints
+in every mode. The clock controllers create no clock of a new name, because
+their outputs carry the propagated port clock.
+
+============ ======== ===================================================
+Clock        Period   Source
+============ ======== ===================================================
+``clk_core`` 709 ps   switch core PLL, the crossbar's clock too
+``clk_link`` 1000 ps  the port's link layer, asynchronous to clk_core
+``clk_ring`` 4000 ps  register ring, asynchronous to both
+``scan_clk`` 10 ns    tester, shift only
+============ ======== ===================================================
+
+============ =========== ========= ============================ ==================
+Mode         test_mode   scan_en   clk_core and clk_link trees  clk_ring tree
+============ =========== ========= ============================ ==================
+``func``     0           0         port clock                   port clock
+``shift``    1           1         scan_clk                     scan_clk
+``capture``  1           0         two pulses of the port clock port clock
+============ =========== ========= ============================ ==================
+
+Each of clk_core and clk_link passes its controller before its tree. A
+controller contains two clock-gate cells and an OR of their outputs. One gate
+passes the port clock under an enable made in that clock. The other passes
+scan_clk under ``test_mode`` and ``scan_en``, and its latch holds the enable
+while scan_clk is high, so it opens and closes without a glitch.
+
+- In ``func`` the port-clock gate is held open and the scan gate closed. The
+  clock goes through the same gate and OR as in capture, so insertion and skew
+  are the same in both modes.
+- In ``shift`` the port-clock gate is closed and the tree runs on scan_clk.
+  The pulse counter is held clear while the synchronized ``scan_en`` is high.
+- In ``capture`` the scan gate closes at the first fall of scan_clk after
+  ``scan_en`` falls, within 5 ns. The controller synchronizes the fall of
+  ``scan_en`` into the port clock with two flops and counts ten port cycles,
+  more than those 5 ns on both fast clocks, so the two gated clocks never
+  overlap. It then opens its gate for exactly two port-clock cycles, which give
+  the launch and capture edges at full rate, and keeps it closed until
+  ``scan_en`` rises.
+
+The controllers' own flops run on the free-running port clock in every mode.
+On a chain they would see about fourteen clk_core edges per shift cycle, lose
+bits and start a capture from a shifted count, so they stay off the chains.
+The port clocks must therefore run in shift and capture.
+
+clk_ring passes a switch of the same construction without the pulse counter.
+It selects scan_clk in shift and the port clock otherwise. Its ring side opens
+two ring cycles after ``scan_en`` falls and closes up to three ring cycles
+(12 ns) after it rises, so the first shift edge must come at least two scan
+periods after ``scan_en`` rises. In capture the ring domain takes the edges
+that the chip applies to ``clk_ring``.
+
+Every other flop is a scan flop (SDFH, no asynchronous reset) on one of eight
+chains balanced in length. A chain stays within one clock domain or crosses
+with a lockup latch, and no chain ends on the first stage of a synchronizer.
+The scan ports stand in the RTL with ``scan_out`` tied low until the chains are
+stitched.
+
+Resets
+------
+
+Each reset is asynchronous at its pin, passes a two-flop reset synchronizer in
+its own domain and is used synchronously. In shift and capture the pin acts
+directly, without the synchronizer, so the test patterns control the resets.
+No port accepts a transfer while the logic behind it is in reset. The minimum length is 16 cycles of the reset's
+own clock with that clock running (Buteo-RTE interface, Resets), and the
+derivation is given under Sizes and margins.
+
+``rst_link_n`` clears the ingress input register and the link side of the FIFO
+flush handshake. The link side raises its flush request, the core side stops
+reading and acknowledges, and only then are both pointers reset. ``in_ready``
+stays low until both sides are out of reset and the flush is done, and
+``STATUS.link_up`` is set then.
+
+``rst_core_n`` clears the core side: the FIFO read side (through the same
+flush handshake), the L0 to L7 valid bits, dispatch state (age counters,
+credits, drain mirror, hold counter), the event table and its lane copies,
+the scan position, the replay queue pointers, the egress buffer and output
+register, the CSR registers and the core side of the ring handshake. The
+route tables keep their contents. On release the block clears every health
+bit in every copy, 64 words in 64 cycles, and then sets ``STATUS.ready``.
+``CTRL.enable`` is 0 after the reset, so no head is dispatched until the
+manager has rewritten its routes and set it.
+
+``rst_ring_n`` clears the ring node's frame registers and the ring side of the
+handshake. An open access is dropped without a response.
+
+The ring and core sides exchange peer resets. A side leaving reset loads its
+toggle from the synchronized toggle of the other side, so a reset of one side
+never starts or repeats an access. The clock controllers have no reset.
+
+The resets may be asserted and released together, in any order and with any
+overlap. A FIFO side that is in reset counts as stopped and acknowledges the
+other side's flush at once, so the flush ends after the later of the two
+releases.
+
+Crossings
+---------
+
+======================================= ========================================
+Crossing                                Scheme
+======================================= ========================================
+FIFO write pointer, link to core        Gray code, two-flop synchronizer
+FIFO read pointer, core to link         Gray code, two-flop synchronizer
+FIFO data                               macro written on clk_link and read on
+                                        clk_core, read only below the
+                                        synchronized write pointer
+FIFO flush request and acknowledge      level handshake, two-flop synchronizers
+ring request and response               toggle handshake, two-flop
+                                        synchronizers, data held stable until
+                                        the toggle is seen
+resets and peer resets                  reset synchronizers
+scan_en into each controller            two-flop synchronizer in the controller
+======================================= ========================================
+
+Each asynchronous path is bounded with ``set_max_delay -ignore_clock_latency``
+to one clk_core period (709 ps) and has ``set_false_path -hold``. A Gray
+pointer then changes at most one bit per destination cycle, and held data is
+stable well before the toggle that qualifies it. In ``capture`` a crossing is
+excluded only where it passes through one of these synchronizers, and every
+exclusion carries its reason in the constraints.
+
+Sizes and margins
+-----------------
+
+Egress buffer depth
+~~~~~~~~~~~~~~~~~~~
+
+Dispatch takes a credit for each output beat and gets it back when the
+crossbar has taken that beat. The loop counts every cycle that a credit is
+held, from the decision in cycle 0:
+
+- cycles 1 to 7: L1 to L7,
+- end of cycle 7: with the buffer empty, L7 loads the output register
+  directly, so ``out_valid`` is high in cycle 8,
+- end of cycle 8: ``out_ready`` takes the beat, and the same edge updates the
+  credit count and the registered credit flag,
+- cycle 9: dispatch can spend the credit again.
+
+A credit is therefore held for 9 decision cycles, and one beat a cycle needs
+9 credits.
+
+**depth: 9 credits, 8 buffer entries plus the output register**
+
+Each entry is LANES x 128 bits, 4,096 flops at four lanes, plus 512 in the
+output register. After a stall the 8 buffered beats drain in cycles r to r+7.
+The first freed credit is seen in r+1 and its beat reaches L7 in r+8, in time
+for the output register, so no bubble follows the stall. Any register added to
+the credit path adds one entry. The loop and the depth are the same at every
+lane count, because the credit is per output beat.
+
+Age counter and scan pass
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A scan read waits at most 16 cycles for a lane, so a pass of 1,024 reads takes
+at most 16 x 1,024 = 16,384 cycles, which is 11.6 us at 709 ps. A route write
+adds at most 5 cycles to the pass, because scan reads pause from its L1 to its
+health write at L4.
+
+At four lanes a beat takes one core cycle. The link offers 1.0 beat per ns and
+the core runs 1.41 cycles per ns, so at full link rate at least
+1 - 1.0/1.41 = 29% of core cycles find the FIFO empty and every lane idle. One
+scan read goes in each such cycle, so a pass takes about 1,024 / 0.29 = 3,500
+cycles (2.5 us) while no resends are waiting. At two lanes a beat takes two
+cycles (1.42 ns), more than the link period, so the FIFO stays full at full
+link rate and only the age counter bounds the pass.
+
+Replay queue threshold
+~~~~~~~~~~~~~~~~~~~~~~
+
+The queue takes at most one NAK a cycle and gives at most one resend a cycle.
+At 96 of its 128 entries dispatch stops taking new beats, so every later NAK is
+of a head already sent or of a resend, and the queue grows only in cycles in
+which no resend can leave. The 32 entries above the threshold absorb one NAK a
+cycle for 32 such cycles (``out_ready`` low and the credits spent) before
+``nak_ready`` falls. A longer stall lowers ``nak_ready``, which is allowed
+because ``out_ready`` never depends on it. A head is resent at most three
+times, and a resend that is delivered or dropped leaves the queue for good, so
+the queue drains even when every head fails. 96 is three quarters of the
+queue, so the compare is small.
+
+NAK_HOLD
+~~~~~~~~
+
+``NAK_HOLD`` = 64 is the crossbar's bound on the delay of a NAK after the
+head's transfer on ``out_*``, counting only cycles with ``nak_ready`` high. A
+flow stays draining until its newest resend has left and 64 such cycles have
+passed, which is the last moment a NAK of that resend can arrive. A resend
+dispatched in cycle d is in the output register in cycle d+8 at the earliest,
+so its flow drains until about d+73. New heads of the flow, and the FIFO beats
+behind them, wait that long. The workload run measures full rate without NAKs,
+and the replay run measures order under them.
+
+Reset length
+~~~~~~~~~~~~
+
+A reset must be captured by its own synchronizer and, as a peer reset, by the
+synchronizer of each domain it must reach, at two edges of that domain's
+clock. The flush and ring handshakes themselves may finish after the release,
+because the readies stay low until they are done, so they do not set the
+length. 16 cycles of the own clock cover each case:
+
+============ ============= ======================================= ===========
+Reset        16 cycles     Needed: two peer edges, two own cycles  Margin
+============ ============= ======================================= ===========
+rst_link_n   16.0 ns       core: 1.4 + 2.0 ns                      12.6 ns
+rst_core_n   11.3 ns       ring: 8.0 + 1.4 ns                      1.9 ns
+rst_ring_n   64.0 ns       core: 1.4 + 8.0 ns                      54.6 ns
+============ ============= ======================================= ===========
+
+Every register with a reset is cleared by the synchronized reset, which stays
+asserted for at least 15 cycles of the own clock. The lane valid bits clear in
+one cycle, so no pipeline needs more.
+
+Outline
+~~~~~~~
+
+The macro areas come from the LEF sizes in the platform:
+
+======================= ================ ======= ======== ==============
+Macro                   Size (um)        um2     Count    um2 in all
+======================= ================ ======= ======== ==============
+``fakeram_256x128``     16.72 x 84.00    1,404.5 32       44,943
+``fakeregfile_64x64``   8.36 x 28.00     234.1   12       2,809
+``fakeregfile_128x64``  8.36 x 33.60     280.9   3        843
+total                                            47       48,595
+======================= ================ ======= ======== ==============
+
+Standard cells take about 13,000 um2 (est.): about 12,500 scan flops at
+0.36 um2 and 67,500 other cells at about 0.12 um2, taps and clock buffers
+included. At 63% utilization (cells, taps and macros over the core) the core
+is (48,595 + 13,000) / 0.63 = 97,800 um2, so the 2:1 core is about
+442 x 221 um with the long edge south (est.). The floorplan script derives the
+outline from the synthesized area and ``LANES``.
+
+Timing budget at SS
+~~~~~~~~~~~~~~~~~~~
+
+Setup is met at SS (0.63 V, 100 C) with 5% OCV and the uncertainties of the
+specification, 21 ps on clk_core and 30 ps on clk_link. Hold is met at FF with
+8 ps. The SRAM budgets take the access as 240 ps, which is 218 ps with a 10%
+derate on a typical-only view.
+
+============ ================================================= ==========
+Path         Budget                                            ps of 709
+============ ================================================= ==========
+FIFO to L0   240 SRAM + 40 wire + 25 setup + 21 uncertainty    326
+L0 to L1     head bits, drain mirror of four flows, credit,    450 est.
+             queue count and age counters, about 10 levels
+L1 to L2     up to 350 um of buffered wire across the macros   450 est.
+L2 to L3     240 SRAM + 40 wire + 90 bank select + 110         526
+             equality + 25 setup + 21 uncertainty
+L3 to L4     prefix reduction for four events, health mask     460 est.
+             with forwarding, four-way priority, 64-bit
+             select, about 9 levels
+L4 to L5     stamp into the head                               250 est.
+L5 to L6     up to 350 um of buffered wire across the macros   450 est.
+L6 to L7     slot placement into the egress register           250 est.
+L7 to output buffer write and nine-way read select of 512 bits 350 est.
+============ ================================================= ==========
+
+Ports
+~~~~~
+
+Port budgets count from the mean clock arrival at the port registers, so the
+insertion delay does not enter them but the skew does. Each ready that the
+block drives takes the larger stated delay of its neighbour.
+
+===================== ========== ========= ============================== ======
+Ports                 Clock      External  Budget inside the block        ps
+===================== ========== ========= ============================== ======
+``in_valid``,         clk_link   450 in    1000 - 450 - 30, pin to input  520
+``in_data``                                register
+``in_ready``          clk_link   450 out   1000 - 450 - 30                520
+``evt_*`` inputs      clk_core   285 in    709 - 285 - 21, registered at  403
+                                           the pin
+``evt_ready``         clk_core   285 out   709 - 285 - 21                 403
+``nak_valid``,        clk_core   320 in    709 - 320 - 21, registered at  368
+``nak_data``                               the pin
+``nak_ready``         clk_core   355 out   709 - 355 - 21                 333
+``out_ready``         clk_core   355 in    709 - 355 - 21, to the clock   333
+                                           gate enables and read pointer
+``out_valid``,        clk_core   355 out   709 - 355 - 21, from the       333
+``out_data``                               output register
+``ring_in_*``,        clk_ring   1600      4000 - 1600 - 120              2280
+``ring_out_*``
+``scan_in``,          scan_clk   3000      10000 - 3000 - 300             6700
+``scan_en``,
+``scan_out``
+===================== ========== ========= ============================== ======
+
+The clock gates that ``out_ready`` enables are leaf gates beside the output
+register, because a gate higher in the tree sees the clock earlier and would
+take that difference from the 333 ps.
+
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Insertion must stay within 380 ps from pin to flop, controller included, to
+match the crossbar's clk_core tree, and skew within 60 ps in each domain. The
+farthest sinks (ingress at the south-west, egress at the south-east) lie about
+435 um from the clock pins at the top of the spine, and no buffer can sit over
+the lane macros. A tree built as for smaller blocks gives 370 to 405 ps here,
+so we split the budget and check it at SS with the 5% derate:
+
+======================================================= ======
+Part                                                    ps
+======================================================= ======
+port buffer and clock controller (clock gate and OR)    70
+trunk down the spine and along the south band, M7 at    180
+double width and spacing, SLVT buffers
+branches, bank clock gates and leaves                   100
+reserve                                                 30
+total                                                   380
+======================================================= ======
+
+SLVT clock buffers take about 1% of the cells (est.), inside the 25% SLVT
+limit. Flops and other clock buffers are LVT. The SRAM clock pins join the
+register tree. The same tree serves func and capture, since the controller is
+in the functional path.
+
+IR drop
+~~~~~~~
+
+The grid uses M1 and M2 rails and M5, M6 and M7 straps, and is fed over its M7
+straps. The macros take their supply on M4 pins, which the M5 straps reach
+over the macro bodies. Static drop must stay within 3% on each rail, 21 mV at
+the 0.7 V nominal supply.
+
+============================ ===== ======== =========
+Macro                        Count mW each  mW
+============================ ===== ======== =========
+``fakeram_256x128``          32    2.0      64.0
+``fakeregfile_128x64``       3     1.0      3.0
+``fakeregfile_64x64``        12    0.8      9.6
+total                        47             76.6
+============================ ===== ======== =========
+
+Each lane tile draws 16.8 mW of macro power (24 mA) in about 91 x 178 um,
+which makes the lane tiles the densest load. Cell power is about 40 mW (est.,
+replaced by the workload run's activity). We divide the 21 mV per rail into
+about 7 mV in the M7 straps from the feed to the tile, 7 mV in M5 and M6 and
+7 mV in the rails and vias (est.). The block is one level, so the whole 3% is
+its own.
+
+Floorplan
+---------
+
+Four lanes
+~~~~~~~~~~
+
+The core is about 442 x 221 um (est.). It has two bands.
+
+- The north band holds the four lane tiles, lane 0 at the west. A lane tile is
+  two tiers of two bank pairs with a 10 um channel between the tiers for the
+  lane logic, about 91 x 178 um. The two macros of a bank pair are placed
+  unrotated, one mirrored, so that they face one common pin channel of about
+  12 um (the pins are on the left edge in M4). The health macro of each lane
+  sits beside its tier channel on the side toward the spine.
+- A vertical spine of about 28 um between lanes 1 and 2 carries the clock
+  trunk, the event bus and the scanner. The clock pins enter at its top.
+- The south band, about 40 um deep, holds from west to east the ingress
+  registers, the eight FIFO macros, dispatch, the egress buffer and output
+  registers, and the replay and flow-state macros beside the NAK pins. Ring
+  logic sits at the west and east ends of the band.
+
+The macros block M1 to M4 only. Beat fan-out and stamped heads cross the lane
+tiles on M5 to M7. The bands leave 221 - 40 - 178 = 3 um of height, so the
+script places the lane tiles from the north edge and gives the rest to the
+south band. The lane logic fills the tier channel and spreads into the pin
+channels. Its density is checked at the first placement.
+
+Pins
+~~~~
+
+About 1,160 pins sit on the south edge, on the vertical layers M5 and M7. Every
+bus is placed in ascending bit order from west to east, with its valid and
+ready pins at its west end.
+
+=============== =========== ========================================== ========
+Edge            Ports       Position                                   Pitch
+=============== =========== ========================================== ========
+south, west     ``in_*``    west half, 514 pins                        0.43 um
+south, east     ``out_*``   east half, from its west end, 514 pins     0.34 um
+south, east     ``nak_*``   east of ``out_*``, 130 pins                0.34 um
+north           clocks,     at the top of the spine
+                resets
+north           ``evt_*``   east of the clock pins, ascending west to
+                            east
+north           test ports  ``test_mode``, ``scan_en`` and ``scan_in``
+                            at the west end, ``scan_out`` at the east
+                            end
+west            ring in     ``ring_in_*``, south end, bit 0 southmost
+east            ring out    ``ring_out_*``, south end, bit 0 southmost
+=============== =========== ========================================== ========
+
+Two and three lanes
+~~~~~~~~~~~~~~~~~~~
+
+The same derivation at other lane counts gives these cores, with cells scaled
+from the estimate above (more than a third of the cells go at two lanes):
+
+====== ======= =========== ========== ============== ===================
+Lanes  Macros  Macro um2   Cell um2   Core um2       Core (est.)
+====== ======= =========== ========== ============== ===================
+4      47      48,595      13,000     97,800         442 x 221 um
+3      38      37,125      10,850     76,200         390 x 195 um
+2      29      25,655      8,700      54,500         330 x 165 um
+====== ======= =========== ========== ============== ===================
+
+At three lanes two tiers of 84 um macros leave a south band of about 17 um,
+below the 28 um FIFO and 33.6 um replay macros. The lane tiles stay as at four
+lanes and take about 330 um of width with the spine. The FIFO macros then move
+into the north band at its west end in two columns of four, and the replay and
+flow-state macros at its east end in one column. The south band keeps the port
+registers, dispatch, egress and replay logic, at a density that the first
+placement must confirm.
+
+At two lanes the north band is about 330 x 125 um and two tiers (178 um) do not
+fit. The route macros turn R90, so that their pins lie along a long edge and
+are reached from M5 over the macro bodies. A bank pair then needs a channel of
+only about 4 um (est.), and the pairs form three rows of three slots,
+252 x 112 um. Lane 0 takes the west column and lane 1 the east column. The
+middle column holds bank 3 of each lane at its north and south ends, with the
+two health macros between them. The spine runs in the 78 um strip between the
+west and middle columns, and the lane logic sits in that strip and in the
+13 um left between the rows. With the 12 um channel of the unrotated tiles
+only six pair slots would fit.
+
+The floorplan script checks that its arrangement fits before placement and
+stops if it does not.
+
+Rules settled by review
+-----------------------
+
+These rules stand in Buteo-RTE interface. Each one closes a failing case from
+the review of this plan (see Buteo-RTE design review).
+
+- A flow stays draining until its newest resend has left on ``out_*`` and
+  ``NAK_HOLD`` further cycles with ``nak_ready`` high have passed (Buteo-RTE
+  interface, NAK return and replay). A flow released earlier lets new heads
+  overtake a resend whose NAK is still on its way.
+- A route write waits until no scan read or clear is outstanding, and no scan
+  read starts until the write's health bits are written (Buteo-RTE interface,
+  Where requests meet). Otherwise a clear computed from the old stack can
+  disable the new stack just written.
+- Route-write health bits are written at the write's L4, so that forwarding
+  gives them only to lookups dispatched after the write (Buteo-RTE interface,
+  Where requests meet). A lookup that read the old stack must not see the new
+  stack's health bit.
+- After a core reset every health bit is cleared, and no head is dispatched
+  until the manager has set ``CTRL.enable`` (Buteo-RTE interface, Registers).
+  The reset discards the pending events whose clears would have caught stale
+  health bits.
+- ``out_ready`` never depends on ``nak_ready``, and with 96 or more entries in
+  the replay queue dispatch takes no new beats and sends only resends
+  (Buteo-RTE interface, Output beats and NAK return and replay). Without both, a full queue and the
+  crossbar can wait on each other for ever.
+
+Verification plan
+-----------------
+
+The testbench is self-checking and written from Buteo-RTE interface, with a
+reference model that predicts every output beat, counter and ring response.
+It runs on the RTL and on the netlists. Each run below is a test of its own.
+
+================ ==================================================================
+Run              Stimulus and checks
+================ ==================================================================
+``workload``     four-head beats at full link rate with ``out_ready`` high, then an
+                 ``out_ready`` stall with the FIFO full. Reports
+                 ``bench_lookup_rate_pct`` (at least 100) and
+                 ``bench_lookup_latency_cycles`` (at most 8), and gives the activity
+                 for power.
+``random``       random slots, flows, destinations and ``out_ready``, with NAKs,
+                 events and ring accesses. Every head leaves once, in order per
+                 flow, with the route the reference model picks.
+``replay``       NAKs of new heads and of resends, NAKs on rank 3, and late NAKs
+                 at ``NAK_HOLD`` - 1 cycles. Checks order per flow and
+                 ``DROP_RESEND``.
+``events``       events during lookups at L4 = n+1 and n+2, route writes behind
+                 the scan position while an event is pending, route writes
+                 meeting scan reads. Lane assertions: no scan clear and route-write
+                 health write on one word in one cycle, and a lookup never takes
+                 health bits from a later route write.
+``ring``         reads and writes of every register, requests while one is open,
+                 route writes and reads, frames for other nodes.
+``reset_core``   core reset alone in mid-traffic, during a scan, after an odd
+                 number of ring accesses, then an access in the first cycle after
+                 it. Checks that stale health bits never route a head.
+``reset_link``   link reset alone in every cycle of a pointer transfer.
+``reset_ring``   ring reset alone with an access open.
+``reset_all``    all three resets together with random overlap.
+``saturate``     full traffic with events and NAKs, every head NAKed,
+                 ``out_ready`` random. Every event retires within 16,384 cycles,
+                 every resend leaves, and the queue never deadlocks when full.
+``backtoback``   transfers on every valid/ready input at one below full.
+================ ==================================================================
+
+Every reset run holds each reset for exactly its minimum length, starts from a
+random state of the flops, and ends with an access in the first cycle in which
+the ready is high.
+
+The controller bench simulates each clock controller from a random start of its
+own flops. It checks exactly two full-rate pulses per capture, none in shift,
+and no pulse shorter than half a period of the clock selected while the mode
+changes.
+
+Two Murphi models are checked with ``make model``, outside CI, at the smallest
+sizes at which requests collide. The replay model covers the messages between
+dispatch, the replay queue, the egress and the crossbar, with new heads,
+resends, NAKs and the drain rule. It checks order per flow, that no head is
+lost or sent twice, and freedom from deadlock with the queue full. The lane
+model follows one lane and the scanner cycle by cycle, with the health copy and
+its forwarding, the event table and its n+2 compare, and route writes with the
+interlock. It checks that no lookup uses a health bit of another stack. What
+each model leaves out is written here once it runs, and each counterexample
+becomes a case in tests/cases/.
+
+Mutants run in sign-off from the first landing at which the testbench passes.
+A surviving mutant gets a better test.
+
+The project's own checks cover what sign-off does not measure: a scan shift
+simulation through every chain, a four-state simulation in which no control
+output is unknown after reset, clock insertion and skew per domain and mode,
+clock slew at every pin of the tree where the constraints limit it,
+utilization, outline and Vt mix. A CI script holds the placed design to the
+floorplan and scan targets (utilization, keep-outs, pin sides, macro
+orientation, chains and routing layers).
