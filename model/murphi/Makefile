@@ -1,0 +1,4 @@
+MURPHI_DIR := .
+MODEL_OUT := ../../build/model
+
+include model.mk
