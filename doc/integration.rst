@@ -128,7 +128,7 @@ Test mode
   ``clk_link`` (16 ns, est., to be measured by the controller bench) before it
   rises again.
 - In capture the ring domain is clocked by the edges applied to ``clk_ring``,
-  from two ring cycles after ``scan_en`` falls.
+  from three ring cycles after ``scan_en`` falls.
 
 Sign-off state
 --------------

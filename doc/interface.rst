@@ -177,14 +177,20 @@ draining when all three of these hold:
 
 - its newest resend has been dispatched,
 - that resend has left on ``out_*``, or was dropped for want of a usable
-  stack,
+  stack and every beat dispatched before it has left,
 - ``NAK_HOLD`` = 64 further cycles with ``nak_ready`` high have passed without
   another NAK of that flow.
 
 The crossbar must present the NAK of a head within ``NAK_HOLD`` cycles after
 the head's transfer on ``out_*``, not counting cycles in which ``nak_ready`` is
-low. This bound keeps a new head of a flow from overtaking an older head whose
+low, and must return the NAKs of one flow in the order in which it took their
+heads. This bound keeps a new head of a flow from overtaking an older head whose
 NAK is still on its way.
+
+Order per flow holds against the NAKs that the block has accepted. One case is
+outside any rule of the block: when an event clears a rank before the NAK of
+an older head on that rank has returned, a newer head of the flow can leave on
+a higher rank and arrive first.
 
 When the replay queue holds 96 entries or more, dispatch takes no new beats
 from the FIFO. Lanes then carry only resends, scan reads and table

@@ -257,6 +257,9 @@ while scan_clk is high, so it opens and closes without a glitch.
   overlap. It then opens its gate for exactly two port-clock cycles, which give
   the launch and capture edges at full rate, and keeps it closed until
   ``scan_en`` rises.
+- Each gate's enable comes from a flop of the controller. Timing analysis holds
+  ``test_mode`` by case analysis, and a gate whose enable is a constant passes
+  no edge in the timer, which would leave the functional tree untimed.
 
 The controllers' own flops run on the free-running port clock in every mode.
 On a chain they would see about fourteen clk_core edges per shift cycle, lose
@@ -265,8 +268,8 @@ The port clocks must therefore run in shift and capture.
 
 clk_ring passes a switch of the same construction without the pulse counter.
 It selects scan_clk in shift and the port clock otherwise. Its ring side opens
-two ring cycles after ``scan_en`` falls and closes up to three ring cycles
-(12 ns) after it rises, so the first shift edge must come at least two scan
+three ring cycles after ``scan_en`` falls and closes up to four ring cycles
+(16 ns) after it rises, so the first shift edge must come at least two scan
 periods after ``scan_en`` rises. In capture the ring domain takes the edges
 that the chip applies to ``clk_ring``.
 

@@ -13,7 +13,7 @@ module clock_ctrl (
 
   logic scan_en_sync;
   logic [3:0] count;
-  logic pulse_open;
+  logic fast_open;
   logic fast_enable;
   logic scan_enable;
   logic fast_gated;
@@ -42,12 +42,14 @@ module clock_ctrl (
   // the next fall of scan_clk, at most 5 ns later. Ten cycles exceed 5 ns on
   // both fast clocks, so the two gated clocks never overlap.
   always_ff @(posedge port_clk) begin
-    pulse_open <= ~scan_en_sync & ((count == OPEN_FIRST) | (count == OPEN_LAST));
+    fast_open <= ~test_mode | (~scan_en_sync & ((count == OPEN_FIRST) | (count == OPEN_LAST)));
   end
 
   // CLOCK GATES
-  // test_mode is static, so the functional enable needs no synchronizer.
-  assign fast_enable = ~test_mode | pulse_open;
+  // test_mode is static, so the functional enable needs no synchronizer. The
+  // enable comes from a flop, because timing analysis holds test_mode by case
+  // analysis and passes no edge through a gate whose enable is a constant.
+  assign fast_enable = fast_open;
 
   // scan_en is timed to scan_clk, and the gate's own latch holds it through
   // the high phase.

@@ -10,6 +10,7 @@ module clock_mux_ring (
   logic shift;
   logic ring_open;
   logic ring_open_sync;
+  logic ring_open_hold;
   logic ring_enable;
   logic scan_enable;
   logic ring_gated;
@@ -17,7 +18,7 @@ module clock_mux_ring (
 
   // RING SIDE
   // The synchronizer runs on the free-running ring clock and stays off the
-  // scan chains. It opens the ring gate at least two ring cycles (8 ns) after
+  // scan chains. It opens the ring gate at least three ring cycles (12 ns) after
   // scan_en falls, after the scan gate has closed.
   assign shift = test_mode & scan_en;
   assign ring_open = ~scan_en;
@@ -28,10 +29,17 @@ module clock_mux_ring (
     .q  (ring_open_sync)
   );
 
-  assign ring_enable = ~test_mode | ring_open_sync;
+  // The enable comes from a flop, because timing analysis holds test_mode by
+  // case analysis and passes no edge through a gate whose enable is a
+  // constant.
+  always_ff @(posedge clk_ring) begin
+    ring_open_hold <= ~test_mode | ring_open_sync;
+  end
+
+  assign ring_enable = ring_open_hold;
 
   // SCAN SIDE
-  // The ring gate closes up to three ring cycles (12 ns) after scan_en rises,
+  // The ring gate closes up to four ring cycles (16 ns) after scan_en rises,
   // so the tester keeps scan_clk low for two scan periods after raising
   // scan_en.
   assign scan_enable = shift;
