@@ -1,0 +1,113 @@
+#!/usr/bin/env bash
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cases=$root/tests/cases
+scripts=$root/scripts
+platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
+work=$(mktemp -d /tmp/check_cases.XXXXXX)
+trap 'rm -rf "$work"' EXIT
+passed=0
+failed=0
+
+# expect NAME pass|ITEM COMMAND...
+# A case passes when the command exits 0 with no FAIL line (pass), or exits
+# non-zero with a FAIL line for ITEM.
+expect() {
+  local name=$1 want=$2
+  shift 2
+  "$@" > "$work/out" 2>&1
+  local status=$?
+  local summary
+  summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$work/out" | tail -1)
+  if [ "$want" = pass ]; then
+    if [ $status -eq 0 ] && [ -n "$summary" ] && ! grep -q '^FAIL' "$work/out"; then
+      echo "ok    $name: passes ($summary)"
+      passed=$((passed + 1))
+      return
+    fi
+    echo "WRONG $name: expected to pass, exit $status"
+  else
+    if [ $status -ne 0 ] && [ -n "$summary" ] && grep -q "^FAIL  $want" "$work/out"; then
+      echo "ok    $name: fails on $want (exit $status)"
+      passed=$((passed + 1))
+      return
+    fi
+    echo "WRONG $name: expected a failure of $want, exit $status"
+  fi
+  grep -E '^(PASS|FAIL|SKIP)|passed' "$work/out" | sed 's/^/        /'
+  failed=$((failed + 1))
+}
+
+# FLOORPLAN
+floorplan() {
+  local def=$1
+  shift
+  "$scripts/check_floorplan.py" --def "$cases/floorplan/$def" --lef "$cases/floorplan/tiny.lef" \
+    --lanes 1 --config "$cases/floorplan/config.mk" --scan-report "$cases/floorplan/chains.txt" "$@"
+}
+
+expect floorplan_good pass floorplan good.def
+expect floorplan_aspect outline_ratio floorplan bad_aspect.def
+expect floorplan_utilization utilization floorplan bad_utilization.def
+expect floorplan_pin_edge pins_in_south_west floorplan bad_pin_edge.def
+expect floorplan_bus_order pins_order_out_data floorplan bad_bus_order.def
+expect floorplan_nak_order pins_out_before_nak floorplan bad_nak_order.def
+expect floorplan_orientation macro_orientation floorplan bad_orientation.def
+expect floorplan_spacing macro_spacing floorplan bad_spacing.def
+expect floorplan_macro_count macro_count floorplan bad_macro_count.def
+expect floorplan_four_lanes macro_count floorplan good.def --lanes 4
+expect floorplan_layer routing_top_layer floorplan bad_layer.def
+expect floorplan_config_layer flow_max_routing_layer floorplan good.def --config "$cases/floorplan/config_m8.mk"
+expect floorplan_no_config flow_max_routing_layer floorplan good.def --config "$work/missing.mk"
+expect floorplan_chain_count scan_chains floorplan good.def --scan-report "$cases/floorplan/chains_seven.txt"
+expect floorplan_chain_balance scan_balance floorplan good.def --scan-report "$cases/floorplan/chains_unbalanced.txt"
+expect floorplan_not_stitched scan_chains floorplan good.def --scan-report "$work/missing.txt"
+expect floorplan_not_stitched_skipped pass floorplan good.def --scan-report "$work/missing.txt" --no-scan
+expect floorplan_broken_def layout floorplan broken.def
+expect floorplan_missing_def layout floorplan missing.def
+
+# UTILIZATION
+utilization() {
+  "$scripts/check_utilization.py" --def "$cases/floorplan/$1" --lef "$cases/floorplan/tiny.lef"
+}
+
+expect utilization_good pass utilization good.def
+expect utilization_low utilization utilization bad_utilization.def
+expect utilization_broken_def layout utilization broken.def
+
+# VT SHARE
+expect vt_share_good pass "$scripts/check_vt_share.py" --verilog "$cases/vt_share/good.v"
+expect vt_share_high slvt_share "$scripts/check_vt_share.py" --verilog "$cases/vt_share/bad.v"
+expect vt_share_layout slvt_share "$scripts/check_vt_share.py" --def "$cases/floorplan/good.def" --lef "$cases/floorplan/tiny.lef"
+expect vt_share_missing slvt_share "$scripts/check_vt_share.py" --verilog "$work/missing.v"
+
+# CLOCK TREE
+# The tree case uses the kit's own views, read in place.
+# clock_tree SPEF [BUFFER_LIBRARY [SDC]]
+clock_tree() {
+  local lib=$platform/lib/NLDM
+  local buffers=${2-asap7sc7p5t_INVBUF_LVT}
+  tclsh "$scripts/check_clock_tree.tcl" --def "$cases/clock_tree/tree.def" \
+    --lef "$platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef" \
+    --ss-libs "${buffers:+$lib/${buffers}_SS_nldm_220122.lib.gz} $lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib" \
+    --ff-libs "${buffers:+$lib/${buffers}_FF_nldm_220122.lib.gz} $lib/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib" \
+    --sdc "func=$cases/clock_tree/${3-func.sdc}" --log-dir "$work/clock_tree" --threads 1 --spef "$cases/clock_tree/$1"
+}
+
+if [ -d "$platform/lib/NLDM" ]; then
+  expect clock_tree_good pass clock_tree good.spef
+  expect clock_tree_insertion "ss/func clk_core insertion" clock_tree slow_branch.spef
+  expect clock_tree_skew "ff/func clk_core skew" clock_tree slow_branch.spef
+  expect clock_tree_slew "ss/func clk_core clock_slew" clock_tree slow_branch.spef
+  expect clock_tree_parasitics "ss/func parasitics" clock_tree unannotated.spef
+  expect clock_tree_no_view "ss/func timing_views" clock_tree good.spef ""
+  expect clock_tree_unclocked "ss/func unclocked" clock_tree good.spef asap7sc7p5t_INVBUF_LVT unclocked.sdc
+  expect clock_tree_missing_spef inputs clock_tree missing.spef
+else
+  echo "WRONG clock_tree: no ASAP7 platform at $platform"
+  failed=$((failed + 1))
+fi
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
