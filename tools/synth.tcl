@@ -8,16 +8,13 @@ set_thread_count $::env(SYNTH_THREADS)
 
 # LIBRARIES
 # The first library sets the units (ps, fF), so LVT comes first and the
-# macros' views, which are in ns, come last. RVT views are read only for the
-# clock gate and clock OR cells that the RTL instantiates by name.
+# macros' views, which are in ns, come last.
 foreach vt {LVT SLVT} {
   read_liberty $libs/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
   foreach group {INVBUF SIMPLE AO OA} {
     read_liberty [glob $libs/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz]
   }
 }
-read_liberty $libs/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
-read_liberty [glob $libs/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz]
 foreach macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} {
   read_liberty $libs/$macro.lib
 }
@@ -38,7 +35,6 @@ flow_source $platform/setRC.tcl
 set_dont_use {
   *x1p*_ASAP7* *xp*_ASAP7*
   DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG*
-  *_ASAP7_75t_R
   DFF*_ASAP7_75t_SL
 }
 

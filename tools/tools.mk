@@ -34,9 +34,13 @@ FLOOR_RUN = mkdir -p $(FLOW_RESULTS) && \
   cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc && \
   $(FLOW_MAKE) do-1_synth do-floorplan
 
+FLOW_LOGS = $(FLOW_DIR)/logs/asap7/$(TOP)/base
+FLOW_REPORTS = $(FLOW_DIR)/reports/asap7/$(TOP)/base
+
 PLACE_RUN = $(FLOW_MAKE) do-place
 CTS_RUN = $(FLOW_MAKE) do-cts
-ROUTE_RUN = $(FLOW_MAKE) do-route
+GRT_RUN = $(FLOW_MAKE) do-5_1_grt
+ROUTE_RUN = $(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 FINAL_RUN = $(FLOW_MAKE) do-finish do-gds
 
 # Timing, utilization and a DEF of one saved stage
@@ -45,3 +49,49 @@ STAGE_REPORT = mkdir -p $(REPORT_DIR) && \
   REPORT_OUT=$(REPORT_DIR)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
   $(PNR_EXE) -threads $(THREADS) -exit flow/report_stage.tcl > $(REPORT_DIR)/$(1).log 2>&1 \
   || { tail -30 $(REPORT_DIR)/$(1).log; false; }
+
+# EQUIVALENCE
+# eqcheck refuses inputs in its working folder and paths through links, so
+# it runs in build/equiv with its inputs in build/equiv/in. The RTL has no
+# scan chains: scan_en is held at 0, and scan_out is taken off the reference
+# and off a copy of the netlist. Macros are compared at their pins.
+EQUIV_DIR = $(BUILD)/equiv
+EQUIV_NETLIST = $(REPORT_DIR)/5_route.v
+EQUIV_WALL ?= 1800
+EQUIV_LIBS = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib.gz) \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib.gz)
+EQUIV_MACROS = fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64
+
+define EQUIV_JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$(TOP)'
+verilog_design2_top: '$(TOP)'
+liberty_files: [$(foreach lib,$(EQUIV_LIBS),'$(abspath $(lib))',)]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk_core', 'clk_link', 'clk_ring', 'scan_clk']
+control_rule: off
+constants: {scan_en: 0}
+hints: ['in/stages']
+budget_wall_s: $(EQUIV_WALL)
+threads: $(THREADS)
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+endef
+export EQUIV_JOB
+
+EQUIV_RUN = rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in && \
+  $(SYNTH_EXE) ref --top $(TOP) -G LANES=$(LANES) \
+    $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
+    $(foreach macro,$(EQUIV_MACROS),--blackbox $(macro)) \
+    --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v \
+    $(RTL_FILES) $(foreach macro,$(EQUIV_MACROS),models/$(macro).v) > $(EQUIV_DIR)/ref.log 2>&1 && \
+  python3 tools/equiv_netlist.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v scan_out && \
+  cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages && \
+  printf '%s\n' "$$EQUIV_JOB" | sed -e 's/,]/]/' > $(EQUIV_DIR)/job.yaml && \
+  cd $(EQUIV_DIR) && eqcheck --config job.yaml
