@@ -20,50 +20,74 @@ include tools/tools.mk
 # saved at its last successful run. A layout stage hashes its own section of
 # flow/config.mk, its scripts and the stamp of the stage before it.
 # $(1) stage, $(2) command whose output counts, $(3) input files,
-# $(4) result that must exist, $(5) commands of the stage
+# $(4) result that must exist, $(5) commands of the stage. The wall time of
+# each run goes to build/reports/STAGE.seconds.
 define staged
-	@mkdir -p $(STAMPS)
+	@mkdir -p $(STAMPS) $(REPORT_DIR)
 	@key=$$( { $(2); cat $(3); } | sha256sum | cut -c1-64 ); \
 	if [ -e $(4) ] && [ "$$key" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
 	  echo "$(1): inputs unchanged"; \
 	else \
 	  echo "$(1): running"; \
-	  rm -f $(STAMPS)/$(1) && $(5) && echo $$key > $(STAMPS)/$(1); \
+	  start=$$(date +%s); \
+	  rm -f $(STAMPS)/$(1) && $(5) && echo $$key > $(STAMPS)/$(1) && \
+	  echo $$(( $$(date +%s) - start )) > $(REPORT_DIR)/$(1).seconds; \
 	fi
 endef
 
 HASH := \#
 config_section = awk '/^$(HASH) [A-Z]+$$/ { section = $$2 } section == "$(1)"' flow/config.mk
 
-.PHONY: all flow synth floorplan place cts route final model signoff clean
+.PHONY: all flow synth floorplan place cts grt route final equiv early model signoff clean
 
 all: flow
 
+# The flow fails on router violations, overflow, negative slack that
+# signoff/pending does not list, unconstrained endpoints, constraints that
+# match nothing, unplaced or illegal cells, open supplies and unrouted nets.
 flow: route
+	python3 flow/check_flow.py $(REPORT_DIR) $(FLOW_LOGS) $(FLOW_REPORTS) signoff/pending
 
 synth:
 	$(call staged,synth,echo $(TOP) LANES=$(LANES); $(SYNTH_VERSION),$(RTL_FILES) tools/synth.tcl $(SYNTH_SDC),$(NETLIST),$(SYNTH_RUN))
 
 floorplan: synth
-	$(call staged,floorplan,$(PNR_VERSION); $(call config_section,DESIGN); $(call config_section,FLOORPLAN),$(NETLIST) $(FLOW_SDC) tools/tools.mk flow/rc.tcl flow/dont_use.tcl flow/floorplan.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl,$(FLOW_RESULTS)/2_floorplan.odb,$(FLOOR_RUN))
+	$(call staged,floorplan,$(PNR_VERSION); $(call config_section,DESIGN); $(call config_section,FLOORPLAN),$(NETLIST) $(FLOW_SDC) tools/tools.mk flow/rc.tcl flow/dont_use.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl,$(FLOW_RESULTS)/2_floorplan.odb,$(FLOOR_RUN))
 
 place: floorplan
-	$(call staged,place,$(call config_section,PLACE),$(STAMPS)/floorplan flow/report_stage.tcl flow/picture.tcl,$(FLOW_RESULTS)/3_place.odb,$(PLACE_RUN) && $(call STAGE_REPORT,3_place,3_place) && $(PICTURE_RUN))
+	$(call staged,place,$(call config_section,PLACE),$(STAMPS)/floorplan flow/scan_stitch.tcl flow/scan_lockup.sdc flow/report_stage.tcl flow/picture.tcl,$(FLOW_RESULTS)/3_place.odb,$(PLACE_RUN) && $(call STAGE_REPORT,3_place,3_place) && $(PICTURE_RUN))
 
 cts: place
-	$(call staged,cts,$(call config_section,CTS),$(STAMPS)/place flow/cts.tcl flow/cts_repair.tcl,$(FLOW_RESULTS)/4_cts.odb,$(CTS_RUN) && $(call STAGE_REPORT,4_cts,4_cts))
+	$(call staged,cts,$(call config_section,CTS),$(STAMPS)/place flow/cts.tcl flow/cts_repair.tcl flow/scan_lockup.sdc,$(FLOW_RESULTS)/4_cts.odb,$(CTS_RUN) && $(call STAGE_REPORT,4_cts,4_cts))
 
-route: cts
-	$(call staged,route,$(call config_section,ROUTE),$(STAMPS)/cts,$(FLOW_RESULTS)/5_route.odb,$(ROUTE_RUN))
+grt: cts
+	$(call staged,grt,$(call config_section,ROUTE),$(STAMPS)/cts,$(FLOW_RESULTS)/5_1_grt.odb,$(GRT_RUN) && $(call STAGE_REPORT,5_1_grt,5_1_grt))
+
+route: grt
+	$(call staged,route,$(call config_section,ROUTE),$(STAMPS)/grt,$(FLOW_RESULTS)/5_route.odb,$(ROUTE_RUN) && $(call STAGE_REPORT,5_route,5_route) && $(ROUTE_PICTURE_RUN))
 
 final: route
 	$(call staged,final,$(call config_section,FINAL),$(STAMPS)/route,$(FLOW_RESULTS)/6_final.gds,$(FINAL_RUN))
 
 # PICTURES
 # OpenROAD draws the DEF that the stage report writes.
-PICTURE_RUN = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) \
-  LAYOUT_DEF=$(REPORT_DIR)/3_place.def LAYOUT_IMAGE=$(BUILD)/place.png \
-  openroad -no_splash -exit flow/picture.tcl > $(REPORT_DIR)/picture.log 2>&1
+picture = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) \
+  LAYOUT_DEF=$(REPORT_DIR)/$(1).def LAYOUT_IMAGE=$(BUILD)/$(2).png \
+  openroad -no_splash -exit flow/picture.tcl > $(REPORT_DIR)/picture_$(2).log 2>&1
+PICTURE_RUN = $(call picture,3_place,place)
+ROUTE_PICTURE_RUN = $(call picture,5_route,route)
+
+# EQUIVALENCE
+# The last netlist of the flow, written by the routed stage's report,
+# against the RTL.
+equiv: route
+	$(EQUIV_RUN)
+
+# EARLY SIGN-OFF
+# Constraints and taps on the placed design, read from the DEF that the
+# placement report writes.
+early: place
+	signoff run signoff/$(TOP).toml --early $(CURDIR)/$(REPORT_DIR)/3_place.def --out $(BUILD)/signoff/early
 
 # PROTOCOL MODELS
 model:
@@ -78,4 +102,4 @@ signoff: final
 	$(SIGNOFF_CHECKS)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(REPORT_DIR) $(STAMPS) $(BUILD)/place.png
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(REPORT_DIR) $(STAMPS) $(BUILD)/place.png $(BUILD)/route.png $(BUILD)/equiv

@@ -12,30 +12,24 @@ export SDC_FILE = $(FLOW_SDC)
 export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
 
-# The clock gate and clock OR wrappers name RVT cells, so those RVT views come
-# along. Everything else in them is barred.
-RVT_SS = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
-  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz
-RVT_FF = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib \
-  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120.lib.gz
-
 MACROS = fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64
 MACRO_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
-export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
-  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_LIBS = $(MACRO_LIBS)
-export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 export GDS_ALLOW_EMPTY = fake.*
 
 # The macros have a typical view only, so it serves both corners.
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RVT_SS) $(MACRO_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RVT_FF) $(MACRO_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
 # DFFHQx4 and the other flops without a scan twin stay barred in repair too.
-# The platform sets this list after this file, hence the override.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
-  DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* *_ASAP7_75t_R DFF*_ASAP7_75t_SL
+# The tree builder may copy the small clock gate next to its registers, so
+# only the larger gates are barred. The platform sets this list after this
+# file, hence the override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* \
+  ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* \
+  DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL
 
 export LAYER_PARASITICS_FILE = $(FLOW_ROOT)/rc.tcl
 export MIN_ROUTING_LAYER = M2
@@ -63,23 +57,28 @@ export MACRO_ROWS_HALO_Y = 2
 export REMOVE_ABC_BUFFERS = 1
 
 # PLACE
+# The chains are stitched by location once the first global placement has
+# put the flops in place. The pins are placed by the floorplan, so the
+# placement without pins is skipped and the timing-driven placement is the
+# first.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # CTS
-# Timing repair runs in the hook, after the SRAM clock pins have joined the
-# register tree and the constraints have been read against the built tree.
+# Timing repair runs in the hook, after the constraints have been read
+# against the built tree.
 export PRE_CTS_TCL = $(FLOW_ROOT)/cts.tcl
 export POST_CTS_TCL = $(FLOW_ROOT)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # Skew is bounded, since the tree builder otherwise spends it on timing. The
 # root and trunk take SLVT buffers to keep the insertion delay under 380 ps
 # across the die; the leaves stay LVT.
-export CTS_ARGS = -max_skew 40 \
+export CTS_ARGS = -max_skew 40 -clone_clock_gates \
   -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
   -root_buf BUFx24_ASAP7_75t_SL -tree_buf BUFx24_ASAP7_75t_SL
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 5
 
 # ROUTE
 

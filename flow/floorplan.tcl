@@ -1,3 +1,7 @@
+# SCAN FLOPS
+# Every flop takes its scan twin before the die is sized from the cell area.
+source [file dirname [info script]]/scan_swap.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -1,7 +1,7 @@
 set platform $::env(PLATFORM_DIR)
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach lef {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a asap7sc7p5t_28_R_1x_220121a
+foreach lef {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a
              fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64} {
   read_lef $platform/lef/$lef.lef
 }
