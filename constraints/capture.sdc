@@ -1,0 +1,25 @@
+set constraint_dir [file dirname [info script]]
+
+source $constraint_dir/clocks_func.tcl
+
+# MODE
+# At-speed capture: each clock controller gives two pulses of its port clock
+# after the fall of scan_en, and the tester holds scan_clk low meanwhile.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_clk]
+
+source $constraint_dir/ports_drive.tcl
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+source $constraint_dir/ports_link.tcl
+source $constraint_dir/ports_crossbar.tcl
+source $constraint_dir/ports_events.tcl
+source $constraint_dir/ports_ring.tcl
+
+# EXCEPTIONS
+source $constraint_dir/resets.tcl
+source $constraint_dir/crossings.tcl
+
+source $constraint_dir/derates.tcl
