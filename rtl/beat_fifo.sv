@@ -1,5 +1,7 @@
 // Two-clock beat FIFO of 64 x 512 bits with its core-side output register.
-module beat_fifo (
+module beat_fifo
+  import buteo_pkg::*;
+(
   input  logic         clk_link,
   input  logic         clk_core,
   input  logic         rst,
@@ -17,7 +19,10 @@ module beat_fifo (
   output logic         fifo_valid,
   output logic [511:0] fifo_data,
   input  logic         fifo_take,
-  output logic         link_up
+  output logic         link_up,
+
+  input  logic [255:0] draining_kept,   // drain bits that outlast this cycle's release
+  output logic [3:0]   fifo_draining    // drain bit of each L0 slot's flow, NAKs of the last two cycles aside
 );
 
   // Bit 1 tells the link side that the core side waits for a flush, bit 0
@@ -196,5 +201,47 @@ module beat_fifo (
   end
 
   assign fifo_valid = head_valid;
+
+  // DRAIN BITS
+  // The flows of the next L0 beat are looked up one cycle ahead, so dispatch reads their
+  // drain bits from a register. Each source of the next beat is looked up on its own and
+  // fifo_take picks at the end, which keeps the macro output to the lookup alone. The
+  // lookup selects by the low flow bits within groups of 16 first, then among the groups.
+  function automatic logic drain_of(input logic [FLOW_W-1:0] flow, input logic [255:0] drain);
+    logic [15:0] group;
+    for (int h = 0; h < 16; h++) begin
+      group[h] = drain[16 * h + int'(flow[3:0])];
+    end
+    return group[flow[7:4]];
+  endfunction
+
+  logic [SLOTS-1:0] read_drain;
+  logic [SLOTS-1:0] skid_drain;
+  logic [SLOTS-1:0] head_drain;
+  logic             use_read;
+  logic             use_skid;
+
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++) begin
+      read_drain[k] = drain_of(read_beat[SLOT_W * k + FLOW_LSB +: FLOW_W], draining_kept);
+      skid_drain[k] = drain_of(skid1_data[SLOT_W * k + FLOW_LSB +: FLOW_W], draining_kept);
+      head_drain[k] = drain_of(fifo_data[SLOT_W * k + FLOW_LSB +: FLOW_W], draining_kept);
+    end
+  end
+
+  assign use_skid = take && skid1_valid;
+  assign use_read = take ? !skid1_valid : (!head_valid && read_pending);
+
+  always_ff @(posedge clk_core) begin
+    if (rst) begin
+      fifo_draining <= '0;
+    end else if (use_read) begin
+      fifo_draining <= read_drain;
+    end else if (use_skid) begin
+      fifo_draining <= skid_drain;
+    end else begin
+      fifo_draining <= head_drain;
+    end
+  end
 
 endmodule

@@ -111,6 +111,8 @@ module buteo_rte
   logic [511:0] fifo_data;
   logic         fifo_take;
   logic         link_up;
+  logic [3:0]   fifo_draining;
+  logic [255:0] draining_kept;
 
   ingress u_ingress (
     .clk           (link_clk),
@@ -145,7 +147,9 @@ module buteo_rte
     .fifo_valid    (fifo_valid),
     .fifo_data     (fifo_data),
     .fifo_take     (fifo_take),
-    .link_up       (link_up)
+    .link_up       (link_up),
+    .draining_kept (draining_kept),
+    .fifo_draining (fifo_draining)
   );
 
   // SCANNER
@@ -201,7 +205,6 @@ module buteo_rte
   logic                    rs_valid;
   logic [127:0]            rs_head;
   logic                    rs_take;
-  logic [255:0]            draining;
   logic                    nak_pin_valid;
   logic [7:0]              nak_pin_flow;
   logic                    queue_high;
@@ -219,8 +222,10 @@ module buteo_rte
     .test_en      (scan_en),
     .fifo_valid   (fifo_valid),
     .fifo_data    (fifo_data),
+    .fifo_draining(fifo_draining),
     .fifo_take    (fifo_take),
     .enable       (enable),
+    .health_ready (health_ready),
     .scan_req     (scan_req),
     .scan_dest    (scan_dest),
     .scan_grant   (scan_grant),
@@ -234,7 +239,6 @@ module buteo_rte
     .rs_valid     (rs_valid),
     .rs_head      (rs_head),
     .rs_take      (rs_take),
-    .draining     (draining),
     .nak_pin_valid(nak_pin_valid),
     .nak_pin_flow (nak_pin_flow),
     .queue_high   (queue_high),
@@ -290,7 +294,7 @@ module buteo_rte
     .rs_valid     (rs_valid),
     .rs_head      (rs_head),
     .rs_take      (rs_take),
-    .draining     (draining),
+    .draining_kept(draining_kept),
     .nak_pin_valid(nak_pin_valid),
     .nak_pin_flow (nak_pin_flow),
     .queue_high   (queue_high),

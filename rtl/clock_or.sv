@@ -5,7 +5,7 @@ module clock_or (
   output logic clk_out
 );
 
-  OR2x2_ASAP7_75t_R u_or (
+  OR2x2_ASAP7_75t_L u_or (
     .A(clk_a),
     .B(clk_b),
     .Y(clk_out)

@@ -10,9 +10,11 @@ module dispatch
 
   input  logic                 fifo_valid,
   input  logic [BEAT_W-1:0]    fifo_data,
+  input  logic [SLOTS-1:0]     fifo_draining,    // drain bit of each L0 slot's flow, looked up a cycle ahead
   output logic                 fifo_take,
 
   input  logic                 enable,
+  input  logic                 health_ready,     // health clear after reset finished
 
   input  logic                 scan_req,
   input  logic [DEST_W-1:0]    scan_dest,
@@ -29,8 +31,7 @@ module dispatch
   input  logic                 rs_valid,
   input  logic [SLOT_W-1:0]    rs_head,
   output logic                 rs_take,
-  input  logic [255:0]         draining,
-  input  logic                 nak_pin_valid,    // NAK in the replay pin register, not yet in draining
+  input  logic                 nak_pin_valid,    // NAK in the replay pin register, not yet in the drain bits
   input  logic [FLOW_W-1:0]    nak_pin_flow,
   input  logic                 queue_high,
 
@@ -46,17 +47,33 @@ module dispatch
   localparam int SCAN_SETTLE = 2;
 
   // SLOT FIELDS
+  // The drain bits from the FIFO were looked up before the NAK of the last cycle reached
+  // them, so that NAK is kept here and compared like the one in the pin register.
   logic [SLOTS-1:0][SLOT_W-1:0] slot_data;
   logic [SLOTS-1:0]             slot_head;
   logic [SLOTS-1:0]             slot_drain;
+  logic                         last_nak_valid;
+  logic [FLOW_W-1:0]            last_nak_flow;
 
   assign slot_data = fifo_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_nak_valid <= 1'b0;
+    end else begin
+      last_nak_valid <= nak_pin_valid;
+    end
+    last_nak_flow <= nak_pin_flow;
+  end
 
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
       slot_head[k] = slot_data[k][HEAD_BIT];
-      slot_drain[k] = draining[slot_data[k][FLOW_LSB +: FLOW_W]];
+      slot_drain[k] = fifo_draining[k];
       if (nak_pin_valid && nak_pin_flow == slot_data[k][FLOW_LSB +: FLOW_W]) begin
+        slot_drain[k] = 1'b1;
+      end
+      if (last_nak_valid && last_nak_flow == slot_data[k][FLOW_LSB +: FLOW_W]) begin
         slot_drain[k] = 1'b1;
       end
     end
@@ -105,6 +122,7 @@ module dispatch
   // DECISION
   logic             beat_open;
   logic             beat_want;
+  logic             beat_ready;
   logic             beat_blocked;
   logic             beat_go;
   logic             empty_take;
@@ -117,11 +135,6 @@ module dispatch
   logic             scan_ok;
   logic             scan_ready;
   logic             scan_go;
-  logic [LANES-1:0] lookup_mask;
-  logic [LANES-1:0] idle_mask;
-  logic [LANES-1:0] scan_mask;
-  logic [LANES-1:0] resend_lane;
-  logic [LANES-1:0] scan_lane;
   logic [3:0]       resend_age;
   logic [3:0]       scan_age;
   logic [3:0]       table_age;
@@ -131,7 +144,9 @@ module dispatch
   // Work that has waited 15 cycles holds the beat back, so it is placed by its 16th cycle of waiting.
   assign hold = resend_age == 4'(AGE_LIMIT - 1) || scan_age == 4'(AGE_LIMIT - 1) || table_age == 4'(AGE_LIMIT - 1);
 
-  assign beat_open = fifo_valid && enable && !queue_high;
+  // Heads and resends wait for the health clear after a core reset, so that no
+  // lookup reads a health bit from before the reset.
+  assign beat_open = fifo_valid && enable && health_ready && !queue_high;
   assign beat_want = beat_open && |lane_head;
   assign beat_blocked = |(lane_head & lane_drain);
   assign empty_take = beat_open && !low_heads && !high_heads;
@@ -141,39 +156,53 @@ module dispatch
   assign table_ready = table_req && write_ok;
   assign table_go = table_ready && (hold || !beat_want);
 
-  assign beat_go = beat_want && credit_ok && !beat_blocked && !hold && !table_go;
+  assign beat_ready = beat_want && credit_ok && !hold && !table_go;
+  assign beat_go = beat_ready && !beat_blocked;
 
-  assign lookup_mask = beat_go ? lane_head : '0;
-  assign idle_mask = table_go ? '0 : ~lookup_mask;
-
-  always_comb begin
-    resend_lane = '0;
-    for (int i = LANES - 1; i >= 0; i--) begin
-      if (idle_mask[i]) begin
-        resend_lane = '0;
-        resend_lane[i] = 1'b1;
-      end
-    end
-  end
-
-  assign resend_ready = rs_valid && credit_ok;
-  assign resend_go = resend_ready && |idle_mask;
-
-  assign scan_mask = resend_go ? idle_mask & ~resend_lane : idle_mask;
-
-  always_comb begin
-    scan_lane = '0;
-    for (int i = 0; i < LANES; i++) begin
-      if (scan_mask[i]) begin
-        scan_lane = '0;
-        scan_lane[i] = 1'b1;
-      end
-    end
-  end
-
+  assign resend_ready = rs_valid && credit_ok && health_ready;
   assign scan_ok = write_settle == '0 && !(table_req && table_write);
   assign scan_ready = scan_req && scan_ok;
-  assign scan_go = scan_ready && |scan_mask;
+
+  // FILL PLANS
+  // The drain check of the L0 heads settles last, so the idle lanes are filled for both
+  // outcomes (plan 1: the beat goes) and beat_go picks one plan at the end.
+  logic [1:0]            plan_resend;
+  logic [1:0]            plan_scan;
+  logic [1:0][LANES-1:0] plan_resend_lane;
+  logic [1:0][LANES-1:0] plan_scan_lane;
+
+  always_comb begin
+    logic [LANES-1:0] lookup;
+    logic [LANES-1:0] idle;
+    logic [LANES-1:0] scan_mask;
+
+    for (int g = 0; g < 2; g++) begin
+      lookup = g == 1 ? lane_head : '0;
+      idle = table_go ? '0 : ~lookup;
+
+      plan_resend_lane[g] = '0;
+      for (int i = LANES - 1; i >= 0; i--) begin
+        if (idle[i]) begin
+          plan_resend_lane[g] = '0;
+          plan_resend_lane[g][i] = 1'b1;
+        end
+      end
+      plan_resend[g] = resend_ready && |idle;
+
+      scan_mask = plan_resend[g] ? idle & ~plan_resend_lane[g] : idle;
+      plan_scan_lane[g] = '0;
+      for (int i = 0; i < LANES; i++) begin
+        if (scan_mask[i]) begin
+          plan_scan_lane[g] = '0;
+          plan_scan_lane[g][i] = 1'b1;
+        end
+      end
+      plan_scan[g] = scan_ready && |scan_mask;
+    end
+  end
+
+  assign resend_go = beat_go ? plan_resend[1] : plan_resend[0];
+  assign scan_go = beat_go ? plan_scan[1] : plan_scan[0];
 
   assign fifo_take = empty_take || (beat_go && last_half);
   assign table_grant = table_go;
@@ -241,32 +270,43 @@ module dispatch
   end
 
   // LANE INPUT REGISTERS
-  lane_op_t [LANES-1:0] op_next;
-  logic [LANES-1:0]     op_load;
-  logic [LANES-1:0]     op_clk;
+  lane_op_t [1:0][LANES-1:0] plan_op;
+  logic [1:0][LANES-1:0]     plan_load;
+  lane_op_t [LANES-1:0]      op_next;
+  logic [LANES-1:0]          op_load;
+  logic [LANES-1:0]          op_clk;
+
+  always_comb begin
+    for (int g = 0; g < 2; g++) begin
+      for (int i = 0; i < LANES; i++) begin
+        plan_op[g][i].op = OP_NONE;
+        plan_op[g][i].upper = 1'b0;
+        plan_op[g][i].dest = scan_dest;
+        plan_op[g][i].data = rs_head;
+        if (table_go) begin
+          plan_op[g][i].op = table_write ? OP_WRITE : OP_READ;
+          plan_op[g][i].upper = table_upper;
+          plan_op[g][i].dest = table_dest;
+          plan_op[g][i].data = table_data;
+        end else if (g == 1 && lane_head[i]) begin
+          plan_op[g][i].op = OP_LOOKUP;
+          plan_op[g][i].dest = lane_slot[i][DEST_LSB +: DEST_W];
+          plan_op[g][i].data = lane_slot[i];
+        end else if (plan_resend[g] && plan_resend_lane[g][i]) begin
+          plan_op[g][i].op = OP_RESEND;
+          plan_op[g][i].dest = rs_head[DEST_LSB +: DEST_W];
+        end else if (plan_scan[g] && plan_scan_lane[g][i]) begin
+          plan_op[g][i].op = OP_SCAN;
+        end
+        plan_load[g][i] = plan_op[g][i].op != OP_NONE;
+      end
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      op_next[i].op = OP_NONE;
-      op_next[i].upper = 1'b0;
-      op_next[i].dest = scan_dest;
-      op_next[i].data = rs_head;
-      if (table_go) begin
-        op_next[i].op = table_write ? OP_WRITE : OP_READ;
-        op_next[i].upper = table_upper;
-        op_next[i].dest = table_dest;
-        op_next[i].data = table_data;
-      end else if (lookup_mask[i]) begin
-        op_next[i].op = OP_LOOKUP;
-        op_next[i].dest = lane_slot[i][DEST_LSB +: DEST_W];
-        op_next[i].data = lane_slot[i];
-      end else if (resend_go && resend_lane[i]) begin
-        op_next[i].op = OP_RESEND;
-        op_next[i].dest = rs_head[DEST_LSB +: DEST_W];
-      end else if (scan_go && scan_lane[i]) begin
-        op_next[i].op = OP_SCAN;
-      end
-      op_load[i] = op_next[i].op != OP_NONE;
+      op_next[i] = beat_go ? plan_op[1][i] : plan_op[0][i];
+      op_load[i] = beat_go ? plan_load[1][i] : plan_load[0][i];
     end
   end
 

@@ -119,8 +119,11 @@ module egress
   assign head_data = buffered ? entry_data[read_ptr[PTR_W-1:0]] : l7_data;
 
   // Beats without a head keep their place, so retire_count stays in issue order.
+  logic head_go;
+
+  assign head_go = head_valid && !head_empty;
   assign skip = head_valid && head_empty;
-  assign load = head_valid && !head_empty && (!out_valid || out_ready);
+  assign load = head_go && (!out_valid || out_ready);
   assign transfer = out_valid && out_ready;
 
   for (genvar j = 0; j < ENTRIES; j++) begin : g_entry
@@ -161,19 +164,30 @@ module egress
   end
 
   // OUTPUT REGISTER
+  // out_ready comes straight from the pin into the gate enables, so the next beat loads at
+  // the edge that takes this one. One leaf gate per 32 bits sits beside its flops, so its
+  // clock arrives close to theirs and the enable keeps the whole port budget.
+  localparam int GATE_W = 32;
+  localparam int GATES = DATA_W / GATE_W;
+
   logic [DATA_W-1:0] out_slots;
-  logic              out_clk;
+  logic [GATES-1:0]  out_clk;
 
-  // out_ready comes straight from the pin into the gate enable, so the next beat loads at the edge that takes this one.
-  clock_gate u_out_gate (
-    .clk      (clk),
-    .enable   (load),
-    .test_en  (test_en),
-    .gated_clk(out_clk)
-  );
+  for (genvar g = 0; g < GATES; g++) begin : g_out
+    clock_gate u_gate (
+      .clk      (clk),
+      .enable   (load),
+      .test_en  (test_en),
+      .gated_clk(out_clk[g])
+    );
 
-  always_ff @(posedge out_clk) begin
-    out_slots <= head_data;
+    logic [GATE_W-1:0] data_q;
+
+    always_ff @(posedge out_clk[g]) begin
+      data_q <= head_data[GATE_W * g +: GATE_W];
+    end
+
+    assign out_slots[GATE_W * g +: GATE_W] = data_q;
   end
 
   always_ff @(posedge clk) begin
@@ -188,22 +202,72 @@ module egress
 
   // CREDITS
   // A transfer and the skip of an empty beat behind it can retire two beats in one cycle.
+  // Every count a cycle can give is formed from the registers, and the late selects
+  // (skip, beat_issue, then out_ready) pick one at the end.
   logic [3:0] credit_count;
-  logic [3:0] credit_next;
-  logic [1:0] retire;
+  logic [3:0] credit_less;
+  logic [3:0] credit_more;
+  logic [3:0] credit_more2;
+  logic [3:0] credit_stay;
+  logic [3:0] credit_sent;
+  logic       credit_stay_ok;
+  logic       credit_sent_ok;
+  logic [5:0] retire_more;
+  logic [5:0] retire_more2;
+  logic [5:0] retire_stay;
+  logic [5:0] retire_sent;
 
-  assign retire = 2'(transfer) + 2'(skip);
-  assign credit_next = credit_count - 4'(beat_issue) + 4'(retire);
+  assign credit_less = credit_count - 4'd1;
+  assign credit_more = credit_count + 4'd1;
+  assign credit_more2 = credit_count + 4'd2;
+
+  always_comb begin
+    case ({skip, beat_issue})
+      2'b00: begin
+        credit_stay = credit_count;
+        credit_stay_ok = credit_count != '0;
+        credit_sent = credit_more;
+        credit_sent_ok = credit_more != '0;
+      end
+      2'b01: begin
+        credit_stay = credit_less;
+        credit_stay_ok = credit_less != '0;
+        credit_sent = credit_count;
+        credit_sent_ok = credit_count != '0;
+      end
+      2'b10: begin
+        credit_stay = credit_more;
+        credit_stay_ok = credit_more != '0;
+        credit_sent = credit_more2;
+        credit_sent_ok = credit_more2 != '0;
+      end
+      default: begin
+        credit_stay = credit_count;
+        credit_stay_ok = credit_count != '0;
+        credit_sent = credit_more;
+        credit_sent_ok = credit_more != '0;
+      end
+    endcase
+  end
+
+  assign retire_more = retire_count + 6'd1;
+  assign retire_more2 = retire_count + 6'd2;
+  assign retire_stay = skip ? retire_more : retire_count;
+  assign retire_sent = skip ? retire_more2 : retire_more;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       credit_count <= 4'(CREDITS);
       credit_ok <= 1'b1;
       retire_count <= '0;
+    end else if (transfer) begin
+      credit_count <= credit_sent;
+      credit_ok <= credit_sent_ok;
+      retire_count <= retire_sent;
     end else begin
-      credit_count <= credit_next;
-      credit_ok <= credit_next != '0;
-      retire_count <= retire_count + 6'(retire);
+      credit_count <= credit_stay;
+      credit_ok <= credit_stay_ok;
+      retire_count <= retire_stay;
     end
   end
 

@@ -623,8 +623,17 @@ module lane
   // CHECKS
   // The parity bits count route writes, so a lookup that takes a route write's health bits
   // can be shown to have been dispatched after that write.
+  // The checks start after the first reset, because flops power up at random.
+  logic checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && checks_armed === 1'b1) begin
       assert (!(own_valid && health_write.valid))
         else $error("lane %0d: route write health bits and a scanner health write in one cycle", LANE);
       assert (!(health_write_enable && l2_health_read && health_write_addr == l2_dest[9:4]))

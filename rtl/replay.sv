@@ -15,7 +15,7 @@ module replay
   output logic [SLOT_W-1:0]  rs_head,
   input  logic               rs_take,
 
-  output logic [255:0]       draining,
+  output logic [255:0]       draining_kept,  // drain bits that outlast this cycle's release, NAK pin aside
   output logic               nak_pin_valid,
   output logic [FLOW_W-1:0]  nak_pin_flow,
   output logic               queue_high,
@@ -188,13 +188,12 @@ module replay
   logic [255:0]      flow_drain;
   logic [255:0][1:0] flow_stage;
 
-  assign draining = flow_drain;
-
   // MARKER READ
   // The marker word is read while the NAK is in the pin register and written one cycle later.
   // A read of the word being written in the same cycle is undefined, so the merged word is forwarded instead.
   logic              mark_valid;
   logic [FLOW_W-1:0] mark_flow;
+  logic              mark_upper;     // word half of the flow, kept apart from mark_flow to spare its fan-out
   logic [7:0]        mark_pos;
   logic              mark_queued;    // the flow's previous newest NAK was still in the queue
   logic              mark_forward;   // the word was written in the cycle of its read
@@ -203,7 +202,6 @@ module replay
   logic [63:0]       word_in;
   logic [63:0]       word_out;
   logic [63:0]       word_mask;
-  logic [7:0]        old_pos;
   logic              word_clk;
 
   sram_regfile #(
@@ -228,18 +226,18 @@ module replay
       mark_valid <= pin_valid;
     end
     mark_flow <= pin_flow;
+    mark_upper <= pin_flow[0];
     mark_pos <= tail;
     mark_queued <= flow_drain[pin_flow] && flow_stage[pin_flow] == QUEUED;
     mark_forward <= mark_valid && mark_flow[7:1] == pin_flow[7:1];
   end
 
   assign word_in = mark_forward ? mark_word : mark_rdata;
-  assign old_pos = mark_flow[0] ? word_in[39:32] : word_in[7:0];
 
   always_comb begin
     word_out = word_in;
     word_mask = '0;
-    if (mark_flow[0]) begin
+    if (mark_upper) begin
       word_out[63:32] = {24'd0, mark_pos};
       word_mask[63:32] = '1;
     end else begin
@@ -259,18 +257,52 @@ module replay
     mark_word <= word_out;
   end
 
+  // OLD POSITION
+  // The macro's read data only reaches registers. The previous newest flag of the flow is
+  // cleared one cycle after the marker write, and takes are screened by flow until then.
+  logic              late_valid;
+  logic [FLOW_W-1:0] late_flow;
+  logic              late_queued;
+  logic [7:0]        old_pos;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      late_valid <= 1'b0;
+    end else begin
+      late_valid <= mark_valid;
+    end
+    late_flow <= mark_flow;
+    late_queued <= mark_queued;
+    old_pos <= mark_upper ? word_in[39:32] : word_in[7:0];
+  end
+
   // NEWEST FLAGS
-  // One flag per queue entry marks the newest NAK of its flow.
+  // One flag per queue entry marks the newest NAK of its flow. A NAK in the marker or
+  // old-position stage is newer than any entry that can be taken, so a take of its flow
+  // is never the newest, whether or not the older flag has been cleared yet.
   logic [QUEUE-1:0] newest;
   logic             clear_now;
   logic [6:0]       clear_index;
   logic             take_newest;
   logic [FLOW_W-1:0] take_flow;
+  logic             take_superseded;
 
-  assign clear_now = mark_valid && mark_queued && 8'(old_pos - head) < occupancy;
+  assign clear_now = late_valid && late_queued && 8'(old_pos - head) < occupancy;
   assign clear_index = old_pos[6:0];
   assign take_flow = rs_head[FLOW_LSB +: FLOW_W];
-  assign take_newest = rs_take && newest[head[6:0]] && !(clear_now && clear_index == head[6:0]);
+
+  // Each prefetched head is screened on its own, so the take only picks a bit.
+  logic [FETCH-1:0] prefetch_superseded;
+
+  always_comb begin
+    for (int j = 0; j < FETCH; j++) begin
+      prefetch_superseded[j] = (mark_valid && mark_flow == prefetch_data[j][FLOW_LSB +: FLOW_W])
+                            || (late_valid && late_flow == prefetch_data[j][FLOW_LSB +: FLOW_W]);
+    end
+  end
+
+  assign take_superseded = prefetch_superseded[prefetch_read];
+  assign take_newest = rs_take && newest[head[6:0]] && !take_superseded;
 
   always_ff @(posedge clk) begin
     if (clear_now) begin
@@ -327,28 +359,52 @@ module replay
 
   // NAK HOLD TICKS
   // A tick every NAK_HOLD cycles with nak_ready high, so two ticks span at least NAK_HOLD of them.
+  // The tick is registered from the next nak_ready and timer values, because it fans out
+  // to every flow's drain bit ahead of the lookup for dispatch.
   logic [5:0] hold_timer;
+  logic       hold_last;      // timer at NAK_HOLD - 1
+  logic       hold_last_next;
   logic       tick;
 
-  assign tick = nak_ready && hold_timer == 6'(NAK_HOLD - 1);
+  assign hold_last_next = nak_ready ? hold_timer == 6'(NAK_HOLD - 2) : hold_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       hold_timer <= '0;
-    end else if (nak_ready) begin
-      hold_timer <= hold_timer + 6'd1;
+      hold_last <= 1'b0;
+      tick <= 1'b0;
+    end else begin
+      if (nak_ready) begin
+        hold_timer <= hold_timer + 6'd1;
+      end
+      hold_last <= hold_last_next;
+      tick <= claimed < 9'(QUEUE) && hold_last_next;
     end
   end
 
   // DRAIN STATE
+  // The drain bits follow the NAK pin and the tick alone, so the next cycle's bits can be
+  // looked up ahead for dispatch. This drops nothing from the stage order below, because a
+  // take of the newest resend comes only in QUEUED and a flight-out only in FLIGHT.
+  logic [255:0] draining_next;
+
+  always_comb begin
+    for (int f = 0; f < 256; f++) begin
+      draining_kept[f] = flow_drain[f] && !(tick && flow_stage[f] == HOLD2);
+      draining_next[f] = !rst && (draining_kept[f] || (pin_valid && pin_flow == 8'(f)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flow_drain <= draining_next;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      flow_drain <= '0;
       flow_stage <= '0;
     end else begin
       for (int f = 0; f < 256; f++) begin
         if (pin_valid && pin_flow == 8'(f)) begin
-          flow_drain[f] <= 1'b1;
           flow_stage[f] <= QUEUED;
         end else if (take_newest && take_flow == 8'(f)) begin
           flow_stage[f] <= FLIGHT;
@@ -357,10 +413,19 @@ module replay
         end else if (tick && flow_stage[f] == HOLD1) begin
           flow_stage[f] <= HOLD2;
         end else if (tick && flow_stage[f] == HOLD2) begin
-          flow_drain[f] <= 1'b0;
           flow_stage[f] <= QUEUED;
         end
       end
+    end
+  end
+
+  // CHECKS
+  always @(posedge clk) begin
+    if (!rst) begin
+      assert (!take_newest || (flow_drain[take_flow] && flow_stage[take_flow] == QUEUED))
+        else $error("replay: newest resend of flow %0d taken outside its QUEUED stage", take_flow);
+      assert (!flight_out || (flow_drain[out_flow] && flow_stage[out_flow] == FLIGHT))
+        else $error("replay: newest resend of flow %0d out outside its FLIGHT stage", out_flow);
     end
   end
 

@@ -278,8 +278,17 @@ module scanner
 
   assign oldest_dest = position - 10'(outstanding) + 10'(clear_written);
 
+  // The checks start after the first reset, because flops power up at random.
+  logic checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && checks_armed === 1'b1) begin
       assert (!scan_grant || scan_req)
         else $error("scanner: scan grant without a request");
       assert ((lane_scan_valid & (lane_scan_valid - 1'b1)) == '0)
