@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# Runs the continuous-integration checks in order and prints a closing count.
+set -u
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-8}
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: PASS ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+# SIGN-OFF FUNCTION CHECKS
+step function signoff run signoff/buteo_rte.toml --only lock,design,bench,mutants -j "$THREADS" --out build/signoff/ci_function
+
+# OWN CHECKS ON BAD INPUTS
+step check_cases bash tests/run_check_cases.sh
+
+# FLOW THROUGH DETAILED ROUTING
+step flow make flow THREADS="$THREADS"
+step early make early THREADS="$THREADS"
+step floorplan make check-floorplan THREADS="$THREADS"
+step equiv make equiv THREADS="$THREADS"
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
