@@ -674,7 +674,20 @@ module buteo_rte_tb;
 
   // SCOREBOARD: NAKS AND EVENTS
   function automatic void schedule_nak(logic [127:0] slot, int delay);
-    planned_nak item = new();
+    planned_nak item;
+    int tag = int'(slot[115:84]);
+
+    // One NAK per transfer. A copy already offered or accepted is left alone, and a copy
+    // already planned keeps one NAK at the earlier due cycle.
+    if (nak_current != null && nak_current.data === slot) return;
+    if (by_tag.exists(tag) && by_tag[tag].pending != null && by_tag[tag].pending.data === slot) return;
+    foreach (nak_plan[i])
+      if (nak_plan[i].data === slot) begin
+        if (nak_cycles + delay < nak_plan[i].due) nak_plan[i].due = nak_cycles + delay;
+        return;
+      end
+
+    item = new();
     item.data = slot;
     item.due = nak_cycles + delay;
     item.head_left = nak_cycles;
