@@ -38,7 +38,7 @@ endef
 HASH := \#
 config_section = awk '/^$(HASH) [A-Z]+$$/ { section = $$2 } section == "$(1)"' flow/config.mk
 
-.PHONY: all flow synth floorplan place cts grt route final equiv early model signoff clean
+.PHONY: all flow synth floorplan place cts grt route final equiv early model signoff check-floorplan ci clean
 
 all: flow
 
@@ -52,7 +52,7 @@ synth:
 	$(call staged,synth,echo $(TOP) LANES=$(LANES); $(SYNTH_VERSION),$(RTL_FILES) tools/synth.tcl $(SYNTH_SDC),$(NETLIST),$(SYNTH_RUN))
 
 floorplan: synth
-	$(call staged,floorplan,$(PNR_VERSION); $(call config_section,DESIGN); $(call config_section,FLOORPLAN),$(NETLIST) $(FLOW_SDC) tools/tools.mk flow/rc.tcl flow/dont_use.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl,$(FLOW_RESULTS)/2_floorplan.odb,$(FLOOR_RUN))
+	$(call staged,floorplan,$(PNR_VERSION); $(call config_section,DESIGN); $(call config_section,FLOORPLAN),$(NETLIST) $(FLOW_SDC) tools/tools.mk flow/rc.tcl flow/dont_use.tcl flow/floorplan.tcl flow/channels.tcl flow/ties.tcl flow/scan_swap.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl,$(FLOW_RESULTS)/2_floorplan.odb,$(FLOOR_RUN))
 
 place: floorplan
 	$(call staged,place,$(call config_section,PLACE),$(STAMPS)/floorplan flow/scan_stitch.tcl flow/scan_lockup.sdc flow/report_stage.tcl flow/picture.tcl,$(FLOW_RESULTS)/3_place.odb,$(PLACE_RUN) && $(call STAGE_REPORT,3_place,3_place) && $(PICTURE_RUN))
@@ -61,7 +61,7 @@ cts: place
 	$(call staged,cts,$(call config_section,CTS),$(STAMPS)/place flow/cts.tcl flow/cts_repair.tcl flow/scan_lockup.sdc,$(FLOW_RESULTS)/4_cts.odb,$(CTS_RUN) && $(call STAGE_REPORT,4_cts,4_cts))
 
 grt: cts
-	$(call staged,grt,$(call config_section,ROUTE),$(STAMPS)/cts,$(FLOW_RESULTS)/5_1_grt.odb,$(GRT_RUN) && $(call STAGE_REPORT,5_1_grt,5_1_grt))
+	$(call staged,grt,$(call config_section,ROUTE),$(STAMPS)/cts flow/global_route.tcl,$(FLOW_RESULTS)/5_1_grt.odb,$(GRT_RUN) && $(call STAGE_REPORT,5_1_grt,5_1_grt))
 
 route: grt
 	$(call staged,route,$(call config_section,ROUTE),$(STAMPS)/grt,$(FLOW_RESULTS)/5_route.odb,$(ROUTE_RUN) && $(call STAGE_REPORT,5_route,5_route) && $(ROUTE_PICTURE_RUN))
@@ -88,6 +88,15 @@ equiv: route
 # placement report writes.
 early: place
 	signoff run signoff/$(TOP).toml --early $(CURDIR)/$(REPORT_DIR)/3_place.def --out $(BUILD)/signoff/early
+
+# FLOORPLAN AND SCAN TARGETS
+# The placed design and the flow's settings against the plan.
+check-floorplan: place
+	./scripts/check_floorplan.py --def $(REPORT_DIR)/3_place.def --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef --config flow/config.mk --scan-report $(FLOW_REPORTS)/scan_chains.rpt
+
+# CONTINUOUS INTEGRATION
+ci:
+	THREADS=$(THREADS) bash scripts/ci.sh
 
 # PROTOCOL MODELS
 model:

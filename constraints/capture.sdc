@@ -17,6 +17,7 @@ source $constraint_dir/ports_link.tcl
 source $constraint_dir/ports_crossbar.tcl
 source $constraint_dir/ports_events.tcl
 source $constraint_dir/ports_ring.tcl
+source $constraint_dir/ports_scan_test.tcl
 
 # EXCEPTIONS
 source $constraint_dir/resets.tcl

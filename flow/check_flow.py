@@ -10,7 +10,29 @@ STAGES = ["3_place", "4_cts", "5_1_grt", "5_route"]
 DESIGN = "buteo_rte"
 
 # Timer messages of a constraint that names nothing or does nothing
-UNMATCHED = re.compile(r"\[WARNING (STA-036[0-9]|STA-047[0-9]|STA-3294)\]")
+UNMATCHED = re.compile(r"\[WARNING STA-0*(349|35[0-9]|36[0-9]|47[0-9]|3294)\]")
+
+# Congestion table of the global router, and its note on edges over capacity
+OVERFLOW_TOTAL = re.compile(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$")
+OVERFLOW_NOTE = re.compile(r"\[INFO GRT-9010\] \d+ gcell edges exceed the adjusted capacity by (\d+) tracks")
+
+# Violations that the detailed router leaves at its end
+ROUTER_TOTAL = re.compile(r"Total (?:number of )?violations\s*[:=]?\s*(\d+)")
+
+
+class Report:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def check(self, name, ok, text):
+        self.passed += bool(ok)
+        self.failed += not ok
+        print(f"{'PASS' if ok else 'FAIL'}  {name}: {text}")
+
+    def finish(self):
+        print(f"{self.passed} passed, {self.failed} failed")
+        sys.exit(1 if self.failed or not self.passed else 0)
 
 
 def figures(reports, stage):
@@ -25,17 +47,35 @@ def figures(reports, stage):
     return values
 
 
-def read_int(path, pattern):
-    """Last integer captured by the pattern in a file, or None."""
+def last_match(path, patterns):
+    """Integer of the last line that one of the patterns matches, or None."""
     if not os.path.exists(path):
         return None
     found = None
     with open(path, errors="replace") as handle:
         for line in handle:
-            match = re.search(pattern, line)
-            if match:
-                found = int(match.group(1))
+            for pattern in patterns:
+                match = pattern.search(line)
+                if match:
+                    found = int(match.group(1))
     return found
+
+
+def router_violations(logs, flow_reports):
+    # The report of the last iteration holds one block per marker. Without
+    # it the count comes from the router's log.
+    report = os.path.join(flow_reports, "5_route_drc.rpt")
+    if os.path.exists(report):
+        with open(report, errors="replace") as handle:
+            return sum(1 for line in handle if line.startswith("violation type"))
+    return last_match(os.path.join(logs, "5_2_route.log"), [ROUTER_TOTAL])
+
+
+def number(value):
+    try:
+        return float(value)
+    except (TypeError, ValueError):
+        return None
 
 
 def main():
@@ -43,22 +83,19 @@ def main():
         sys.exit("usage: check_flow.py REPORTS FLOW_LOGS FLOW_REPORTS PENDING")
     reports, logs, flow_reports, pending_file = sys.argv[1:]
 
-    overflow = read_int(os.path.join(logs, "5_1_grt.log"), r"^Total\s+\S+\s+\S+\s+\S+\s+(\d+)")
-    violations = read_int(os.path.join(logs, "5_2_route.log"), r"Total (?:number of )?violations\s*[:=]?\s*(\d+)")
-    drc_report = os.path.join(flow_reports, "5_route_drc.rpt")
-    if os.path.exists(drc_report):
-        with open(drc_report, errors="replace") as handle:
-            violations = sum(1 for line in handle if line.startswith("violation type"))
+    overflow = last_match(os.path.join(logs, "5_1_grt.log"), [OVERFLOW_TOTAL, OVERFLOW_NOTE])
+    violations = router_violations(logs, flow_reports)
 
     # STAGE TABLE
     columns = ["stage", "setup_wns", "setup_tns", "hold_wns", "hold_tns", "overflow", "drc",
                "cell_area", "util_pct", "cells", "runtime_s"]
+    stage_of_run = {"3_place": "place", "4_cts": "cts", "5_1_grt": "grt", "5_route": "route"}
     rows = []
     for stage in STAGES:
         values = figures(reports, stage)
         if values is None:
             continue
-        seconds_file = os.path.join(reports, stage + ".seconds")
+        seconds_file = os.path.join(reports, stage_of_run[stage] + ".seconds")
         runtime = open(seconds_file).read().strip() if os.path.exists(seconds_file) else "-"
         rows.append([stage, values.get("setup_wns_ps", "-"), values.get("setup_tns_ps", "-"),
                      values.get("hold_wns_ps", "-"), values.get("hold_tns_ps", "-"),
@@ -70,15 +107,16 @@ def main():
     table = "\n".join("  ".join(str(cell).rjust(width) for cell, width in zip(row, widths))
                       for row in [columns] + rows)
     print(table)
-    with open(os.path.join(reports, "stages.txt"), "w") as handle:
-        handle.write(table + "\n")
+    if os.path.isdir(reports):
+        with open(os.path.join(reports, "stages.txt"), "w") as handle:
+            handle.write(table + "\n")
 
     # CHECKS
-    failures = []
+    report = Report()
     final = figures(reports, "5_route")
-    if final is None:
-        failures.append("no report of the routed stage (5_route.figures)")
-        final = {}
+    report.check("routed_report", final is not None,
+                 "5_route.figures found" if final is not None else "no report of the routed stage (5_route.figures)")
+    final = final or {}
 
     pending = set()
     if os.path.exists(pending_file):
@@ -89,55 +127,53 @@ def main():
     slack_pending = f"{DESIGN}:slack" in pending
 
     for check in ("setup", "hold"):
-        value = final.get(f"{check}_wns_ps")
+        value = number(final.get(f"{check}_wns_ps"))
         if value is None:
-            failures.append(f"no {check} slack in the routed report")
-        elif float(value) < 0 and not slack_pending:
-            failures.append(f"{check} slack {value} ps, and {DESIGN}:slack is not pending")
-        elif float(value) < 0:
-            print(f"note: {check} slack {value} ps, accepted while {DESIGN}:slack is pending")
+            report.check(f"{check}_slack", False, "no slack in the routed report")
+        elif value < 0 and not slack_pending:
+            report.check(f"{check}_slack", False, f"{value} ps, and {DESIGN}:slack is not pending")
+        elif value < 0:
+            report.check(f"{check}_slack", True, f"{value} ps, accepted while {DESIGN}:slack is pending")
+        else:
+            report.check(f"{check}_slack", True, f"{value} ps")
 
     if violations is None:
-        failures.append("no router violation count found")
-    elif violations > 0:
-        failures.append(f"{violations} router violations")
+        report.check("router_violations", False, "no violation count of the detailed router found")
+    else:
+        report.check("router_violations", violations == 0, f"{violations} (limit 0)")
     if overflow is None:
-        failures.append("no global route overflow found")
-    elif overflow > 0:
-        failures.append(f"global route overflow {overflow}")
+        report.check("overflow", False, "no congestion table of the global router found")
+    else:
+        report.check("overflow", overflow == 0, f"{overflow} tracks (limit 0)")
 
-    for name, what in (("unconstrained_endpoints", "unconstrained endpoints"),
-                       ("unconnected_supply_pins", "unconnected supply pins"),
-                       ("unrouted_nets", "unrouted nets"),
-                       ("unplaced_instances", "unplaced instances")):
+    for name in ("unconstrained_endpoints", "unconnected_supply_pins", "unrouted_nets",
+                 "unplaced_instances", "illegal_macros"):
         value = final.get(name)
-        if value is None:
-            failures.append(f"no count of {what}")
-        elif int(value) > 0:
-            failures.append(f"{value} {what}")
-    if final.get("placement_legal") != "1":
-        failures.append("placement is not legal (check_placement)")
+        if value is None or not value.isdigit():
+            report.check(name, False, "no count in the routed report")
+        else:
+            report.check(name, int(value) == 0, f"{value} (limit 0)")
+    legal = final.get("placement_legal")
+    report.check("placement_legal", legal == "1", "check_placement is clean" if legal == "1" else "check_placement failed")
 
-    # Macros are checked in place by the floorplan script, which stops the
-    # flow on one that is outside the core, off the row grid or overlapping.
+    # The floorplan script stops the flow on a macro outside the core, off the
+    # row grid or overlapping another, and prints its summary only after that.
     floorplan_log = os.path.join(logs, "2_1_floorplan.log")
-    if not os.path.exists(floorplan_log) or "Floorplan: " not in open(floorplan_log, errors="replace").read():
-        failures.append("no floorplan check of the macros")
+    checked = os.path.exists(floorplan_log) and re.search(
+        r"^Floorplan: \d+ lanes", open(floorplan_log, errors="replace").read(), re.MULTILINE)
+    report.check("macro_floorplan", bool(checked),
+                 "macros checked by the floorplan" if checked else "no floorplan check of the macros")
 
     unmatched = []
-    for log in sorted(glob.glob(os.path.join(logs, "[345]_*.log"))):
+    for log in sorted(glob.glob(os.path.join(logs, "[345]_*.log")) + glob.glob(os.path.join(reports, "[345]_*.log"))):
         with open(log, errors="replace") as handle:
             for line in handle:
                 if UNMATCHED.search(line):
                     unmatched.append(f"{os.path.basename(log)}: {line.strip()[:160]}")
-    if unmatched:
-        failures.append(f"{len(unmatched)} constraints that match nothing, first: {unmatched[0]}")
+    report.check("unmatched_constraints", not unmatched,
+                 f"{len(unmatched)}, first: {unmatched[0]}" if unmatched else "0 (limit 0)")
 
-    for failure in failures:
-        print("FAIL", failure)
-    if failures:
-        sys.exit(1)
-    print("flow check passed")
+    report.finish()
 
 
 if __name__ == "__main__":

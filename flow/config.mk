@@ -51,6 +51,13 @@ export PDN_TCL = $(FLOW_ROOT)/pdn.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
+# The macros are placed by the floorplan script, so the macro placer only
+# draws soft blockages of its halo around them. The platform's 10 um halo
+# kept cells off 5.6 um around every macro and packed the logic into 85 %
+# of the rows that were left, which overflowed global routing at the south
+# edge. The row halo above is the only keep-out.
+export MACRO_PLACE_HALO = 0 0
+
 # Synthesis has sized the netlist for its clock. Sizing again before any
 # placement only grows the cells that set the die, so the step just removes
 # synthesis buffers and leaves repair to timing-driven placement.
@@ -81,5 +88,6 @@ export CTS_ARGS = -max_skew 40 -clone_clock_gates \
 export HOLD_SLACK_MARGIN = 5
 
 # ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/global_route.tcl
 
 # FINAL

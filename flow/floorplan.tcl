@@ -302,3 +302,6 @@ puts [format "Floorplan: %d lanes, tiles %.1f x %.1f um, tier channel %.1f um, g
   $lanes $tile_width $tile_height $tier_channel $gap $spine_width $spine_x $south_height \
   [expr {$replay_in_spine ? "in the spine" : "in the south band"}]]
 
+
+source [file dirname [info script]]/channels.tcl
+source [file dirname [info script]]/ties.tcl

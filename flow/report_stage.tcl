@@ -106,14 +106,31 @@ if {[llength [get_cells -quiet clkbuf*]] > 0} {
 
 # CONSTRAINTS
 check_setup -verbose -unconstrained_endpoints
+# A clock pin that its clock reaches but that drives no arc, such as a
+# register file's write clock or a clock gate's input behind a disabled arc,
+# is a path end of the timer without a check. It only serves as the
+# reference of the checks on its data pins, so it is listed apart and not
+# counted as unconstrained.
 set unconstrained [open $out.unconstrained.rpt w]
 set ends [find_timing_paths -unconstrained -path_delay max -group_path_count 1000000 \
   -endpoint_path_count 1 -slack_min -1e30 -slack_max -1e29]
+set figure(unconstrained_endpoints) 0
+set figure(clock_pin_ends) 0
 foreach end $ends {
-  puts $unconstrained [get_full_name [get_property $end endpoint]]
+  set pin [get_property $end endpoint]
+  set clocks {}
+  foreach clock [get_property $pin clocks] {
+    lappend clocks [get_name $clock]
+  }
+  if {[get_property $pin is_clock] && [llength $clocks] > 0} {
+    puts $unconstrained "[get_full_name $pin] clock pin without arcs, reached by [join [lsort -unique $clocks] {, }]"
+    incr figure(clock_pin_ends)
+  } else {
+    puts $unconstrained "[get_full_name $pin] unconstrained"
+    incr figure(unconstrained_endpoints)
+  }
 }
 close $unconstrained
-set figure(unconstrained_endpoints) [llength $ends]
 
 # AREA AND THRESHOLD MIX
 report_design_area > $out.area.rpt
@@ -191,6 +208,37 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set figure(unplaced_instances) $unplaced
 set figure(unconnected_supply_pins) $open_supplies
+
+# Macros must stay fixed inside the core and clear of one another
+set macros {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    lappend macros $inst
+  }
+}
+set illegal_macros 0
+foreach inst $macros {
+  set box [$inst getBBox]
+  set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] &&
+                    [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
+  set overlap 0
+  foreach other $macros {
+    if {$other eq $inst} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      set overlap 1
+      break
+    }
+  }
+  if {!$inside || $overlap || [$inst getPlacementStatus] ne "FIRM" && ![$inst isFixed]} {
+    puts "Illegal macro: [$inst getName] inside $inside overlap $overlap status [$inst getPlacementStatus]"
+    incr illegal_macros
+  }
+}
+set figure(illegal_macros) $illegal_macros
 if {$routed} {
   set unrouted 0
   foreach net [[ord::get_db_block] getNets] {

@@ -370,17 +370,24 @@ def check_scan(report, path, no_scan):
         else:
             report.fail("scan_chains", reason)
         return
+    # The stitching report opens with a table of chains under a header line
+    # that starts with 'chain length', one row 'NAME LENGTH DOMAINS ...' each,
+    # ended by a blank line.
     chains = {}
     with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            text = line.split("#", 1)[0].strip()
-            if not text:
-                continue
-            match = re.match(r"^chain\s+(\S+)\s+(\d+)$", text)
-            if not match or match.group(1) in chains:
-                report.fail("scan_chains", f"{path} line {number} is not 'chain NAME LENGTH' of a new chain: {text}")
-                return
-            chains[match.group(1)] = int(match.group(2))
+        lines = handle.read().split("\n")
+    if not lines or not re.match(r"^chain\s+length\b", lines[0].strip()):
+        report.fail("scan_chains", f"{path} line 1 is not the chain table's header: {lines[0] if lines else ''}")
+        return
+    for number, line in enumerate(lines[1:], 2):
+        text = line.strip()
+        if not text:
+            break
+        match = re.match(r"^(\d+)\s+(\d+)\s+(\S+)\s+(\d+)\s+\S+\s+/\s+\S+$", text)
+        if not match or match.group(1) in chains:
+            report.fail("scan_chains", f"{path} line {number} is not a row 'NAME LENGTH DOMAINS LOCKUPS FIRST / LAST' of a new chain: {text}")
+            return
+        chains[match.group(1)] = int(match.group(2))
     if not chains:
         report.fail("scan_chains", f"{path} lists no chain")
         return
@@ -397,7 +404,7 @@ def main(report):
     layout.add_argument("--def", dest="def_file")
     parser.add_argument("--lef", nargs="+", action="extend", default=[], help="technology LEF first")
     parser.add_argument("--config", help="flow settings (flow/config.mk)")
-    parser.add_argument("--scan-report", help="chain report, one line 'chain NAME LENGTH' per chain")
+    parser.add_argument("--scan-report", help="the stitching report's chain table")
     parser.add_argument("--no-scan", action="store_true", help="show the scan items as skipped while scan is not stitched")
     parser.add_argument("--netlist", help="netlist whose macro instances must all be in the layout")
     parser.add_argument("--lanes", type=int, default=4)

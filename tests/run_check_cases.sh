@@ -109,5 +109,38 @@ else
   failed=$((failed + 1))
 fi
 
+# FLOW CHECK
+# Each bad case is the good run with one file replaced, or removed where the
+# replacement is "-".
+# flow_check NAME [FILE_IN_BAD DESTINATION]...
+flow_check() {
+  local name=$1
+  shift
+  local run=$work/flow_$name
+  rm -rf "$run"
+  cp -r "$cases/check_flow/good" "$run"
+  while [ $# -gt 0 ]; do
+    if [ "$1" = - ]; then
+      rm -f "$run/$2"
+    else
+      cp "$cases/check_flow/bad/$1" "$run/$2"
+    fi
+    shift 2
+  done
+  python3 "$root/flow/check_flow.py" "$run/reports" "$run/logs" "$run/flow_reports" "$run/pending"
+}
+
+expect flow_good pass flow_check good
+expect flow_drc_marker router_violations flow_check drc 5_route_drc.rpt flow_reports/5_route_drc.rpt
+expect flow_overflow overflow flow_check overflow 5_1_grt.log logs/5_1_grt.log
+expect flow_unconstrained unconstrained_endpoints flow_check unconstrained unconstrained.figures reports/5_route.figures
+expect flow_unmatched unmatched_constraints flow_check unmatched 4_1_cts.log logs/4_1_cts.log
+expect flow_illegal_macro illegal_macros flow_check macro macro.figures reports/5_route.figures
+expect flow_unrouted unrouted_nets flow_check unrouted unrouted.figures reports/5_route.figures
+expect flow_open_supply unconnected_supply_pins flow_check supply supply.figures reports/5_route.figures
+expect flow_slack setup_slack flow_check slack setup.figures reports/5_route.figures
+expect flow_slack_pending pass flow_check slack_pending setup.figures reports/5_route.figures pending_slack pending
+expect flow_no_route_report routed_report flow_check no_report - reports/5_route.figures
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

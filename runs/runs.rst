@@ -1,0 +1,92 @@
+Runs
+====
+
+Every run is LANES = 4 at 709 ps. Setup is at SS with the 5% derates, hold at
+FF. Placement, tree and global-route figures use estimated parasitics from the
+flow's own reports (``build/reports/STAGE.figures``); no run has extracted
+parasitics yet. DRC is the router's own count. A dash means the stage was not
+reached or the figure was not taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Cells
+     - Record
+   * - synth-1
+     - synthesis
+     - -14 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 8,659
+     - 52,211
+     - `first synthesis <synth_1.rst>`_
+   * - place-1
+     - placement
+     - -75.5
+     - -22,619
+     - -
+     - -
+     - -
+     - 8,659 + repair
+     - 52,211
+     - `first placement <place_1.rst>`_
+   * - cts-1
+     - clock tree
+     - -104
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 68,940 (16,729 hold buffers)
+     - `first placement <place_1.rst>`_
+   * - place-2
+     - placement, scan stitched
+     - -100.5 (10 ends)
+     - -355.6
+     - -14.8 (ideal clocks)
+     - -
+     - -
+     - 10,634
+     - 61,501
+     - `RTL timing and scan <place_2.rst>`_
+   * - cts-2
+     - clock tree
+     - -69.4
+     - -4,620.7
+     - -36.1
+     - -
+     - -
+     - 12,596
+     - 80,020
+     - `RTL timing and scan <place_2.rst>`_
+   * - grt-2
+     - global route
+     - -56.0
+     - -5,690.9
+     - -4.1
+     - 0
+     - -
+     - 13,627
+     - 91,977
+     - `first routing <route_1.rst>`_
+   * - route-2
+     - detailed route
+     - -
+     - -
+     - -
+     - 0
+     - 462
+     - 13,627
+     - 91,977
+     - `first routing <route_1.rst>`_
