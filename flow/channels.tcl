@@ -37,3 +37,13 @@ foreach south $below {
   }
 }
 puts [format "Channels: %d soft blockages of %.0f um2 between the south band and the route macros" $blockages $area]
+
+# SPINE FOOT
+# The spine's wires fan out into the south band at its foot, where the wide
+# AND-OR cells had gathered at up to 80 % density and the router was left
+# with shorts and cut spacing faults. Global placement there is held to
+# 50 %.
+set foot [odb::dbBlockage_create $block [expr {round($spine_x * $dbu)}] [expr {round($core_lly * $dbu)}] \
+  [expr {round(($spine_x + $spine_width) * $dbu)}] $channel_top]
+$foot setMaxDensity 50
+puts [format "Channels: spine foot %.1f to %.1f um held to 50 %% density" $spine_x [expr {$spine_x + $spine_width}]]

@@ -72,6 +72,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_DETAIL_PLACE_TCL = $(FLOW_ROOT)/detail_place.tcl
 
 # CTS
 # Timing repair runs in the hook, after the constraints have been read

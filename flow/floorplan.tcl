@@ -246,18 +246,25 @@ for {set slot 0} {$slot < 4} {incr slot} {
   lappend occupied [list [expr {$x - $halo_x}] [expr {$x + $small_pair_width + $halo_x}]]
 }
 
+# The replay macros carry their M4 supply stripes 24 nm from the pin ends. With
+# its pins on an M5 track, the east macro took vias on the pins whose M4 ends
+# shorted those stripes, so it stands half an M5 pitch off the track grid (four
+# sites east) and its pins are reached along M4, as the mirrored one's are.
+set replay_offset [expr {[pair_offset $small_width $small_channel] + 4 * $site_width}]
+set replay_width [expr {$replay_offset + $small_width}]
 if {$replay_in_spine} {
-  set replay_x [snap_up [expr {$spine_x + ($spine_width - $small_pair_width) / 2.0}] $x_step]
+  set replay_x [snap_up [expr {$spine_x + ($spine_width - $replay_width) / 2.0}] $x_step]
   set flow_x [snap_up [expr {$spine_x + ($spine_width - $small_width) / 2.0}] $x_step]
   set flow_y [snap_up [expr {$south_y + $replay_height + 2.0 * $halo_y}] $y_step]
-  lappend occupied [list [expr {$replay_x - $halo_x}] [expr {$replay_x + $small_pair_width + $halo_x}]]
+  lappend occupied [list [expr {$replay_x - $halo_x}] [expr {$replay_x + $replay_width + $halo_x}]]
 } else {
-  set replay_x [snap_down [expr {$core_urx - $small_pair_width - 4.0}] $x_step]
+  set replay_x [snap_down [expr {$core_urx - $replay_width - 4.0}] $x_step]
   set flow_x [snap_down [expr {$replay_x - 2.0 * $halo_x - $small_width - 4.0}] $x_step]
   set flow_y $south_y
   lappend occupied [list [expr {$flow_x - $halo_x}] $core_urx]
 }
-place_pair [lindex $replay 0] [lindex $replay 1] $replay_x $south_y $small_width $small_channel
+place_fixed [lindex $replay 0] $replay_x $south_y MY
+place_fixed [lindex $replay 1] [expr {$replay_x + $replay_offset}] $south_y R0
 place_fixed [lindex $flow_state 0] $flow_x $flow_y MY
 
 # A health macro that meets another south macro moves west of it.
