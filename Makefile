@@ -92,7 +92,7 @@ early: place
 # FLOORPLAN AND SCAN TARGETS
 # The placed design and the flow's settings against the plan.
 check-floorplan: place
-	./scripts/check_floorplan.py --def $(REPORT_DIR)/3_place.def --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef --config flow/config.mk --scan-report $(FLOW_REPORTS)/scan_chains.rpt
+	CHECK_PENDING=signoff/pending ./scripts/check_floorplan.py --def $(REPORT_DIR)/3_place.def --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef --config flow/config.mk --scan-report $(FLOW_REPORTS)/scan_chains.rpt
 
 # CONTINUOUS INTEGRATION
 ci:

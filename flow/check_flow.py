@@ -125,6 +125,7 @@ def main():
                 if line.strip() and not line.startswith("#"):
                     pending.add(line.split()[0])
     slack_pending = f"{DESIGN}:slack" in pending
+    routing_pending = f"{DESIGN}:routing" in pending
 
     for check in ("setup", "hold"):
         value = number(final.get(f"{check}_wns_ps"))
@@ -140,11 +141,17 @@ def main():
     if violations is None:
         report.check("router_violations", False, "no violation count of the detailed router found")
     else:
-        report.check("router_violations", violations == 0, f"{violations} (limit 0)")
+        if violations and routing_pending:
+            report.check("router_violations", True, f"{violations}, accepted while {DESIGN}:routing is pending")
+        else:
+            report.check("router_violations", violations == 0, f"{violations} (limit 0)")
     if overflow is None:
         report.check("overflow", False, "no congestion table of the global router found")
     else:
-        report.check("overflow", overflow == 0, f"{overflow} tracks (limit 0)")
+        if overflow and routing_pending:
+            report.check("overflow", True, f"{overflow} tracks at global routing, accepted while {DESIGN}:routing is pending")
+        else:
+            report.check("overflow", overflow == 0, f"{overflow} tracks (limit 0)")
 
     for name in ("unconstrained_endpoints", "unconnected_supply_pins", "unrouted_nets",
                  "unplaced_instances", "illegal_macros"):

@@ -10,19 +10,44 @@ class CheckFailed(Exception):
 
 # RESULT LINES
 class Report:
-    def __init__(self):
+    """Items listed in the pending file (CHECK_PENDING) as CHECK.ITEM print as
+    OPEN while they fail; a listed item that passes fails, so no row goes stale."""
+
+    def __init__(self, check=None):
         self.passed = 0
         self.failed = 0
+        self.open = 0
+        self.check = check
+        self.pending = set()
+        path = os.environ.get("CHECK_PENDING")
+        if check and path:
+            with open(path) as handle:
+                for line in handle:
+                    words = line.split()
+                    if words and not words[0].startswith("#") and words[0].startswith(check + "."):
+                        self.pending.add(words[0][len(check) + 1:])
+        self.seen = set()
 
-    def item(self, name, ok, figure, limit):
+    def _verdict(self, name, ok, text):
+        self.seen.add(name)
+        if name in self.pending:
+            if ok:
+                self.failed += 1
+                print(f"FAIL  {name}: {text}; listed as pending although it passes: remove the row")
+            else:
+                self.open += 1
+                print(f"OPEN  {name}: {text}")
+            return ok
         self.passed += bool(ok)
         self.failed += not ok
-        print(f"{'PASS' if ok else 'FAIL'}  {name}: {figure} (limit {limit})")
+        print(f"{'PASS' if ok else 'FAIL'}  {name}: {text}")
         return ok
 
+    def item(self, name, ok, figure, limit):
+        return self._verdict(name, ok, f"{figure} (limit {limit})")
+
     def fail(self, name, reason):
-        self.failed += 1
-        print(f"FAIL  {name}: {reason}")
+        self._verdict(name, False, reason)
 
     def skip(self, name, reason):
         print(f"SKIP  {name}: {reason}")
@@ -31,13 +56,16 @@ class Report:
         print(f"      {name}: {figure}")
 
     def finish(self):
-        print(f"{self.passed} passed, {self.failed} failed")
+        for name in sorted(self.pending - self.seen):
+            self.failed += 1
+            print(f"FAIL  {name}: listed as pending but not checked")
+        opened = f", {self.open} open" if self.open else ""
+        print(f"{self.passed} passed, {self.failed} failed{opened}")
         sys.stdout.flush()
         # openroad -python can lose a SystemExit code, so leave hard.
         os._exit(1 if self.failed or not self.passed else 0)
 
 
-# LAYOUT
 def load_block(odb_path=None, def_path=None, lef_paths=()):
     # A DEF or database that the reader rejects aborts the whole process, so
     # read it once in a child first and fail the check if the child dies.

@@ -450,7 +450,7 @@ def main(report):
 
 
 if __name__ == "__main__":
-    report = Report()
+    report = Report("floorplan")
     try:
         main(report)
     except Exception as error:

@@ -30,12 +30,12 @@ step function signoff run signoff/buteo_rte.toml --only lock,design,bench,mutant
 step check_cases bash tests/run_check_cases.sh
 
 # FLOW THROUGH DETAILED ROUTING
-# Detailed routing does not close yet (signoff/pending, routing): the flow runs
-# through global routing, as far as it goes.
-step flow make grt THREADS="$THREADS"
+step flow make flow THREADS="$THREADS"
 step early make early THREADS="$THREADS"
 step floorplan make check-floorplan THREADS="$THREADS"
-# Equivalence needs the routed netlist: open until detailed routing closes.
+
+# The equivalence run of the routed netlist has not been made yet, so it is
+# left out here and listed as open in signoff/pending (equiv).
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

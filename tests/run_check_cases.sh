@@ -19,7 +19,7 @@ expect() {
   "$@" > "$work/out" 2>&1
   local status=$?
   local summary
-  summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$work/out" | tail -1)
+  summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed(, [0-9]+ open)?$' "$work/out" | tail -1)
   if [ "$want" = pass ]; then
     if [ $status -eq 0 ] && [ -n "$summary" ] && ! grep -q '^FAIL' "$work/out"; then
       echo "ok    $name: passes ($summary)"
@@ -56,6 +56,8 @@ expect floorplan_nak_order pins_out_before_nak floorplan bad_nak_order.def
 expect floorplan_orientation macro_orientation floorplan bad_orientation.def
 expect floorplan_spacing macro_spacing floorplan bad_spacing.def
 expect floorplan_macro_count macro_count floorplan bad_macro_count.def
+expect floorplan_pending_stale macro_spacing env CHECK_PENDING="$cases/floorplan/pending_stale" bash -c '"$0" "$@"' "$scripts/check_floorplan.py" --def "$cases/floorplan/good.def" --lef "$cases/floorplan/tiny.lef" --lanes 1 --config "$cases/floorplan/config.mk" --scan-report "$cases/floorplan/chains.txt"
+expect floorplan_pending_open pass env CHECK_PENDING="$cases/floorplan/pending_spacing" bash -c '"$0" "$@"' "$scripts/check_floorplan.py" --def "$cases/floorplan/bad_spacing.def" --lef "$cases/floorplan/tiny.lef" --lanes 1 --config "$cases/floorplan/config.mk" --scan-report "$cases/floorplan/chains.txt"
 expect floorplan_four_lanes macro_count floorplan good.def --lanes 4
 expect floorplan_layer routing_top_layer floorplan bad_layer.def
 expect floorplan_config_layer flow_max_routing_layer floorplan good.def --config "$cases/floorplan/config_m8.mk"
@@ -140,6 +142,7 @@ expect flow_unrouted unrouted_nets flow_check unrouted unrouted.figures reports/
 expect flow_open_supply unconnected_supply_pins flow_check supply supply.figures reports/5_route.figures
 expect flow_slack setup_slack flow_check slack setup.figures reports/5_route.figures
 expect flow_slack_pending pass flow_check slack_pending setup.figures reports/5_route.figures pending_slack pending
+expect flow_drc_pending pass flow_check drc_pending 5_route_drc.rpt flow_reports/5_route_drc.rpt pending_routing pending
 expect flow_no_route_report routed_report flow_check no_report - reports/5_route.figures
 
 echo "$passed passed, $failed failed"
