@@ -85,8 +85,18 @@ reached or the figure was not taken.
      - -
      - -
      - -
-     - 0
+     - 4
      - 462
      - 13,627
      - 91,977
+     - `first routing <route_1.rst>`_
+   * - route-3
+     - GDS
+     - +76.4
+     - 0
+     - -25.6
+     - 1 to 11
+     - 3
+     - 13,238
+     - 88,368
      - `first routing <route_1.rst>`_
