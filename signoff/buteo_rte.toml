@@ -53,6 +53,18 @@ modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
+# The scan ports carry nothing in func and capture, where scan_en is 0. They
+# take the budgets of their neighbours on the core clock there.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "capture"]
+input_ns = [0.0, 0.285]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "capture"]
+output_ns = [0.0, 0.355]
+
 # MACROS
 
 [[macro]]
