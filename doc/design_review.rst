@@ -25,7 +25,7 @@ plan, with its fix now in the plan or in Buteo-RTE interface.
        buffer read pointer directly (333 ps at SS). Only the credit to
        dispatch is registered.
      - workload, random
-     - planned
+     - passing (bench workload, random)
    * - R2
      - After an ``out_ready`` stall with the FIFO full, eight credits cover
        only eight beats of a loop of about ten cycles, so the egress falls to
@@ -34,7 +34,7 @@ plan, with its fix now in the plan or in Buteo-RTE interface.
      - Buffer depth derived from the credit loop in the plan (10 entries,
        5,120 flops), and carried in the cell estimate.
      - workload (lookup rate after a stall)
-     - planned
+     - passing (bench workload)
    * - R3
      - At two lanes and full link rate the FIFO never empties. No scan read
        issues, events never retire, ``evt_ready`` stays low, and NAKs fill
@@ -44,7 +44,7 @@ plan, with its fix now in the plan or in Buteo-RTE interface.
      - An age counter per kind of waiting work. After 16 cycles the FIFO beat
        is held back one cycle, which bounds a scan pass at 16,384 cycles.
      - saturate
-     - planned
+     - passing (bench saturate)
    * - R4
      - A ring write gives a destination already passed by the scan a stack
        through a failed hop, with its health bit set. Once the event retires,
@@ -54,7 +54,7 @@ plan, with its fix now in the plan or in Buteo-RTE interface.
        holding register. Its new stacks are compared with the pending events
        and their health bits written from the result.
      - events
-     - planned
+     - passing (bench events)
    * - R5
      - The clock controllers' synchronizer and pulse counter run on the port
        clock. On a chain they lose bits in shift, and a capture gives 0, 1 or
@@ -63,7 +63,7 @@ plan, with its fix now in the plan or in Buteo-RTE interface.
      - The controllers' flops stay off the chains. The counter is cleared
        while the synchronized ``scan_en`` is high.
      - controller bench, scan shift simulation on the final netlist
-     - planned
+     - controller bench passes on the RTL; chain flush on the netlist not run
    * - R6
      - A reset of one side of the ring handshake clears its toggle while the
        other keeps its value. A ring reset then starts an access that no
@@ -73,7 +73,7 @@ plan, with its fix now in the plan or in Buteo-RTE interface.
        from the other's synchronized toggle, and an access in flight is
        dropped.
      - reset_core, reset_ring, ring
-     - planned
+     - passing (bench reset runs)
    * - R7
      - A link reset clears the write pointer in the same edge that launches
        the peer reset. The two cross on separate synchronizers, so the core
@@ -82,7 +82,7 @@ plan, with its fix now in the plan or in Buteo-RTE interface.
      - The flush is a handshake. The other side stops and acknowledges before
        both pointers are reset. The minimum reset lengths follow from it.
      - reset_link, reset_core, reset_all
-     - planned
+     - passing (bench reset runs)
    * - R8
      - A ready taken from fullness alone accepts a second transfer while the
        first still sits in the pin register, and that transfer finds no
@@ -91,7 +91,7 @@ plan, with its fix now in the plan or in Buteo-RTE interface.
      - Each ready counts the transfers already accepted into pin registers
        and later stages.
      - backtoback
-     - planned
+     - passing (bench backtoback)
    * - R9
      - At two lanes the core is about 330 x 165 um, too low for two tiers of
        84 um macros. At three lanes the south band is about 17 um, too shallow
@@ -101,7 +101,7 @@ plan, with its fix now in the plan or in Buteo-RTE interface.
        macros at two lanes, FIFO and replay macros in the north band at
        three) and stops before placement when it does not fit.
      - floorplan run at the chosen ``LANES``, floorplan check in CI
-     - planned
+     - four lanes checked by the floorplan check; two and three lanes not run
    * - R10
      - L4 as first planned needs about 656 ps with clock-to-output, setup,
        derate and uncertainty, before the event-table wires from the spine,
@@ -110,7 +110,7 @@ plan, with its fix now in the plan or in Buteo-RTE interface.
      - The per-hop equality moves into L3 after the bank select, against a
        copy of the event table in each lane.
      - placed timing at SS, L3 and L4 paths in the run record
-     - planned
+     - met at placement (run place-1)
    * - R11
      - The farthest sinks lie about 435 um from the clock pins with no buffer
        sites over the macros. A conventional tree gives 370 to 405 ps against
@@ -120,7 +120,7 @@ plan, with its fix now in the plan or in Buteo-RTE interface.
        SLVT buffers, 100 branches and leaves, 30 reserve), checked at SS with
        the derate.
      - insertion and skew check on the routed layout in every mode
-     - planned
+     - open: 413 to 435 ps at SS (runs cts-2, grt-2)
    * - C1
      - A flow stops draining while a NAK of one of its earlier heads can
        still arrive, so new heads of the flow overtake that head's resend.
@@ -128,7 +128,7 @@ plan, with its fix now in the plan or in Buteo-RTE interface.
      - A flow stays draining until its newest resend has left and
        ``NAK_HOLD`` (64) further cycles with ``nak_ready`` high have passed.
      - replay (late NAK), Murphi replay model
-     - planned
+     - passing (bench replay, replay model)
    * - C2
      - A scan read of the old stack produces a clear that lands after a route
        write, and disables the new stack just written.
@@ -137,7 +137,7 @@ plan, with its fix now in the plan or in Buteo-RTE interface.
        outstanding scan read and clear, and no scan read starts until its
        health bits are written.
      - events, lane assertion, Murphi lane model
-     - planned
+     - passing (bench events, lane model)
    * - C3
      - A core reset during a scan discards the pending events but keeps the
        health bits, so routes through the failed link stay marked healthy.
@@ -145,7 +145,7 @@ plan, with its fix now in the plan or in Buteo-RTE interface.
      - Every health bit is cleared after a core reset, and ``CTRL.enable``
        stays low until the manager has rewritten its routes.
      - reset_core
-     - planned
+     - fixed and passing (bench reset_core)
    * - C4
      - With the replay queue full, ``nak_ready`` is low. If the crossbar then
        holds ``out_ready`` low until it can return its NAKs, neither side
@@ -155,7 +155,7 @@ plan, with its fix now in the plan or in Buteo-RTE interface.
        Output beats). With 96 or more entries queued, dispatch takes no new
        beats and sends only resends.
      - saturate, Murphi replay model
-     - planned
+     - passing (bench saturate, backtoback, replay model)
    * - C5
      - Forwarding gives the health bit of a newly written stack to a lookup
        that read the old stack, which can then route over a failed link.
@@ -163,4 +163,4 @@ plan, with its fix now in the plan or in Buteo-RTE interface.
      - Route-write health bits are written at the write's L4, so forwarding
        reaches only lookups dispatched after the write.
      - events, lane assertion
-     - planned
+     - passing (bench events, lane assertion)
