@@ -20,7 +20,7 @@ column off the M5 grid and routed clean. ``u_queue_low`` now stands four sites
 Figure                   before                after
 ======================== ===================== =======================
 router violations        462 after 5 rounds    3 after 9 rounds
-global-route overflow    4 tracks              1 to 11 tracks
+global-route overflow    4 tracks              11 tracks
 setup at SS              -                     +76.4 ps, 0 failing
 hold at FF               -                     -25.6 ps, 770 failing
 GDS                      none                  written
@@ -31,3 +31,6 @@ its M4 wire runs over the first VSS stripe inside the macro's pin edge. Hold
 was -3.2 ps at global routing and -25.6 ps after routing, and clk_core skew rose
 from 54 to 126 ps at the same step; neither was looked into. No parasitics were
 extracted for these figures, and no sign-off run has read this layout.
+
+The same figures came out of a run from a clean clone of commit 0aa09db
+(place-3, cts-3, grt-3, route-3), so the flow repeats at eight threads.

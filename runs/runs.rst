@@ -90,12 +90,42 @@ reached or the figure was not taken.
      - 13,627
      - 91,977
      - `first routing <route_1.rst>`_
+   * - place-3
+     - placement
+     - -153.7
+     - -684.3
+     - -17.7 (ideal clocks)
+     - -
+     - -
+     - 10,666
+     - 61,867
+     - `first routing <route_1.rst>`_
+   * - cts-3
+     - clock tree
+     - -60.2
+     - -4,726.1
+     - -39.9
+     - -
+     - -
+     - 12,567
+     - 80,326
+     - `first routing <route_1.rst>`_
+   * - grt-3
+     - global route
+     - -45.1
+     - -3,184.5
+     - -3.2
+     - 11
+     - -
+     - 13,238
+     - 88,368
+     - `first routing <route_1.rst>`_
    * - route-3
      - GDS
      - +76.4
      - 0
      - -25.6
-     - 1 to 11
+     - 11 at global route
      - 3
      - 13,238
      - 88,368
