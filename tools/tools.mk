@@ -9,6 +9,8 @@ SYNTH_SDC_DIRS ?= /opt/signoff
 SYNTH_VERSION = $(SYNTH_EXE) --version
 PNR_VERSION = $(PNR_EXE) --version
 
+include tools/sim.mk
+
 # SYNTHESIS
 # Settings reach tools/synth.tcl through the environment.
 SYNTH_RUN = mkdir -p $(SYNTH_DIR) && \
