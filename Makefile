@@ -38,7 +38,7 @@ endef
 HASH := \#
 config_section = awk '/^$(HASH) [A-Z]+$$/ { section = $$2 } section == "$(1)"' flow/config.mk
 
-.PHONY: all flow synth floorplan place cts grt route final equiv early model signoff check-floorplan ci clean
+.PHONY: all flow synth floorplan place cts grt route final equiv early model signoff own-checks check-floorplan ci clean
 
 all: flow
 
@@ -80,7 +80,9 @@ ROUTE_PICTURE_RUN = $(call picture,5_route,route)
 # EQUIVALENCE
 # The last netlist of the flow, written by the routed stage's report,
 # against the RTL.
-equiv: route
+# It reads the netlist as the routed stage left it and does not run the flow.
+equiv:
+	@test -s $(EQUIV_NETLIST) || { echo "equiv: $(EQUIV_NETLIST) is missing; run make route first"; false; }
 	$(EQUIV_RUN)
 
 # EARLY SIGN-OFF
@@ -104,11 +106,20 @@ model:
 	$(MAKE) -f model/murphi/model.mk
 
 # SIGN-OFF
-SIGNOFF_CHECKS =
+# The command runs first. The project's own checks follow, each a target
+# that the two includes add to OWN_CHECKS, and every one of them runs even
+# when an earlier one fails.
+OWN_CHECKS =
+include scripts/sim_checks.mk
+include scripts/layout_checks.mk
 
 signoff: final
-	signoff run signoff/$(TOP).toml
-	$(SIGNOFF_CHECKS)
+	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP); \
+	status=$$?; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	exit $$status
+
+own-checks: $(OWN_CHECKS)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(REPORT_DIR) $(STAMPS) $(BUILD)/place.png $(BUILD)/route.png $(BUILD)/equiv

@@ -51,6 +51,38 @@ proc run_job {job} {
   read_sdc [dict get $job sdc]
   set_propagated_clock [all_clocks]
 
+  # Insertion counts from the pin. The SDC drives every input through a
+  # cell whose delay lies outside the block, so each clock port keeps the
+  # slews of that cell and loses the cell itself (a null cell is the only
+  # way to remove one). Reading a slew before the graph exists crashes
+  # OpenSTA, hence the delay calculation first.
+  sta::find_delays
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if {[$source is_top_level_port]} {
+        dict set clock_ports [get_full_name $source] $source
+      }
+    }
+  }
+  dict for {name source} $clock_ports {
+    set port [get_ports $name]
+    set port_slews {}
+    foreach edge {rise fall} {
+      foreach side {max min} {
+        dict set port_slews $edge $side [get_property $source slew_${side}_$edge]
+      }
+    }
+    sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall all
+    dict for {edge sides} $port_slews {
+      dict for {side slew} $sides {
+        set_input_transition -$edge -$side $slew $port
+      }
+    }
+    note [format "$tag: %s from the pin, slew %.1f ps rising, %.1f falling" $name \
+      [dict get $port_slews rise max] [dict get $port_slews fall max]]
+  }
+
   # Every pin that a clock reaches; a sink is a register or SRAM clock pin
   # whose instance passes no clock on, so clock gates and muxes are no sinks.
   set tree_pins {}
@@ -138,16 +170,15 @@ proc run_job {job} {
   }
   set unmeasured {}
   foreach pin $sinks {
-    set arrival [get_property $pin arrival_max_rise]
-    set clocks [get_property $pin clocks]
-    if {![string is double -strict $arrival] || abs($arrival) > 1e12 || $clocks eq ""} {
+    set latencies [rise_latencies $pin]
+    if {[dict size $latencies] == 0} {
       lappend unmeasured [get_full_name $pin]
       continue
     }
-    foreach clock $clocks {
-      set name [get_name $clock]
-      set edge [sta::time_sta_ui [lindex [$clock waveform] 0]]
-      lappend domain($name) [list [expr {$arrival - $edge}] [get_full_name $pin]]
+    dict for {name latency} $latencies {
+      if {[info exists domain($name)]} {
+        lappend domain($name) [list $latency [get_full_name $pin]]
+      }
     }
   }
   # OpenSTA passes no rising edge through an ICG whose enable is held at 1,
@@ -171,20 +202,21 @@ proc run_job {job} {
       lappend over [format "%s %.1f" [lindex $entry 1] [lindex $entry 0]]
     }
     item [expr {$latest <= $insertion_limit_ps}] "$tag $name insertion" \
-      [format "%.1f ps at %s, %d sinks%s" $latest $latest_pin [llength $ranked] \
-        [expr {[llength $over] ? ", worst: [join $over {, }]" : ""}]] \
-      [format "%.0f ps" $insertion_limit_ps]
+      [format "max %.1f ps at %s, min %.1f ps at %s, %d sinks%s" $latest $latest_pin $earliest $earliest_pin \
+        [llength $ranked] [expr {[llength $over] ? ", over: [join $over {, }]" : ""}]] \
+      [format "%.0f ps from the pin, late arrivals" $insertion_limit_ps]
     set skew [expr {$latest - $earliest}]
+    set early {}
+    foreach entry [lrange [lreverse $ranked] 0 [expr {$worst_shown - 1}]] {
+      lappend early [format "%s %.1f" [lindex $entry 1] [lindex $entry 0]]
+    }
     item [expr {$skew <= $skew_limit_ps}] "$tag $name skew" \
-      [format "%.1f ps, %.1f at %s to %.1f at %s" $skew $earliest $earliest_pin $latest $latest_pin] \
+      [format "%.1f ps, %.1f at %s to %.1f at %s, earliest: %s" $skew $earliest $earliest_pin $latest $latest_pin \
+        [join $early {, }]] \
       [format "%.0f ps, late arrivals" $skew_limit_ps]
   }
 
-  # Slew at every pin of each limited tree
-  if {[array size clock_path_limit] == 0} {
-    skip "$tag clock_slew" "the SDC sets no set_max_transition -clock_path"
-    return
-  }
+  # Slew at every pin of each tree
   foreach name $clock_names {
     set slews($name) {}
   }
@@ -192,18 +224,26 @@ proc run_job {job} {
     set slew [get_property $pin slew_max]
     foreach clock [get_property $pin clocks] {
       set name [get_name $clock]
-      if {[info exists clock_path_limit($name)]} {
+      if {[info exists slews($name)]} {
         lappend slews($name) [list $slew [get_full_name $pin]]
       }
     }
   }
-  foreach name [lsort [array names clock_path_limit]] {
-    set limit $clock_path_limit($name)
+  if {[array size clock_path_limit] == 0} {
+    skip "$tag clock_slew" "the SDC sets no set_max_transition -clock_path"
+  }
+  foreach name [lsort [array names slews]] {
     if {[llength $slews($name)] == 0} {
       note "$tag $name: no clock tree pin in this mode"
       continue
     }
     set ranked [lsort -real -decreasing -index 0 $slews($name)]
+    lassign [lindex $ranked 0] worst worst_pin
+    if {![info exists clock_path_limit($name)]} {
+      note [format "$tag %s: clock slew at most %.1f ps at %s, %d pins, no limit set" $name $worst $worst_pin [llength $ranked]]
+      continue
+    }
+    set limit $clock_path_limit($name)
     set over {}
     set count 0
     foreach entry $ranked {
@@ -215,12 +255,39 @@ proc run_job {job} {
         lappend over [format "%s %.1f" [lindex $entry 1] [lindex $entry 0]]
       }
     }
-    lassign [lindex $ranked 0] worst worst_pin
     item [expr {$count == 0}] "$tag $name clock_slew" \
       [format "%.1f ps at %s, %d pins, %d over%s" $worst $worst_pin [llength $ranked] $count \
         [expr {$count ? ": [join $over {, }]" : ""}]] \
       [format "%g ps (set_max_transition -clock_path)" $limit]
   }
+}
+
+# Latest arrival of a rising edge at the pin, less the source edge that
+# launched it, for each clock; empty where no clock edge arrives.
+proc rise_latencies {pin} {
+  # The property query brings the search up to the pin's level, which the
+  # path iterator does not.
+  get_property $pin arrival_max_rise
+  set latencies {}
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock (?:prop|ideal)\)} [$path tag] -> name mark]} {
+      continue
+    }
+    set arrival [$path arrival]
+    if {abs($arrival) > 1e-6} {
+      continue
+    }
+    set clock [sta::find_clock $name]
+    set latency [sta::time_sta_ui [expr {$arrival - [$clock time [expr {$mark eq "^" ? "rise" : "fall"}]]}]]
+    if {![dict exists $latencies $name] || $latency > [dict get $latencies $name]} {
+      dict set latencies $name $latency
+    }
+  }
+  $paths finish
+  return $latencies
 }
 
 # RESULT LINES

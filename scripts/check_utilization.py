@@ -1,4 +1,4 @@
-#!/usr/bin/env -S openroad -python -no_splash -no_init -exit
+#!/usr/bin/env -S openroad -python -no_splash -no_init -threads 1 -exit
 import argparse
 import math
 import os
@@ -10,6 +10,7 @@ from check_common import CheckFailed, Report, areas, load_block
 UTILIZATION_PCT = 63.0
 UTILIZATION_TOLERANCE_PCT = 3.0
 ASPECT_RATIO = 2.0
+ASPECT_TOLERANCE = 0.02
 
 
 def outline_at(figures, utilization_pct):
@@ -29,7 +30,7 @@ def outline_at(figures, utilization_pct):
 
 
 def main(report):
-    parser = argparse.ArgumentParser(description="Areas of a placed layout and the 2:1 outline at the planned utilization.")
+    parser = argparse.ArgumentParser(description="Utilization and outline of a placed layout, and the 2:1 outline at the planned utilization.")
     layout = parser.add_mutually_exclusive_group()
     layout.add_argument("--odb")
     layout.add_argument("--def", dest="def_file")
@@ -44,7 +45,9 @@ def main(report):
         return
 
     count = figures["count"]
-    report.info("die", f"{figures['die_width']:.3f} x {figures['die_height']:.3f} um, {figures['die_area']:.1f} um2")
+    ratio = figures["die_width"] / figures["die_height"] if figures["die_height"] > 0 else 0.0
+    report.info("die", f"{figures['die_width']:.3f} x {figures['die_height']:.3f} um, {figures['die_area']:.1f} um2,"
+                f" {ratio:.3f}:1")
     report.info("core", f"{figures['core_width']:.3f} x {figures['core_height']:.3f} um, {figures['core_area']:.1f} um2,"
                 f" margin {figures['margin']:.3f} um")
     report.info("macro_area", f"{figures['macro_area']:.1f} um2 ({count['macro']} macros)")
@@ -56,6 +59,11 @@ def main(report):
     width, height, core = outline_at(figures, UTILIZATION_PCT)
     report.info(f"outline_at_{UTILIZATION_PCT:.0f}pct", f"{width:.3f} x {height:.3f} um, {width * height:.1f} um2"
                 f" (core {core:.1f} um2)")
+
+    # Width over height, so a die standing on its short edge fails too.
+    report.item("outline_ratio", abs(ratio / ASPECT_RATIO - 1.0) <= ASPECT_TOLERANCE,
+                f"{ratio:.3f}:1 ({figures['die_width']:.3f} wide, {figures['die_height']:.3f} high)",
+                f"{ASPECT_RATIO:.0f}:1 within {100 * ASPECT_TOLERANCE:.0f}%, long edge south")
 
     low = UTILIZATION_PCT - UTILIZATION_TOLERANCE_PCT
     high = UTILIZATION_PCT + UTILIZATION_TOLERANCE_PCT

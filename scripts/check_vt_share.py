@@ -21,7 +21,7 @@ def count_layout(args):
         import odb  # noqa: F401
     except ImportError:
         sys.stdout.flush()
-        os.execvp("openroad", ["openroad", "-python", "-no_splash", "-no_init", "-exit",
+        os.execvp("openroad", ["openroad", "-python", "-no_splash", "-no_init", "-threads", "1", "-exit",
                                os.path.abspath(__file__)] + sys.argv[1:])
     _, block = load_block(args.odb, args.def_file, args.lef)
     masters = {}

@@ -145,5 +145,65 @@ expect flow_slack_pending pass flow_check slack_pending setup.figures reports/5_
 expect flow_drc_pending pass flow_check drc_pending 5_route_drc.rpt flow_reports/5_route_drc.rpt pending_routing pending
 expect flow_no_route_report routed_report flow_check no_report - reports/5_route.figures
 
+# SIMULATION CHECKS
+# The simulator's commands stand in make, so each case runs a check target
+# with its inputs replaced.
+sim_check() {
+  make -s --no-print-directory -C "$root" "$@"
+}
+
+scan_flush() {
+  sim_check check-scan-flush SIM_DIR="$work/scan_$1" SCAN_NETLIST="$cases/scan/$1" SCAN_REPORT="$cases/scan/${2:-chains.rpt}"
+}
+
+expect scan_flush_good pass scan_flush good.v
+expect scan_flush_clock scan_chain_6_flush scan_flush bad_clock.v
+expect scan_flush_inverter scan_chain_2_polarity scan_flush bad_inverter.v
+expect scan_flush_report scan_chain_4_length scan_flush good.v chains_long.rpt
+expect scan_flush_no_netlist scan_structure scan_flush missing.v
+
+# xprop_rtl EDIT FILE: the RTL with one file edited by a sed script
+xprop_rtl() {
+  local copy=$work/xprop_rtl
+  rm -rf "$copy" && mkdir -p "$copy" && cp "$root"/rtl/*.sv "$copy"/
+  sed -f "$cases/xprop/$1" "$root/rtl/$2" > "$copy/$2"
+  if cmp -s "$root/rtl/$2" "$copy/$2"; then
+    echo "the edit $1 leaves rtl/$2 unchanged"
+    return 1
+  fi
+  sim_check check-xprop XPROP_VIEWS=rtl SIM_DIR="$work/xprop_rtl_run" \
+    XPROP_RTL_FILES="$copy/buteo_pkg.sv $(ls "$copy"/*.sv | grep -v '/buteo_pkg.sv$' | tr '\n' ' ')"
+}
+
+expect xprop_valid_reset rtl_out_valid xprop_rtl egress_valid_no_reset.sed egress.sv
+expect xprop_no_netlist netlist_run sim_check check-xprop XPROP_VIEWS=netlist XPROP_NETLIST="$work/missing.v" SIM_DIR="$work/xprop_missing"
+
+expect clock_ctrl_rtl_open_gate rtl_core_seed1 sim_check check-clock-ctrl-rtl \
+  CLOCK_CTRL_RTL="$cases/clock_ctrl/open_gate.sv" SIM_SEEDS=1 SIM_DIR="$work/clock_rtl"
+expect clock_ctrl_netlist_tied netlist_core_seed1 sim_check check-clock-ctrl-netlist \
+  CLOCK_CTRL_NETLIST="$cases/clock_ctrl/tied_enable.v" SIM_SEEDS=1 SIM_DIR="$work/clock_tied"
+expect clock_ctrl_netlist_missing u_clock_ctrl_core_extraction sim_check check-clock-ctrl-netlist \
+  CLOCK_CTRL_NETLIST="$cases/scan/good.v" SIM_SEEDS=1 SIM_DIR="$work/clock_missing"
+
+# ROUTED LAYOUT CHECKS
+expect utilization_tall outline_ratio "$scripts/check_utilization.py" --def "$cases/utilization/tall.def" --lef "$cases/floorplan/tiny.lef"
+expect utilization_dense utilization "$scripts/check_utilization.py" --def "$cases/utilization/dense.def" --lef "$cases/floorplan/tiny.lef"
+expect vt_share_layout_low pass "$scripts/check_vt_share.py" --def "$cases/vt_share/low.def" --lef "$cases/floorplan/tiny.lef"
+expect vt_share_unknown_cell cell_names "$scripts/check_vt_share.py" --verilog "$cases/vt_share/unknown.v"
+
+if [ -d "$platform/lib/NLDM" ]; then
+  expect clock_tree_from_pin pass clock_tree far_tree.spef asap7sc7p5t_INVBUF_LVT driven.sdc
+fi
+
+# layout_check TARGET: a make target of the routed layout without the
+# flow's final files
+layout_check() {
+  make -s --no-print-directory -C "$root" "$1" FLOW_RESULTS="$work/no_flow" REPORT_DIR="$work/layout_reports"
+}
+
+expect layout_clock_tree_no_layout inputs layout_check check-clock-tree
+expect layout_utilization_no_layout inputs layout_check check-utilization
+expect layout_vt_share_no_layout inputs layout_check check-vt-share
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -1,0 +1,63 @@
+# LAYOUT CHECKS
+# Each check reads the final files of the flow and starts no stage, so a
+# missing file fails it. OpenROAD refuses the schema of the final database,
+# so the checks read the final DEF with the kit's LEF views instead.
+FINAL_DEF = $(FLOW_RESULTS)/6_final.def
+FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
+
+CHECK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+  $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+# The same views as the flow's corners: LVT and SLVT cells, then the macros'
+# typical view at both corners. The first file sets the time unit (ps).
+# $(call corner_libs,SS or FF)
+corner_libs = $(foreach vt,LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
+    AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
+    SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) \
+  $(foreach macro,fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# $(call final_files,REPORT,FILES)
+# Fails in the report's own format when the flow has not written its final
+# files.
+final_files = mkdir -p $(REPORT_DIR) && rm -f $(1) && \
+  for file in $(2); do \
+    if [ ! -f $$file ]; then \
+      { echo "FAIL  inputs: $$file is missing; the flow's final stage has not run"; \
+        echo "0 passed, 1 failed"; } | tee $(1); \
+      exit 1; \
+    fi; \
+  done
+
+# $(call judged,REPORT,COMMAND)
+# The report keeps the whole output, and the exit status is the command's.
+judged = $(2) > $(1) 2>&1; status=$$?; cat $(1); exit $$status
+
+.PHONY: check-clock-tree check-utilization check-vt-share
+
+# CLOCK TREE
+# Each corner and mode runs in an OpenROAD session of its own, one after
+# the other, with the session logs beside the report.
+check-clock-tree:
+	@$(call final_files,$(REPORT_DIR)/clock_tree.rpt,$(FINAL_DEF) $(FINAL_SPEF))
+	@$(call judged,$(REPORT_DIR)/clock_tree.rpt,tclsh scripts/check_clock_tree.tcl \
+	  --def $(FINAL_DEF) --lef "$(CHECK_LEFS)" --spef $(FINAL_SPEF) \
+	  --ss-libs "$(call corner_libs,SS)" --ff-libs "$(call corner_libs,FF)" \
+	  --sdc func=constraints/func.sdc --sdc capture=constraints/capture.sdc --sdc shift=constraints/shift.sdc \
+	  --log-dir $(REPORT_DIR)/clock_tree --threads $(THREADS))
+
+# UTILIZATION AND OUTLINE
+check-utilization:
+	@$(call final_files,$(REPORT_DIR)/utilization.rpt,$(FINAL_DEF))
+	@$(call judged,$(REPORT_DIR)/utilization.rpt,./scripts/check_utilization.py --def $(FINAL_DEF) --lef $(CHECK_LEFS))
+
+# THRESHOLD VOLTAGE MIX
+check-vt-share:
+	@$(call final_files,$(REPORT_DIR)/vt_share.rpt,$(FINAL_DEF))
+	@$(call judged,$(REPORT_DIR)/vt_share.rpt,./scripts/check_vt_share.py --def $(FINAL_DEF) --lef $(CHECK_LEFS))
+
+OWN_CHECKS += check-floorplan check-clock-tree check-utilization check-vt-share

@@ -1,0 +1,136 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_common import Report
+
+
+def read_run(report, name, log):
+    """Log text of one simulation run, or None after a FAIL line for a run
+    that did not finish. The run's exit status stands in LOG.status."""
+    status_file = log + ".status"
+    if not os.path.isfile(log):
+        report.fail(name, f"no simulation log {log}")
+        return None
+    with open(log, errors="replace") as handle:
+        text = handle.read()
+    status = None
+    if os.path.isfile(status_file):
+        with open(status_file) as handle:
+            words = handle.read().split()
+        status = int(words[0]) if words and words[0].lstrip("-").isdigit() else None
+    if status is None:
+        report.fail(name, f"the simulation left no exit status ({status_file})")
+        return None
+    if status == 124:
+        report.fail(name, "the simulation ran out of time")
+        return None
+    if status != 0:
+        errors = [line.strip() for line in text.splitlines() if re.search(r"\berror\b|ERROR|MISMATCH|FAIL", line)]
+        report.fail(name, f"the simulator exited with {status}" + (f": {errors[0][:160]}" if errors else ""))
+        return None
+    return text
+
+
+# RESULTS OF THE PREPARING SCRIPTS
+def judge_results(args, report):
+    for path in args.results:
+        if not os.path.isfile(path):
+            report.fail("preparation", f"no result file {path}")
+            continue
+        with open(path) as handle:
+            lines = [line.rstrip() for line in handle if line.strip()]
+        if not lines:
+            report.fail("preparation", f"{path} is empty")
+        for line in lines:
+            match = re.match(r"^(PASS|FAIL)  (\S+): (.*)$", line)
+            if match:
+                report._verdict(match.group(2), match.group(1) == "PASS", match.group(3))
+
+
+# SCAN FLUSH
+def judge_scan(args, report):
+    text = read_run(report, "scan_flush", args.log[0])
+    if text is None:
+        return
+    if "SCAN done" not in text:
+        report.fail("scan_flush", "the bench did not finish the flush")
+        return
+    rows = re.findall(r"^SCAN chain (\d+) length (\d+) first_known (-?\d+) invert (\d) compared (\d+) mismatches (\d+)",
+                      text, re.M)
+    if len(rows) != 8:
+        report.fail("scan_flush", f"{len(rows)} chains flushed, 8 expected")
+    for chain, length, first_known, invert, compared, mismatches in rows:
+        measured = int(first_known)
+        report.item(f"scan_chain_{chain}_length", measured == int(length),
+                    f"first known scan_out bit after {measured} shifts", f"report {length}")
+        report.item(f"scan_chain_{chain}_flush", int(mismatches) == 0 and int(compared) > int(length),
+                    f"{mismatches} of {compared} bits differ, {'inverted' if invert == '1' else 'not inverted'}", "0")
+
+
+# X PROPAGATION
+def judge_xprop(args, report):
+    for label, log in zip(args.label, args.log):
+        text = read_run(report, f"{label}_run", log)
+        if text is None:
+            continue
+        if "XPROP done" not in text:
+            report.fail(f"{label}_run", "the bench did not reach its end")
+            continue
+        rows = re.findall(r"^XPROP output (\S+) samples (\d+) unknown (\d+) first ([-\d.]+)", text, re.M)
+        if not rows:
+            report.fail(f"{label}_run", "the bench checked no output")
+        for name, samples, unknown, first in rows:
+            text_first = f", first at {first} ns" if int(unknown) else ""
+            report.item(f"{label}_{name}", int(unknown) == 0 and int(samples) > 0,
+                        f"{unknown} unknown of {samples} samples{text_first}", "0")
+        for phase in re.findall(r"^XPROP phase (.*)$", text, re.M):
+            report.info(f"{label} phase", phase)
+
+
+# CLOCK CONTROLLER
+def judge_clock(args, report):
+    for label, log in zip(args.label, args.log):
+        text = read_run(report, label, log)
+        if text is None:
+            continue
+        summary = re.search(r"^clock_ctrl: (.*)$", text, re.M)
+        mismatches = [line for line in text.splitlines() if line.startswith("MISMATCH")]
+        passed = "BENCH PASS" in text and "BENCH FAIL" not in text and not mismatches
+        if summary is None:
+            report.fail(label, "the bench printed no summary")
+        elif passed:
+            report._verdict(label, True, summary.group(1))
+        else:
+            first = mismatches[0] if mismatches else "BENCH FAIL"
+            report.fail(label, f"{len(mismatches)} mismatches, first: {first}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("kind", choices=["scan", "xprop", "clock"])
+    parser.add_argument("--results", action="append", default=[], help="PASS and FAIL lines of a preparing script")
+    parser.add_argument("--label", action="append", default=[])
+    parser.add_argument("--log", action="append", default=[])
+    args = parser.parse_args()
+    report = Report()
+    judge_results(args, report)
+    if args.kind == "scan":
+        if len(args.log) != 1:
+            report.fail("scan_flush", "one simulation log expected")
+        else:
+            judge_scan(args, report)
+    elif len(args.label) != len(args.log) or not args.label:
+        report.fail("runs", "every run needs a label and a log")
+    elif args.kind == "xprop":
+        judge_xprop(args, report)
+    else:
+        judge_clock(args, report)
+    report.finish()
+
+
+if __name__ == "__main__":
+    main()
