@@ -219,6 +219,8 @@ module buteo_rte_tb;
   longint       link_accepts = 0;
   int           link_last_ready_gap = 0;
   bit           keep_busy = 0;
+  bit           burst_feed = 0;
+  int           burst_slots = 4;
 
   // RING STATE
   frame_t       ring_plan[$];
@@ -232,6 +234,14 @@ module buteo_rte_tb;
   logic [15:0]  holding[8];
   logic [15:0]  route_dest_image = 0;
   bit           ring_check_pass = 1;
+
+  // TEST MODE STATE
+  bit           test_phase = 0;      // port checks and drivers of the functional runs stand aside
+  bit           scan_hold = 0;       // scan_clk stays low
+  longint       out_stall_until = 0;
+  int           stall_tag = -1;      // tag whose resend starts a crossbar stall when it leaves
+  int           stall_cycles = 0;
+  int           route_burst_stall = 0;
 
   // ROUTES IN USE
 
@@ -640,6 +650,10 @@ module buteo_rte_tb;
         entry.origin.pending = null;
         naks_resolved++;
         resends_out++;
+        if (entry.origin.tag == stall_tag) begin
+          out_stall_until = cycle + stall_cycles;
+          stall_tag = -1;
+        end
         check_fields(slot, entry.data, $sformatf("resend of tag %0d", entry.origin.tag));
         if (group != null)
           foreach (group.heads[j])
@@ -766,7 +780,10 @@ module buteo_rte_tb;
       end
       begin
         #(1.3);
-        forever #(scan_period / 2.0) scan_clk = ~scan_clk;
+        forever begin
+          #(scan_period / 2.0);
+          if (scan_clk || !scan_hold) scan_clk = ~scan_clk;
+        end
       end
     join_none
   end
@@ -774,91 +791,96 @@ module buteo_rte_tb;
   // CORE SIDE: CROSSBAR, NAK RETURN, EVENTS
   always @(posedge clk_core) begin
     bit core_quiet;
+    bit ready_draw;
     cycle++;
     if (nak_ready === 1'b1) nak_cycles++;
     if (!rst_core_n) core_low_cycles++;
     else core_low_cycles = 0;
     core_quiet = !rst_core_n && core_low_cycles > RESET_GRACE;
 
-    if (bench_started && rst_core_n && cycle > core_release_cycle + 2) begin
-      if ($isunknown(out_valid) || $isunknown(nak_ready) || $isunknown(evt_ready))
-        fail("core-side control output unknown after reset");
-    end
-
-    // Output link
-    if (core_quiet) begin
-      if (out_valid !== 1'b0) fail("out_valid high during a core reset");
-      if (evt_ready !== 1'b0) fail("evt_ready high during a core reset");
-      if (nak_ready !== 1'b0) fail("nak_ready high during a core reset");
-      held_valid = 0;
-      note_check("out_valid, evt_ready and nak_ready low during a core reset");
-    end else if (bench_started) begin
-      if (held_valid && rst_core_n && core_low_cycles == 0) begin
-        if (out_valid !== 1'b1) fail("out_valid fell before out_ready took the beat");
-        else if (out_data !== held_data) fail("out_data changed while out_valid was high and out_ready low");
-        note_check("out_data held while out_ready is low");
+    // The test mode sequence drives the core-side pins itself
+    if (!test_phase) begin
+      if (bench_started && rst_core_n && cycle > core_release_cycle + 2) begin
+        if ($isunknown(out_valid) || $isunknown(nak_ready) || $isunknown(evt_ready))
+          fail("core-side control output unknown after reset");
       end
-      if (out_valid === 1'b1) begin
-        if (out_data === '0) fail("out_valid high with no head in the beat");
-        if (out_ready) take_output(out_data);
-      end
-      held_valid = out_valid === 1'b1 && !out_ready;
-      held_data = out_data;
-    end
 
-    // Ready rules for events and NAKs
-    if (bench_started && rst_core_n && cycle > core_release_cycle + 100) begin
-      int claimed_max;
-      int claimed_min;
-      claimed_max = epoch_events.size() - events_retired_known;
-      claimed_min = epoch_events.size() - events_possibly_retired();
-      if (claimed_min >= EVENT_ENTRIES && evt_ready === 1'b1) fail("evt_ready high with four events claimed");
-      if (claimed_max < EVENT_ENTRIES && evt_ready !== 1'b1)
-        fail($sformatf("evt_ready low with at most %0d events claimed", claimed_max));
-      if (naks_accepted - naks_resolved < REPLAY_ENTRIES && nak_ready !== 1'b1 && !core_reset_seen_recent())
-        fail($sformatf("nak_ready low with at most %0d replay entries claimed", naks_accepted - naks_resolved));
-      note_check("evt_ready exact against claimed event entries");
-    end
-
-    // NAK return
-    if (nak_valid && nak_ready === 1'b1) begin
-      take_nak(nak_data);
-      nak_current = null;
-    end
-    if (nak_current == null) begin
-      int best;
-      best = -1;
-      foreach (nak_plan[i])
-        if (nak_plan[i].due <= nak_cycles) begin
-          if (best < 0) best = i;
-          else if (nak_plan[i].due < nak_plan[best].due) best = i;
+      // Output link
+      if (core_quiet) begin
+        if (out_valid !== 1'b0) fail("out_valid high during a core reset");
+        if (evt_ready !== 1'b0) fail("evt_ready high during a core reset");
+        if (nak_ready !== 1'b0) fail("nak_ready high during a core reset");
+        held_valid = 0;
+        note_check("out_valid, evt_ready and nak_ready low during a core reset");
+      end else if (bench_started) begin
+        if (held_valid && rst_core_n && core_low_cycles == 0) begin
+          if (out_valid !== 1'b1) fail("out_valid fell before out_ready took the beat");
+          else if (out_data !== held_data) fail("out_data changed while out_valid was high and out_ready low");
+          note_check("out_data held while out_ready is low");
         end
-      if (best >= 0) begin
-        nak_current = nak_plan[best];
-        nak_plan.delete(best);
-        if (!late_naks_allowed && nak_cycles - nak_current.head_left > NAK_HOLD)
-          fail("bench presented a NAK later than NAK_HOLD after its head");
+        if (out_valid === 1'b1) begin
+          if (out_data === '0) fail("out_valid high with no head in the beat");
+          if (out_ready) take_output(out_data);
+        end
+        held_valid = out_valid === 1'b1 && !out_ready;
+        held_data = out_data;
       end
-    end
-    nak_valid <= nak_current != null;
-    if (nak_current != null) nak_data <= nak_current.data;
 
-    // Link-down events
-    if (evt_valid && evt_ready === 1'b1) begin
-      take_event(evt_prefix, int'(evt_len));
-      void'(event_plan.pop_front());
-    end
-    evt_valid <= 1'b0;
-    if (event_plan.size() > 0) begin
-      if (event_plan[0].not_before <= cycle) begin
-        evt_valid <= 1'b1;
-        evt_prefix <= event_plan[0].prefix;
-        evt_len <= 4'(event_plan[0].len);
+      // Ready rules for events and NAKs
+      if (bench_started && rst_core_n && cycle > core_release_cycle + 100) begin
+        int claimed_max;
+        int claimed_min;
+        claimed_max = epoch_events.size() - events_retired_known;
+        claimed_min = epoch_events.size() - events_possibly_retired();
+        if (claimed_min >= EVENT_ENTRIES && evt_ready === 1'b1) fail("evt_ready high with four events claimed");
+        if (claimed_max < EVENT_ENTRIES && evt_ready !== 1'b1)
+          fail($sformatf("evt_ready low with at most %0d events claimed", claimed_max));
+        if (naks_accepted - naks_resolved < REPLAY_ENTRIES && nak_ready !== 1'b1 && !core_reset_seen_recent())
+          fail($sformatf("nak_ready low with at most %0d replay entries claimed", naks_accepted - naks_resolved));
+        note_check("evt_ready exact against claimed event entries");
       end
-    end
 
-    // Crossbar readiness never looks at nak_ready
-    out_ready <= dice.chance(out_ready_pct);
+      // NAK return
+      if (nak_valid && nak_ready === 1'b1) begin
+        take_nak(nak_data);
+        nak_current = null;
+      end
+      if (nak_current == null) begin
+        int best;
+        best = -1;
+        foreach (nak_plan[i])
+          if (nak_plan[i].due <= nak_cycles) begin
+            if (best < 0) best = i;
+            else if (nak_plan[i].due < nak_plan[best].due) best = i;
+          end
+        if (best >= 0) begin
+          nak_current = nak_plan[best];
+          nak_plan.delete(best);
+          if (!late_naks_allowed && nak_cycles - nak_current.head_left > NAK_HOLD)
+            fail("bench presented a NAK later than NAK_HOLD after its head");
+        end
+      end
+      nak_valid <= nak_current != null;
+      if (nak_current != null) nak_data <= nak_current.data;
+
+      // Link-down events
+      if (evt_valid && evt_ready === 1'b1) begin
+        take_event(evt_prefix, int'(evt_len));
+        void'(event_plan.pop_front());
+      end
+      evt_valid <= 1'b0;
+      if (event_plan.size() > 0) begin
+        if (event_plan[0].not_before <= cycle) begin
+          evt_valid <= 1'b1;
+          evt_prefix <= event_plan[0].prefix;
+          evt_len <= 4'(event_plan[0].len);
+        end
+      end
+
+      // Crossbar readiness never looks at nak_ready
+      ready_draw = dice.chance(out_ready_pct);
+      out_ready <= ready_draw && cycle >= out_stall_until;
+    end
   end
 
   function automatic bit core_reset_seen_recent();
@@ -874,12 +896,14 @@ module buteo_rte_tb;
     if (!rst_core_n) core_link_low_cycles++;
     else core_link_low_cycles = 0;
 
-    if (bench_started && rst_link_n && rst_core_n && $isunknown(in_ready)) fail("in_ready unknown");
-    if ((link_low_cycles > RESET_GRACE || core_link_low_cycles > 2 * RESET_GRACE + 3) && in_ready !== 1'b0) begin
-      fail("in_ready high during a reset");
+    if (!test_phase) begin
+      if (bench_started && rst_link_n && rst_core_n && $isunknown(in_ready)) fail("in_ready unknown");
+      if ((link_low_cycles > RESET_GRACE || core_link_low_cycles > 2 * RESET_GRACE + 3) && in_ready !== 1'b0) begin
+        fail("in_ready high during a reset");
+      end
+      if (link_low_cycles > RESET_GRACE || core_link_low_cycles > 2 * RESET_GRACE + 3)
+        note_check("in_ready low during link and core resets");
     end
-    if (link_low_cycles > RESET_GRACE || core_link_low_cycles > 2 * RESET_GRACE + 3)
-      note_check("in_ready low during link and core resets");
 
     taken = in_valid && in_ready === 1'b1;
     if (taken) begin
@@ -912,21 +936,30 @@ module buteo_rte_tb;
     incoming = ring_in_data;
     outgoing = ring_out_data;
 
-    if (bench_started && rst_ring_n && $isunknown(ring_out_valid)) fail("ring_out_valid unknown");
-    if (bench_started && ring_low_cycles > RESET_GRACE && ring_out_valid === 1'b1 && outgoing.response)
-      fail("response frame during a ring reset");
+    // The test mode sequence drives ring_in itself and checks ring_out on its own
+    if (!test_phase) begin
+      if (bench_started && rst_ring_n && $isunknown(ring_out_valid)) fail("ring_out_valid unknown");
+      if (bench_started && ring_low_cycles > RESET_GRACE && ring_out_valid === 1'b1 && outgoing.response)
+        fail("response frame during a ring reset");
 
-    // Frame the node registered one ring cycle ago
-    if (bench_started && rst_ring_n && ring_check_pass) begin
-      if (previous_in_valid && (previous_in.response || previous_in.hop != 0)) begin
-        if (ring_out_valid !== 1'b1 || outgoing !== forward(previous_in))
-          fail($sformatf("ring frame %h not passed on, got valid %b frame %h", previous_in, ring_out_valid, outgoing));
-        note_check("ring frames for other nodes passed on, hop less one, responses unchanged");
-      end else if (ring_out_valid === 1'b1) begin
+      // Frame the node registered one ring cycle ago
+      if (bench_started && rst_ring_n && ring_check_pass) begin
+        if (previous_in_valid && (previous_in.response || previous_in.hop != 0)) begin
+          if (ring_out_valid !== 1'b1 || outgoing !== forward(previous_in))
+            fail($sformatf("ring frame %h not passed on, got valid %b frame %h", previous_in, ring_out_valid, outgoing));
+          note_check("ring frames for other nodes passed on, hop less one, responses unchanged");
+        end else if (ring_out_valid === 1'b1) begin
+          take_response(outgoing, previous_in_valid);
+        end
+      end else if (bench_started && ring_out_valid === 1'b1 && outgoing.response && ring_low_cycles <= RESET_GRACE)
         take_response(outgoing, previous_in_valid);
+
+      // An empty frame is all zeros, like an empty output slot
+      if (bench_started && ring_out_valid === 1'b0) begin
+        if (ring_out_data !== '0) fail($sformatf("empty ring frame with data %h", outgoing));
+        note_check("empty ring frames all zeros");
       end
-    end else if (bench_started && ring_out_valid === 1'b1 && outgoing.response && ring_low_cycles <= RESET_GRACE)
-      take_response(outgoing, previous_in_valid);
+    end
 
     // This edge takes the frame now on ring_in
     if (debug && ring_in_valid) $display("debug %0d: ring frame in %h", cycle, incoming);
@@ -939,7 +972,9 @@ module buteo_rte_tb;
     previous_in_valid = ring_in_valid;
     previous_in = incoming;
 
-    if (ring_plan.size() > 0) begin
+    if (test_phase) begin
+      ring_driven = null;
+    end else if (ring_plan.size() > 0) begin
       ring_in_valid <= 1'b1;
       ring_in_data <= ring_plan.pop_front();
       ring_driven = ring_plan_request.pop_front();
@@ -1096,14 +1131,37 @@ module buteo_rte_tb;
     bit done;
     logic [15:0] read_data;
     ring_request request;
+    table_version version;
+    int waited = 0;
     for (int i = 0; i < 8; i++)
       if (holding[i] !== word[16*i +: 16]) do_reg_write(REG_ROUTE_DATA + 7'(i), word[16*i +: 16]);
     dest_value = {upper, 5'b0, 10'(dest)};
     if (route_dest_image !== dest_value) do_reg_write(REG_ROUTE_DEST, dest_value);
+
+    // A burst write stalls the crossbar until the FIFO is full and sends the command as it
+    // releases it, so the write meets a run of back-to-back lookups.
+    if (route_burst_stall > 0) begin
+      out_ready_pct = 0;
+      repeat (route_burst_stall) @(posedge clk_core);
+      out_ready_pct = 100;
+    end
     ring_send(1, REG_ROUTE_CMD, CMD_WRITE, request);
+
+    // Lookups may take the new stacks from the cycle the node takes the command, so the
+    // model holds the write open from then until the response.
+    while (!request.taken && waited < 200) begin
+      @(posedge clk_ring);
+      waited++;
+    end
+    if (request.taken) begin
+      model.write_word(dest, upper, word, request.sent_cycle - MARGIN, NEVER);
+      version = model.newest(dest, int'(upper));
+    end
     ring_wait(request, 200);
-    if (!request.answered || !request.done) fail($sformatf("route write of dest %0d not done", dest));
-    else model.write_word(dest, upper, word, request.sent_cycle - MARGIN, request.answer_cycle + MARGIN);
+    if (!request.answered || !request.done) begin
+      fail($sformatf("route write of dest %0d not done", dest));
+      if (version != null) void'(model.versions[dest][int'(upper)].pop_back());
+    end else version.last = request.answer_cycle + MARGIN;
     if (debug) $display("debug %0d: route write dest %0d upper %0d %h in %0d..%0d", cycle, dest, upper, word,
                         request.sent_cycle, request.answer_cycle);
     note_check("route writes through ROUTE_DATA, ROUTE_DEST and ROUTE_CMD");
@@ -1379,6 +1437,21 @@ module buteo_rte_tb;
   endfunction
 
   // TEST STEPS
+  // A health word that holds no destination of the run's pools, from a random start
+  function automatic int quiet_word();
+    int start = dice.range(0, 63);
+    for (int i = 0; i < 64; i++) begin
+      int word = (start + i) % 64;
+      bit used = 0;
+      foreach (stim.dest_pool[j])
+        if (stim.dest_pool[j] / 16 == word) used = 1;
+      foreach (stim.spare_dests[j])
+        if (stim.spare_dests[j] / 16 == word) used = 1;
+      if (!used) return word;
+    end
+    return start;
+  endfunction
+
   function automatic int usable_dest(int min_ranks);
     foreach (stim.dest_pool[i]) begin
       bit good = 1;
@@ -1649,6 +1722,41 @@ module buteo_rte_tb;
     if (by_tag[second].pending != null) fail("new head of a draining flow left before the late NAK's resend");
     note_check("late NAK after the first resend left: new head of the flow waits");
 
+    // Two NAKs of one flow in consecutive cycles, queued while the egress is full. The
+    // crossbar stalls as the first resend leaves, so the second, which is the flow's
+    // newest, waits in the egress. The flow drains until NAK_HOLD cycles after the second
+    // has left, whatever the first did.
+    begin
+      int flow = dice.range(128, 255);
+      int first_nak;
+      int second_nak;
+      int waiting_head;
+      good = usable_dest(2);
+      beat = stim.beat_to(4'h3, good, flow);
+      first_nak = tag_of(beat, 0);
+      second_nak = tag_of(beat, 1);
+      link_plan.push_back(beat);
+      wait_left(second_nak, 400);
+      out_ready_pct = 0;
+      for (int i = 0; i < 12; i++) link_plan.push_back(stim.beat_to(4'h1, good, (flow + 1 + i) % 256));
+      wait_cycles(40);
+      schedule_nak(last_copy(first_nak), 0);
+      schedule_nak(last_copy(second_nak), 0);
+      for (int i = 0; i < 100 && by_tag[second_nak].pending == null; i++) @(posedge clk_core);
+      if (by_tag[second_nak].pending == null) fail("two NAKs offered back to back not both accepted");
+      wait_cycles(6);
+      beat = stim.beat_to(4'h1, good, flow);
+      waiting_head = tag_of(beat, 0);
+      link_plan.push_back(beat);
+      wait_cycles(20);
+      stall_tag = first_nak;
+      stall_cycles = 300;
+      out_ready_pct = 100;
+      wait_left(waiting_head, 2000);
+      stall_tag = -1;
+    end
+    note_check("back-to-back NAKs of one flow: drain held by the newest resend across a crossbar stall");
+
     // NAK storm over few flows with backpressure
     out_ready_pct = 60;
     nak_pct = 25;
@@ -1680,6 +1788,45 @@ module buteo_rte_tb;
     end
     wait_link_drained(2000);
     wait_cycles(60);
+
+    // Route writes met by back-to-back lookups of one health word. The even positions of
+    // the word route on rank 3 alone. The odd positions get rank 0 from writes sent as a
+    // stalled FIFO drains, so each write's health bits arrive while lookups of the same
+    // word stand in L2 and L3 of every lane.
+    begin
+      int base = 16 * quiet_word();
+      for (int n = 0; n < 16; n += 2) route_write(base + n, 1, {stim.stack_with(5, 9, 10), 64'(0)});
+      burst_feed = 1;
+      burst_slots = 4;
+      fork
+        while (burst_feed) begin
+          if (link_plan.size() < 16) begin
+            logic [511:0] beat = '0;
+            for (int k = 0; k < burst_slots; k++)
+              beat[128*k +: 128] = stim.make_head(base + dice.range(0, 15), dice.range(0, 255));
+            link_plan.push_back(beat);
+          end
+          @(posedge clk_core);
+        end
+      join_none
+      route_burst_stall = 150;
+      for (int n = 1; n < 16; n += 2) route_write(base + n, 0, {64'(0), stim.stack_with(6, 9, 12)});
+      route_burst_stall = 0;
+      note_check("route writes met by back-to-back lookups of the same health word");
+
+      // An event that matches every usable stack of the word. Lane 3 stays free for scan
+      // reads, so the clears of the word come in consecutive cycles while lanes 0 to 2
+      // read it, and lookups after the retire find the bits cleared.
+      burst_slots = 3;
+      queue_event(48'd9, 1, 0);
+      while (event_plan.size() > 0) @(posedge clk_core);
+      wait_events_retired(150);
+      wait_cycles(200);
+      burst_feed = 0;
+      wait_link_drained(4000);
+      wait_cycles(40);
+    end
+    note_check("clears of one health word in consecutive cycles under lookups of that word");
 
     // An event in the middle of a stream of lookups
     link_idle_pct = 10;
@@ -1888,6 +2035,7 @@ module buteo_rte_tb;
   task automatic test_resets(bit core, bit link, bit ring);
     int iterations = core && link ? 4 : 5;
     real length_ns;
+    if (core && link && ring) test_capture();
     bring_up(16, 40, 1);
     length_ns = ring ? 16 * ring_period : (link ? 16 * link_period : 16 * core_period);
     if (core && link) length_ns = 16 * ring_period;
@@ -2003,6 +2151,28 @@ module buteo_rte_tb;
       finish_traffic();
     end
 
+    // Link and core resets of their own minimum lengths, the core reset starting at every
+    // nanosecond from inside the link reset to after the link side has left it, so that it
+    // meets each step of the FIFO flush handshake
+    if (core && link && ring) begin
+      for (int step = 0; step < 24; step++) begin
+        fork
+          reset_pins(0, 1, 0, 16 * link_period + 0.02);
+          begin
+            #(6.0 + step * 1.0);
+            reset_pins(1, 0, 0, 16 * core_period + 0.02);
+          end
+        join
+        wait_ready();
+        reg_write(REG_CTRL, 16'h0001);
+        queue_random_beats(4, 70, 0, 0, 255);
+        wait_link_drained(2000);
+        quiesce(2000);
+        check_counters();
+      end
+      note_check("core reset swept across the link flush handshake");
+    end
+
     // A long link reset shows the flush in STATUS.link_up
     if (link && !core && !ring) begin
       logic [15:0] status;
@@ -2023,6 +2193,111 @@ module buteo_rte_tb;
       wait_link_drained(40000);
       finish_traffic();
     end
+  endtask
+
+  // TEST MODE
+  // Shift windows here carry no scan_clk pulse, so every edge that reaches a domain comes
+  // from a capture, and stitched chains keep their contents.
+  task automatic capture_open();
+    scan_en = 1'b0;
+    #(12 * ring_period);
+  endtask
+
+  // The ring side closes up to four ring cycles after scan_en rises.
+  task automatic capture_close();
+    scan_en = 1'b1;
+    #(2 * scan_period);
+  endtask
+
+  // The two core edges of one capture, with the event ready rule of the interface
+  function automatic void capture_edges(ref int claimed, ref bit ready, input bit in_reset);
+    for (int e = 0; e < 2; e++) begin
+      if (in_reset) begin
+        claimed = 0;
+        ready = 0;
+      end else begin
+        if (ready && evt_valid) claimed++;
+        ready = claimed < EVENT_ENTRIES;
+      end
+    end
+  endfunction
+
+  // From power-up in test mode: one capture with every reset pin low, then three with
+  // events offered in every cycle. Two core edges per capture move evt_ready through
+  // 1, 1, 0, and no other count of edges gives that sequence. The ring passes a frame in
+  // each capture and holds its output through shift.
+  task automatic test_capture();
+    frame_t frames[4];
+    frame_t stray;
+    logic [39:0] held_out;
+    int claimed = 0;
+    bit ready = 0;
+
+    test_phase = 1;
+    scan_hold = 1;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    #(4 * scan_period);
+
+    for (int k = 0; k < 4; k++) begin
+      frames[k] = 40'(dice.next64());
+      frames[k].response = k == 3;
+      if (!frames[k].response && frames[k].hop == 0) frames[k].hop = 6'(dice.range(1, 63));
+    end
+
+    // Every reset pin low, acting without its synchronizer
+    ring_in_valid = 1'b1;
+    ring_in_data = frames[0];
+    capture_open();
+    capture_edges(claimed, ready, 1);
+    if (evt_ready !== 1'b0 || nak_ready !== 1'b0 || out_valid !== 1'b0 || in_ready !== 1'b0)
+      fail($sformatf("capture with the resets low left evt_ready %b, nak_ready %b, out_valid %b, in_ready %b",
+                     evt_ready, nak_ready, out_valid, in_ready));
+    if (ring_out_valid !== 1'b0 || ring_out_data !== '0) fail("ring node not reset by a capture with rst_ring_n low");
+    capture_close();
+
+    rst_core_n = 1'b1;
+    rst_link_n = 1'b1;
+    rst_ring_n = 1'b1;
+    evt_prefix = 48'(dice.next64());
+    evt_len = 4'd1;
+    evt_valid = 1'b1;
+    for (int k = 1; k < 4; k++) begin
+      ring_in_data = frames[k];
+      capture_open();
+      capture_edges(claimed, ready, 0);
+      if (evt_ready !== ready)
+        fail($sformatf("capture %0d: evt_ready %b with %0d events claimed over two core edges a capture",
+                       k, evt_ready, claimed));
+      if (nak_ready !== 1'b1) fail($sformatf("capture %0d: nak_ready low with the replay queue empty", k));
+      if (out_valid !== 1'b0) fail($sformatf("capture %0d: out_valid high without a beat", k));
+      if (ring_out_valid !== 1'b1 || ring_out_data !== forward(frames[k]))
+        fail($sformatf("capture %0d: ring frame %h not passed on, got valid %b frame %h", k, frames[k],
+                       ring_out_valid, ring_out_data));
+      capture_close();
+
+      // Shift without scan_clk: no domain moves
+      held_out = ring_out_data;
+      stray = frames[k];
+      stray.data = ~stray.data;
+      ring_in_data = stray;
+      #(8 * ring_period);
+      if (ring_out_data !== held_out) fail($sformatf("capture %0d: ring output changed in shift without scan_clk", k));
+      if (evt_ready !== ready) fail($sformatf("capture %0d: evt_ready changed in shift without scan_clk", k));
+    end
+    note_check("test mode: resets act at the pin, two core edges per capture, none in shift");
+    note_check("test mode: ring frames pass on clk_ring in capture, ring output held in shift");
+
+    // Back to functional mode, then the run's own reset
+    evt_valid = 1'b0;
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    #(scan_period);
+    scan_hold = 0;
+    repeat (4) @(posedge clk_ring);
+    test_phase = 0;
   endtask
 
   // SATURATED LANES
