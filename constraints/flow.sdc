@@ -40,17 +40,13 @@ set_input_delay -clock clk_core 0 [get_ports scan_en]
 set_max_delay -ignore_clock_latency 709 -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 
-# Chains start and end in any domain, so the scan ports are bounded here
-# and take their scan_clk budget only in the shift mode.
-set_input_delay -clock clk_core 0 [get_ports scan_in*]
-set_output_delay -clock clk_core 0 [get_ports scan_out*]
-set_max_delay -ignore_clock_latency 3000 -from [get_ports scan_in*]
-set_max_delay -ignore_clock_latency 3000 -to [get_ports scan_out*]
-set_false_path -hold -from [get_ports scan_in*]
-set_false_path -hold -to [get_ports scan_out*]
+# The scan ports take the budgets of the functional modes, which give the
+# first and last flop of each chain setup and hold repair at the port.
+source $constraint_dir/ports_scan_test.tcl
 
 # EXCEPTIONS
 source $constraint_dir/resets.tcl
 source $constraint_dir/crossings.tcl
+source $constraint_dir/scan_lockup.tcl
 
 source $constraint_dir/derates.tcl

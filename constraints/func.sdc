@@ -22,5 +22,6 @@ source $constraint_dir/ports_scan_test.tcl
 # EXCEPTIONS
 source $constraint_dir/resets.tcl
 source $constraint_dir/crossings.tcl
+source $constraint_dir/scan_lockup.tcl
 
 source $constraint_dir/derates.tcl

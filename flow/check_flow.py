@@ -126,6 +126,8 @@ def main():
                     pending.add(line.split()[0])
     slack_pending = f"{DESIGN}:slack" in pending
     routing_pending = f"{DESIGN}:routing" in pending
+    overflow_key = f"{DESIGN}:routing" if routing_pending else "flow.overflow"
+    overflow_pending = overflow_key in pending
 
     for check in ("setup", "hold"):
         value = number(final.get(f"{check}_wns_ps"))
@@ -148,8 +150,8 @@ def main():
     if overflow is None:
         report.check("overflow", False, "no congestion table of the global router found")
     else:
-        if overflow and routing_pending:
-            report.check("overflow", True, f"{overflow} tracks at global routing, accepted while {DESIGN}:routing is pending")
+        if overflow and overflow_pending:
+            report.check("overflow", True, f"{overflow} tracks at global routing, accepted while {overflow_key} is pending")
         else:
             report.check("overflow", overflow == 0, f"{overflow} tracks (limit 0)")
 

@@ -3,7 +3,7 @@
 # before timing repair.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-source [file dirname [info script]]/scan_lockup.sdc
+source [file dirname [info script]]/../constraints/scan_lockup.tcl
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -5,3 +5,10 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     odb::dbBlockage_destroy $blockage
   }
 }
+
+# SETUP REPAIR
+# The placement report judges timing before the clock tree, so long wires to
+# the ports and macro outputs are buffered here rather than left to the tree
+# stage.
+estimate_parasitics -placement
+repair_timing_helper -setup

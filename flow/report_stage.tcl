@@ -20,7 +20,7 @@ foreach {corner tag} {slow SS fast FF} {
 
 read_db $::env(STAGE_DB)
 read_sdc $::env(STAGE_SDC)
-source [file dirname [info script]]/scan_lockup.sdc
+source [file dirname [info script]]/../constraints/scan_lockup.tcl
 source [file dirname [info script]]/rc.tcl
 
 # PARASITICS

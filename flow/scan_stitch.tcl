@@ -124,7 +124,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
 # SCAN PORTS
 # The RTL ties every scan output low until the chains exist. The ties and
-# the buffers behind them go, and each port gets a buffer of its own.
+# the buffers behind them go, and each port gets a buffer of its own. The
+# port buffers are marked dont_touch, because timing repair removed one and
+# left its port driving a flop directly.
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
 
@@ -180,6 +182,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   [$in_buffer findITerm A] connect $in_net
   set previous [output_net $in_buffer Y]
   place_at $in_buffer {*}[port_position $in_port]
+  $in_buffer setDoNotTouch 1
   set previous_domain ""
   set previous_inst ""
   set domains {}
@@ -227,6 +230,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   [$out_buffer findITerm A] connect $previous
   [$out_buffer findITerm Y] connect $out_net
   place_at $out_buffer {*}[port_position $out_port]
+  $out_buffer setDoNotTouch 1
 
   lappend report_rows [list $chain [llength $names] [join $domains ","] \
     [llength [lsearch -all -index 1 $lockups $chain]] [lindex $names 0] [lindex $names end]]
@@ -247,7 +251,7 @@ if {$open_inputs > 0} {
 }
 global_connect
 
-source [file dirname [info script]]/scan_lockup.sdc
+source [file dirname [info script]]/../constraints/scan_lockup.tcl
 
 # REPORT
 # One line a chain, then the lockup latches, then every flop in shift order

@@ -120,6 +120,11 @@ reason = "test inputs held by each mode's case analysis; into the clock controll
 
 # SCAN
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the layout flow puts where a chain passes from one clock domain to the next; they hold the bit for half a cycle in shift and are deselected by scan_en in the other modes"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
