@@ -6,8 +6,8 @@ import sys
 
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_")
 LOCKUP = re.compile(r"^DLLx\d+_ASAP7_75t_")
-BUFFER = re.compile(r"^(BUFx\d+f?|HB\dx\w+)_ASAP7_75t_")
-INVERTER = re.compile(r"^(INVx\d+|CKINVDCx\d+)_ASAP7_75t_")
+BUFFER = re.compile(r"^(BUFx\w+|HB\dx\w+)_ASAP7_75t_")
+INVERTER = re.compile(r"^(INVx\w+|CKINVDCx\w+)_ASAP7_75t_")
 SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL|ICG|ASYNC)")
 CHAIN_COUNT = 8
 
