@@ -219,7 +219,8 @@ Bits        Field     Meaning
 
 A request frame with a hop count above 0 leaves with its hop count less one. A
 request with a hop count of 0 is for this node. The node takes it and sends an
-empty frame (valid low) in its place. Response frames pass unchanged.
+empty frame (valid low) in its place. Response frames pass unchanged. An
+empty frame carries zeros in every other bit.
 
 The node performs a taken request in the core clock domain through a toggle
 handshake and sends the response, with the request's address, in the first

@@ -698,22 +698,29 @@ Run              Stimulus and checks
 ``random``       random slots, flows, destinations and ``out_ready``, with NAKs,
                  events and ring accesses. Every head leaves once, in order per
                  flow, with the route the reference model picks.
-``replay``       NAKs of new heads and of resends, NAKs on rank 3, and late NAKs
-                 at ``NAK_HOLD`` - 1 cycles. Checks order per flow and
+``replay``       NAKs of new heads and of resends, NAKs on rank 3, late NAKs
+                 at ``NAK_HOLD`` - 1 cycles, and two NAKs of one flow in
+                 consecutive cycles. Checks order per flow and
                  ``DROP_RESEND``.
 ``events``       events during lookups at L4 = n+1 and n+2, route writes behind
                  the scan position while an event is pending, route writes
-                 meeting scan reads. Lane assertions: no scan clear and route-write
+                 meeting scan reads, and a burst of route writes into a health
+                 word whose destinations every lane is looking up. Lane assertions: no scan clear and route-write
                  health write on one word in one cycle, and a lookup never takes
                  health bits from a later route write.
 ``ring``         reads and writes of every register, requests while one is open,
-                 route writes and reads, frames for other nodes.
+                 route writes and reads, frames for other nodes. Every empty
+                 outgoing frame must be all zeros.
 ``reset_core``   core reset alone in mid-traffic, during a scan, after an odd
                  number of ring accesses, then an access in the first cycle after
                  it. Checks that stale health bits never route a head.
 ``reset_link``   link reset alone in every cycle of a pointer transfer.
 ``reset_ring``   ring reset alone with an access open.
-``reset_all``    all three resets together with random overlap.
+``reset_all``    all three resets together with random overlap, and the core
+                 reset swept across the link flush. It begins in test mode:
+                 captures with the resets held, then three captures with an
+                 event offered at every edge, which must see exactly two core
+                 edges each, and a ring frame in each capture.
 ``saturate``     full traffic with events and NAKs, every head NAKed,
                  ``out_ready`` random. Every event retires within 16,384 cycles,
                  every resend leaves, and the queue never deadlocks when full.
@@ -750,3 +757,13 @@ clock slew at every pin of the tree where the constraints limit it,
 utilization, outline and Vt mix. A CI script holds the placed design to the
 floorplan and scan targets (utilization, keep-outs, pin sides, macro
 orientation, chains and routing layers).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 4740df2, the last commit that changed ``rtl/``.
+The first whole sign-off run of the routed design asked for no RTL change. A
+later change to ``rtl/`` needs a reason from a sign-off report, a review
+finding or a failing test, and its commit message names it. Coverage joins CI
+from the freeze on.
+

@@ -3,9 +3,10 @@ Runs
 
 Every run is LANES = 4 at 709 ps. Setup is at SS with the 5% derates, hold at
 FF. Placement, tree and global-route figures use estimated parasitics from the
-flow's own reports (``build/reports/STAGE.figures``); no run has extracted
-parasitics yet. DRC is the router's own count. A dash means the stage was not
-reached or the figure was not taken.
+flow's own reports (``build/reports/STAGE.figures``). The routed figures of the
+flow come from its own extraction, and figures marked sign-off come from the
+sign-off command's extraction. DRC is the router's own count. A dash means the
+stage was not reached or the figure was not taken.
 
 .. list-table::
    :header-rows: 1
@@ -130,3 +131,43 @@ reached or the figure was not taken.
      - 13,238
      - 88,368
      - `first routing <route_1.rst>`_
+   * - place-4
+     - placement, setup repair
+     - -23.7
+     - -65.7
+     - -14.2 (ideal clocks)
+     - -
+     - -
+     - 10,377
+     - 61,165
+     - `setup repair at placement <route_2.rst>`_
+   * - cts-4
+     - clock tree
+     - -88.2
+     - -8,814.6
+     - -7.5
+     - -
+     - -
+     - 12,349
+     - 79,815
+     - `setup repair at placement <route_2.rst>`_
+   * - grt-4
+     - global route
+     - -93.7
+     - -9,331.4
+     - -7.4
+     - 1
+     - -
+     - 13,083
+     - 88,152
+     - `setup repair at placement <route_2.rst>`_
+   * - route-4
+     - GDS
+     - +29.4 (flow), -33.4 (sign-off)
+     - 0 (flow)
+     - -29.2 (flow), -18.5 (sign-off)
+     - 1 at global route
+     - 0
+     - 13,083
+     - 88,152
+     - `setup repair at placement <route_2.rst>`_, `first sign-off <signoff_1.rst>`_

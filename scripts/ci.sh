@@ -24,7 +24,7 @@ step() {
 }
 
 # SIGN-OFF FUNCTION CHECKS
-step function signoff run signoff/buteo_rte.toml --only lock,design,bench,mutants -j "$THREADS" --out build/signoff/ci_function
+step function signoff run signoff/buteo_rte.toml --only lock,design,bench,mutants,coverage -j "$THREADS" --out build/signoff/ci_function
 
 # OWN CHECKS ON BAD INPUTS
 step check_cases bash tests/run_check_cases.sh
