@@ -63,7 +63,8 @@ plan, with its fix now in the plan or in Buteo-RTE interface.
      - The controllers' flops stay off the chains. The counter is cleared
        while the synchronized ``scan_en`` is high.
      - controller bench, scan shift simulation on the final netlist
-     - controller bench passes on the RTL; chain flush on the netlist not run
+     - passing (controller bench on the RTL and on the routed netlist, chain
+       flush of all eight chains on the routed netlist, run route-4)
    * - R6
      - A reset of one side of the ring handshake clears its toggle while the
        other keeps its value. A ring reset then starts an access that no
@@ -120,7 +121,8 @@ plan, with its fix now in the plan or in Buteo-RTE interface.
        SLVT buffers, 100 branches and leaves, 30 reserve), checked at SS with
        the derate.
      - insertion and skew check on the routed layout in every mode
-     - open: 413 to 435 ps at SS (runs cts-2, grt-2)
+     - open: 386.1 ps at SS from the clock pin with the derate (run route-4,
+       own clock-tree check); 372.4 ps on route-3
    * - C1
      - A flow stops draining while a NAK of one of its earlier heads can
        still arrive, so new heads of the flow overtake that head's resend.

@@ -5,7 +5,8 @@ Every run is LANES = 4 at 709 ps. Setup is at SS with the 5% derates, hold at
 FF. Placement, tree and global-route figures use estimated parasitics from the
 flow's own reports (``build/reports/STAGE.figures``). The routed figures of the
 flow come from its own extraction, and figures marked sign-off come from the
-sign-off command's extraction. DRC is the router's own count. A dash means the
+sign-off command's extraction. DRC is the router's own count. ``runs/signoff.csv`` holds the figures of the
+last whole sign-off run, written by ``signoff run --record``. A dash means the
 stage was not reached or the figure was not taken.
 
 .. list-table::
