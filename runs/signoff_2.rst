@@ -45,9 +45,13 @@ setup repair at placement), so its repair stopped short.
 The constraints fault came from the false path out of the lockup latches,
 which the first sign-off run had asked for. A crossing needs a bound, so in
 func and capture those paths now take ``set_max_delay -ignore_clock_latency``
-of one core period and no hold check. The flow keeps its false path. Only
-``constrained``, ``exceptions`` and ``sdc`` were run again on that change
-(``--only``), because it touches no layout.
+of one core period and no hold check. The flow keeps its false path. A run of
+``--only constrained,exceptions,sdc`` on that change was started, but its
+constraint audits had not finished after 90 minutes, when this record was
+written, so sign-off has not yet confirmed the fix. A timing session on the
+routed database with the new func constraints showed the bound applied: the
+lockup path to ``u_beat_fifo.fifo_data[24]`` SI reports as a max_delay path of
+85 ps against 696 ps.
 
 The project's own checks on the same layout (``make own-checks``) passed the
 scan flush of all eight chains, the unknowns run on RTL and netlist, the
