@@ -55,37 +55,65 @@ STAGE_REPORT = mkdir -p $(REPORT_DIR) && \
 # EQUIVALENCE
 # eqcheck refuses inputs in its working folder and paths through links, so
 # it runs in build/equiv with its inputs in build/equiv/in. The RTL has no
-# scan chains: scan_en is held at 0, and scan_out is taken off the reference
-# and off a copy of the netlist. Macros are compared at their pins.
+# scan chains: scan_en is held at 0, and scan_out is taken off the reference,
+# the netlists and the synthesis stages. test_mode stays free, so its reset
+# and clock paths are compared too. Macros are compared at their pins.
 EQUIV_DIR = $(BUILD)/equiv
 EQUIV_NETLIST = $(REPORT_DIR)/5_route.v
-EQUIV_WALL ?= 1800
+EQUIV_WALL ?= 900
 EQUIV_LIBS = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib.gz) \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib.gz)
 EQUIV_MACROS = fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64
 
-define EQUIV_JOB
-input_paths:
-  - ['in/ref.v', 'in/ref.v.boxes']
-  - ['in/net.v', 'in/ref.v.boxes']
+# The proof takes two jobs. The first proves the RTL against a copy of the
+# routed netlist in which each clock gate that the layout's repair cloned is
+# folded back into its original. The second proves that copy against the
+# routed netlist register by register. In one job the clones, which may power
+# up unlike their originals, leave the search without a relation.
+define EQUIV_COMMON
 verilog_design1_top: '$(TOP)'
 verilog_design2_top: '$(TOP)'
 liberty_files: [$(foreach lib,$(EQUIV_LIBS),'$(abspath $(lib))',)]
-mode: replace
-golden_x: free
-coarse_cells: true
 clock: ['clk_core', 'clk_link', 'clk_ring', 'scan_clk']
-control_rule: off
+# * the RTL has no scan chains, so the scan flops are compared in functional mode
 constants: {scan_en: 0}
-hints: ['in/stages']
 budget_wall_s: $(EQUIV_WALL)
+budget_rss_gb: 9
 threads: $(THREADS)
-report_json: 'report.json'
-log_file: 'eqcheck.log'
 endef
-export EQUIV_JOB
+
+define EQUIV_RTL_JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/folded.v', 'in/ref.v.boxes']
+$(EQUIV_COMMON)
+# * four asynchronous clocks, so glitches and crossings are left to timing sign-off
+control_rule: off
+# * registers pair by behaviour, since the reference holds them as unnamed words
+mode: replace
+# * the reference is made of word cells
+coarse_cells: true
+# * replay reads its three-entry prefetch buffer at index 3 (x), which its reset read pointer never reaches
+golden_x: dont_care
+hints: ['in/stages']
+report_json: 'rtl.json'
+log_file: 'rtl.log'
+endef
+
+define EQUIV_CLONE_JOB
+input_paths:
+  - ['in/folded.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+$(EQUIV_COMMON)
+registers: paired
+# * the repair split the loads of clock gates over copies with the original's enable and clock
+cloned_gates: allow
+report_json: 'clones.json'
+log_file: 'clones.log'
+endef
+export EQUIV_RTL_JOB EQUIV_CLONE_JOB
 
 EQUIV_RUN = rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in && \
   $(SYNTH_EXE) ref --top $(TOP) -G LANES=$(LANES) \
@@ -94,6 +122,9 @@ EQUIV_RUN = rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in && \
     --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v \
     $(RTL_FILES) $(foreach macro,$(EQUIV_MACROS),models/$(macro).v) > $(EQUIV_DIR)/ref.log 2>&1 && \
   python3 tools/equiv_netlist.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v scan_out && \
-  cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages && \
-  printf '%s\n' "$$EQUIV_JOB" | sed -e 's/,]/]/' > $(EQUIV_DIR)/job.yaml && \
-  cd $(EQUIV_DIR) && eqcheck --config job.yaml
+  python3 tools/equiv_netlist.py --fold-clones $(EQUIV_NETLIST) $(EQUIV_DIR)/in/folded.v scan_out && \
+  python3 tools/equiv_netlist.py --boxes $(EQUIV_DIR)/in/ref.v.boxes \
+    $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages scan_out && \
+  printf '%s\n' "$$EQUIV_RTL_JOB" | sed -e 's/,]/]/' > $(EQUIV_DIR)/rtl.yaml && \
+  printf '%s\n' "$$EQUIV_CLONE_JOB" | sed -e 's/,]/]/' > $(EQUIV_DIR)/clones.yaml && \
+  cd $(EQUIV_DIR) && eqcheck --config rtl.yaml && eqcheck --config clones.yaml
