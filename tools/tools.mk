@@ -30,6 +30,10 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOW_RESULTS = $(FLOW_DIR)/results/asap7/$(TOP)/base
 
+# Options of laypnr's clock tree builder that flow/config.mk puts in
+# CTS_ARGS: the bound on skew (40 ps) and copies of clock gates.
+FLOW_MAKE += CTS_TOOL_ARGS="-max_skew 40 -clone_clock_gates"
+
 # The synthesized netlist enters the flow as its stage 1 result.
 FLOOR_RUN = mkdir -p $(FLOW_RESULTS) && \
   cp $(NETLIST) $(FLOW_RESULTS)/1_2_yosys.v && \
@@ -45,12 +49,24 @@ GRT_RUN = $(FLOW_MAKE) do-5_1_grt
 ROUTE_RUN = $(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 FINAL_RUN = $(FLOW_MAKE) do-finish do-gds
 
-# Timing, utilization and a DEF of one saved stage
+# The routed ECO runs in the flow's own make, which gives the script the
+# flow's settings in the environment. The flow's routed result is taken away
+# first, so that only a finished ECO leaves one.
+ECO_RUN = rm -f $(FLOW_RESULTS)/5_route.odb && \
+  ECO_IN=$(CURDIR)/$(FLOW_RESULTS)/5_3_fillcell.odb ECO_SDC=$(CURDIR)/$(FLOW_RESULTS)/5_route.sdc \
+  ECO_OUT=$(CURDIR)/$(FLOW_RESULTS)/5_route.odb ECO_REPORTS=$(CURDIR)/$(FLOW_REPORTS) \
+  ECO_REPAIR=$(CURDIR)/tools/eco_repair.tcl \
+  $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null 2>&1 && \
+  test -s $(FLOW_RESULTS)/5_route.odb \
+  || { tail -30 $(FLOW_LOGS)/5_4_eco.log; false; }
+
+# Timing, utilization and a DEF of one saved stage: $(1) database, $(2)
+# constraints, $(3) name of the report if it is not the database's
 STAGE_REPORT = mkdir -p $(REPORT_DIR) && \
   STAGE_DB=$(FLOW_RESULTS)/$(1).odb STAGE_SDC=$(FLOW_RESULTS)/$(2).sdc \
-  REPORT_OUT=$(REPORT_DIR)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
-  $(PNR_EXE) -threads $(THREADS) -exit flow/report_stage.tcl > $(REPORT_DIR)/$(1).log 2>&1 \
-  || { tail -30 $(REPORT_DIR)/$(1).log; false; }
+  REPORT_OUT=$(REPORT_DIR)/$(or $(3),$(1)) PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(PNR_EXE) -threads $(THREADS) -exit flow/report_stage.tcl > $(REPORT_DIR)/$(or $(3),$(1)).log 2>&1 \
+  || { tail -30 $(REPORT_DIR)/$(or $(3),$(1)).log; false; }
 
 # EQUIVALENCE
 # eqcheck refuses inputs in its working folder and paths through links, so
