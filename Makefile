@@ -38,14 +38,14 @@ endef
 HASH := \#
 config_section = awk '/^$(HASH) [A-Z]+$$/ { section = $$2 } section == "$(1)"' flow/config.mk
 
-.PHONY: all flow synth floorplan place cts grt route final equiv early model signoff own-checks check-floorplan ci clean
+.PHONY: all flow synth floorplan place cts grt route eco final equiv early model signoff own-checks check-floorplan ci clean
 
 all: flow
 
 # The flow fails on router violations, overflow, negative slack that
 # signoff/pending does not list, unconstrained endpoints, constraints that
 # match nothing, unplaced or illegal cells, open supplies and unrouted nets.
-flow: route
+flow: eco
 	python3 flow/check_flow.py $(REPORT_DIR) $(FLOW_LOGS) $(FLOW_REPORTS) signoff/pending
 
 synth:
@@ -63,11 +63,18 @@ cts: place
 grt: cts
 	$(call staged,grt,$(call config_section,ROUTE),$(STAMPS)/cts flow/global_route.tcl,$(FLOW_RESULTS)/5_1_grt.odb,$(GRT_RUN) && $(call STAGE_REPORT,5_1_grt,5_1_grt))
 
+# The routed and filled database is kept as the router left it, and the
+# stage report of it is called 5_2_route.
 route: grt
-	$(call staged,route,$(call config_section,ROUTE),$(STAMPS)/grt,$(FLOW_RESULTS)/5_route.odb,$(ROUTE_RUN) && $(call STAGE_REPORT,5_route,5_route) && $(ROUTE_PICTURE_RUN))
+	$(call staged,route,$(call config_section,ROUTE),$(STAMPS)/grt,$(FLOW_RESULTS)/5_3_fillcell.odb,$(ROUTE_RUN) && $(call STAGE_REPORT,5_3_fillcell,5_route,5_2_route))
 
-final: route
-	$(call staged,final,$(call config_section,FINAL),$(STAMPS)/route,$(FLOW_RESULTS)/6_final.gds,$(FINAL_RUN))
+# The routed ECO repairs timing on extracted wires and writes the flow's
+# routed result, 5_route.odb, which the final stage reads.
+eco: route
+	$(call staged,eco,$(call config_section,ECO),$(STAMPS)/route flow/eco.tcl tools/eco_repair.tcl,$(FLOW_RESULTS)/5_route.odb,$(ECO_RUN) && $(call STAGE_REPORT,5_route,5_route) && $(ROUTE_PICTURE_RUN))
+
+final: eco
+	$(call staged,final,$(call config_section,FINAL),$(STAMPS)/eco,$(FLOW_RESULTS)/6_final.gds,$(FINAL_RUN))
 
 # PICTURES
 # OpenROAD draws the DEF that the stage report writes.

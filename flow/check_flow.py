@@ -6,7 +6,7 @@ import os
 import re
 import sys
 
-STAGES = ["3_place", "4_cts", "5_1_grt", "5_route"]
+STAGES = ["3_place", "4_cts", "5_1_grt", "5_2_route", "5_route"]
 DESIGN = "buteo_rte"
 
 # Timer messages of a constraint that names nothing or does nothing
@@ -61,13 +61,20 @@ def last_match(path, patterns):
     return found
 
 
+def count_markers(path):
+    """Markers in a router report, one block each, or None without the report."""
+    if not os.path.exists(path):
+        return None
+    with open(path, errors="replace") as handle:
+        return sum(1 for line in handle if line.startswith("violation type"))
+
+
 def router_violations(logs, flow_reports):
     # The report of the last iteration holds one block per marker. Without
     # it the count comes from the router's log.
-    report = os.path.join(flow_reports, "5_route_drc.rpt")
-    if os.path.exists(report):
-        with open(report, errors="replace") as handle:
-            return sum(1 for line in handle if line.startswith("violation type"))
+    count = count_markers(os.path.join(flow_reports, "5_route_drc.rpt"))
+    if count is not None:
+        return count
     return last_match(os.path.join(logs, "5_2_route.log"), [ROUTER_TOTAL])
 
 
@@ -85,11 +92,16 @@ def main():
 
     overflow = last_match(os.path.join(logs, "5_1_grt.log"), [OVERFLOW_TOTAL, OVERFLOW_NOTE])
     violations = router_violations(logs, flow_reports)
+    # The routed ECO checks the whole routed result again once it has routed
+    # its changes; that count judges the flow.
+    eco_violations = count_markers(os.path.join(flow_reports, "5_4_eco_drc.rpt"))
 
     # STAGE TABLE
     columns = ["stage", "setup_wns", "setup_tns", "hold_wns", "hold_tns", "overflow", "drc",
                "cell_area", "util_pct", "cells", "runtime_s"]
-    stage_of_run = {"3_place": "place", "4_cts": "cts", "5_1_grt": "grt", "5_route": "route"}
+    stage_of_run = {"3_place": "place", "4_cts": "cts", "5_1_grt": "grt", "5_2_route": "route",
+                    "5_route": "eco"}
+    drc_of_stage = {"5_2_route": violations, "5_route": eco_violations}
     rows = []
     for stage in STAGES:
         values = figures(reports, stage)
@@ -100,7 +112,7 @@ def main():
         rows.append([stage, values.get("setup_wns_ps", "-"), values.get("setup_tns_ps", "-"),
                      values.get("hold_wns_ps", "-"), values.get("hold_tns_ps", "-"),
                      str(overflow) if stage == "5_1_grt" and overflow is not None else "-",
-                     str(violations) if stage == "5_route" and violations is not None else "-",
+                     str(drc_of_stage[stage]) if drc_of_stage.get(stage) is not None else "-",
                      values.get("cell_area_um2", "-"), values.get("utilization_pct", "-"),
                      values.get("cells", "-"), runtime])
     widths = [max(len(str(row[i])) for row in [columns] + rows) for i in range(len(columns))]
@@ -140,8 +152,9 @@ def main():
         else:
             report.check(f"{check}_slack", True, f"{value} ps")
 
+    violations = eco_violations
     if violations is None:
-        report.check("router_violations", False, "no violation count of the detailed router found")
+        report.check("router_violations", False, "no violation count of the routed ECO found (5_4_eco_drc.rpt)")
     else:
         if violations and routing_pending:
             report.check("router_violations", True, f"{violations}, accepted while {DESIGN}:routing is pending")

@@ -80,10 +80,12 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_ROOT)/detail_place.tcl
 export PRE_CTS_TCL = $(FLOW_ROOT)/cts.tcl
 export POST_CTS_TCL = $(FLOW_ROOT)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# Skew is bounded, since the tree builder otherwise spends it on timing. The
-# root and trunk take SLVT buffers to keep the insertion delay under 380 ps
-# across the die; the leaves stay LVT.
-export CTS_ARGS = -max_skew 40 -clone_clock_gates \
+# Skew is bounded at 40 ps, since the tree builder otherwise spends it on
+# timing, and clock gates may be copied next to their registers. Both are
+# options of the layout tool's own tree builder, which tools/tools.mk passes
+# in CTS_TOOL_ARGS. The root and trunk take SLVT buffers to keep the
+# insertion delay under 380 ps across the die; the leaves stay LVT.
+export CTS_ARGS = $(CTS_TOOL_ARGS) \
   -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
   -root_buf BUFx24_ASAP7_75t_SL -tree_buf BUFx24_ASAP7_75t_SL
 export HOLD_SLACK_MARGIN = 5
@@ -91,4 +93,13 @@ export HOLD_SLACK_MARGIN = 5
 # ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/global_route.tcl
 
+# ECO
+# The routed ECO aims at 10 ps of setup slack on extracted wires, since the
+# whole sign-off run on route-4 read its worst path 8 ps worse than the
+# flow's extraction of the same layout (-33.4 against -25.5 ps), and at 5 ps
+# of hold, as the stages before.
+export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_MARGIN = 5
+
 # FINAL
+

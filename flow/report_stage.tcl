@@ -32,8 +32,14 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
+# The extraction reaches the timer through a SPEF file, which both corners
+# read, since the wires are the same at each.
 if {$routed} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out.spef
+  }
 } else {
   estimate_parasitics -placement
 }

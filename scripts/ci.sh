@@ -34,8 +34,8 @@ step flow make flow THREADS="$THREADS"
 step early make early THREADS="$THREADS"
 step floorplan make check-floorplan THREADS="$THREADS"
 
-# The equivalence run of the routed netlist has not been made yet, so it is
-# left out here and listed as open in signoff/pending (equiv).
+# EQUIVALENCE OF THE ROUTED NETLIST TO THE RTL
+step equiv make equiv THREADS="$THREADS"
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

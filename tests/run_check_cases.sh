@@ -133,7 +133,8 @@ flow_check() {
 }
 
 expect flow_good pass flow_check good
-expect flow_drc_marker router_violations flow_check drc 5_route_drc.rpt flow_reports/5_route_drc.rpt
+expect flow_drc_marker router_violations flow_check drc 5_route_drc.rpt flow_reports/5_4_eco_drc.rpt
+expect flow_no_eco_drc router_violations flow_check no_eco_drc - flow_reports/5_4_eco_drc.rpt
 expect flow_overflow overflow flow_check overflow 5_1_grt.log logs/5_1_grt.log
 expect flow_unconstrained unconstrained_endpoints flow_check unconstrained unconstrained.figures reports/5_route.figures
 expect flow_unmatched unmatched_constraints flow_check unmatched 4_1_cts.log logs/4_1_cts.log
@@ -142,7 +143,7 @@ expect flow_unrouted unrouted_nets flow_check unrouted unrouted.figures reports/
 expect flow_open_supply unconnected_supply_pins flow_check supply supply.figures reports/5_route.figures
 expect flow_slack setup_slack flow_check slack setup.figures reports/5_route.figures
 expect flow_slack_pending pass flow_check slack_pending setup.figures reports/5_route.figures pending_slack pending
-expect flow_drc_pending pass flow_check drc_pending 5_route_drc.rpt flow_reports/5_route_drc.rpt pending_routing pending
+expect flow_drc_pending pass flow_check drc_pending 5_route_drc.rpt flow_reports/5_4_eco_drc.rpt pending_routing pending
 expect flow_no_route_report routed_report flow_check no_report - reports/5_route.figures
 
 # SIMULATION CHECKS

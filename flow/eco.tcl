@@ -1,0 +1,56 @@
+# ROUTED ECO
+# Repairs setup and hold on the extracted wires of the routed and filled
+# database, routes the changes and places the fillers again. The flow's own
+# repairs run on estimated wires; on route-4 the extracted wires read 25 ps
+# of setup and 3 ps of hold worse than those estimates had left, on paths
+# that the whole sign-off run also found failing.
+#
+# Inputs from the environment: ECO_IN (routed odb), ECO_SDC, ECO_OUT (odb
+# written), ECO_REPORTS (folder of the stage's reports), ECO_REPAIR (the
+# script that runs the repair rounds on the loaded design), PLATFORM_DIR,
+# DONT_USE_CELLS, FILL_CELLS, MIN_ROUTING_LAYER, MAX_ROUTING_LAYER.
+set platform $::env(PLATFORM_DIR)
+set libs $platform/lib/NLDM
+set here [file dirname [info script]]
+
+# LIBRARIES
+# Setup at the slow corner, hold at the fast one, as in the stage reports.
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt {LVT SLVT} {
+    foreach lib [glob $libs/asap7sc7p5t_*_${vt}_${tag}_nldm_2*.lib*] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  foreach macro {fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64} {
+    read_liberty -corner $corner $libs/$macro.lib
+  }
+}
+
+read_db $::env(ECO_IN)
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+source $here/../constraints/scan_lockup.tcl
+source $here/rc.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# ROUTING
+# The same layers and global-route adjustments as the routed stage.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source $here/global_route.tcl
+
+# The fillers leave the rows while the repair places its cells.
+remove_fillers
+
+# REPAIR
+# The repair script extracts, repairs, routes the changes and extracts again,
+# round by round, and writes the stage's router report.
+file mkdir $::env(ECO_REPORTS)
+source $::env(ECO_REPAIR)
+
+# FILLERS AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(ECO_OUT)
