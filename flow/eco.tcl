@@ -17,20 +17,46 @@ set here [file dirname [info script]]
 # Setup at the slow corner, hold at the fast one, as in the stage reports.
 define_corners slow fast
 foreach {corner tag} {slow SS fast FF} {
+  set lib_files($corner) {}
   foreach vt {LVT SLVT} {
     foreach lib [glob $libs/asap7sc7p5t_*_${vt}_${tag}_nldm_2*.lib*] {
       read_liberty -corner $corner $lib
+      lappend lib_files($corner) $lib
     }
   }
   foreach macro {fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64} {
     read_liberty -corner $corner $libs/$macro.lib
+    lappend lib_files($corner) $libs/$macro.lib
   }
 }
 
 read_db $::env(ECO_IN)
+
+# MODES
+# The flow's own constraints time the functional clocks with the scan paths
+# that share their trees. In shift every domain runs on scan_clk, so the
+# paths between domains, such as the ring node's request fields into the
+# register block, have a hold check there that the flow's constraints leave
+# out; the whole sign-off run on the first layout with this stage found them
+# 17.9 ps short at FF. The shift mode's own constraints are therefore timed
+# as well, at the fast corner, where hold is judged. The flow's extraction
+# reads the clock trees about 2% faster than sign-off's (268.2 against
+# 273.8 ps from scan_clk to u_csr.cmd_data[12] at FF), which a path between
+# two trees does not get back from their common part, so the late clock
+# derate of that mode is raised from 5 to 7%.
+set_mode func
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 source $here/../constraints/scan_lockup.tcl
+
+set_mode shift
+define_scene shift_fast -mode shift -liberty $lib_files(fast)
+set ::clock_tree_built 1
+read_sdc $here/../constraints/shift.sdc
+set_propagated_clock [all_clocks]
+set_timing_derate -clock -late 1.07
+
+set_mode func
 source $here/rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
