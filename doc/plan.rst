@@ -482,6 +482,25 @@ L6 to L7     slot placement into the egress register           250 est.
 L7 to output buffer write and nine-way read select of 512 bits 350 est.
 ============ ================================================= ==========
 
+Closing on the routed layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``out_ready`` reaches the enables of the sixteen output clock gates
+unregistered. The tree builder may copy a clock gate next to its registers
+elsewhere, but not these: copies would spread the enable over about 200 pins
+behind a long buffer tree, and the copies are clocked about 85 ps before the
+mean register arrival that sets the port budget (run record "Routed ECO and
+whole output clock gates").
+
+The flow's repairs run on estimated wires. A last stage repairs setup and
+hold on the extracted wires of the routed database and routes its changes,
+aiming at 10 ps of setup and 5 ps of hold. It times the flow's constraints and
+the shift mode's. In shift, the paths between clock domains, which the
+functional modes leave to their synchronizers, are paths on one clock with a
+hold check, and the flow's extraction reads a clock tree about 2% faster than
+sign-off's, so the shift mode takes a 7% late clock derate there in place of
+5%.
+
 Ports
 ~~~~~
 

@@ -5,8 +5,8 @@ Every run is LANES = 4 at 709 ps. Setup is at SS with the 5% derates, hold at
 FF. Placement, tree and global-route figures use estimated parasitics from the
 flow's own reports (``build/reports/STAGE.figures``). The routed figures of the
 flow come from its own extraction, and figures marked sign-off come from the
-sign-off command's extraction. DRC is the router's own count. ``runs/signoff.csv`` holds the figures of the
-last whole sign-off run, written by ``signoff run --record``. A dash means the
+sign-off command's extraction. DRC is the router's own count.
+``runs/signoff.csv`` holds the figures of the last whole sign-off run, written by ``signoff run --record``. A dash means the
 stage was not reached or the figure was not taken.
 
 .. list-table::
@@ -124,7 +124,7 @@ stage was not reached or the figure was not taken.
      - `first routing <route_1.rst>`_
    * - route-3
      - GDS
-     - +76.4
+     - +76.4 (flow, no wires [#nowires]_)
      - 0
      - -25.6
      - 11 at global route
@@ -164,11 +164,76 @@ stage was not reached or the figure was not taken.
      - `setup repair at placement <route_2.rst>`_
    * - route-4
      - GDS
-     - +29.4 (flow), -33.4 (sign-off)
+     - +29.4 (flow, no wires [#nowires]_), -25.5 (flow, extracted), -33.4 (sign-off)
      - 0 (flow)
-     - -29.2 (flow), -18.5 (sign-off)
+     - -29.2 (flow, no wires), -18.5 (sign-off)
      - 1 at global route
      - 0
      - 13,083
      - 88,152
      - `setup repair at placement <route_2.rst>`_, `first sign-off <signoff_1.rst>`_
+   * - place-5
+     - placement, setup repair
+     - -23.7
+     - -65.7
+     - -14.2 (ideal clocks)
+     - -
+     - -
+     - 10,377
+     - 61,165
+     - `routed ECO <route_3.rst>`_
+   * - cts-5
+     - clock tree, output clock gates whole
+     - -25.0
+     - -153.0
+     - -28.8
+     - -
+     - -
+     - 12,316
+     - 79,905
+     - `routed ECO <route_3.rst>`_
+   * - grt-5
+     - global route
+     - -72.4
+     - -203.8
+     - -3.6
+     - 4
+     - -
+     - 13,052
+     - 87,353
+     - `routed ECO <route_3.rst>`_
+   * - route-5
+     - detailed route
+     - +14.9 (flow, extracted)
+     - 0
+     - +0.6
+     - 4 at global route
+     - 0
+     - 13,052
+     - 87,353
+     - `routed ECO <route_3.rst>`_
+   * - eco-5
+     - routed ECO, GDS
+     - +14.9 (flow, extracted)
+     - 0
+     - +5.5
+     - -
+     - 0
+     - 13,423
+     - 92,054
+     - `routed ECO <route_3.rst>`_
+
+   * - eco-6
+     - routed ECO with the shift mode, GDS
+     - +14.9 (flow, extracted)
+     - 0
+     - +7.3 (func), +5.0 (shift)
+     - -
+     - 0
+     - 13,436
+     - 92,210
+     - `routed ECO <route_3.rst>`_, `sign-off on route-5 <signoff_3.rst>`_
+
+.. [#nowires] The routed stage report of route-3 and route-4 did not hand its
+   extraction to the timer, so those routed flow figures carry no wire
+   parasitics (see `routed ECO <route_3.rst>`_).
