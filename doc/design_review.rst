@@ -121,8 +121,9 @@ plan, with its fix now in the plan or in Buteo-RTE interface.
        SLVT buffers, 100 branches and leaves, 30 reserve), checked at SS with
        the derate.
      - insertion and skew check on the routed layout in every mode
-     - open: 386.1 ps at SS from the clock pin with the derate (run route-4,
-       own clock-tree check); 372.4 ps on route-3
+     - open: 408.3 ps at SS from the clock pin with the derate (run 6, own
+       clock-tree check); 386.1 ps on route-4, 372.4 ps on route-3; skew
+       passes (55.4 ps)
    * - C1
      - A flow stops draining while a NAK of one of its earlier heads can
        still arrive, so new heads of the flow overtake that head's resend.

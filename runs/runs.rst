@@ -233,6 +233,16 @@ stage was not reached or the figure was not taken.
      - 13,436
      - 92,210
      - `routed ECO <route_3.rst>`_, `sign-off on route-5 <signoff_3.rst>`_
+   * - signoff-4
+     - whole sign-off on run 6: SIGNOFF PASS
+     - +10.5 (sign-off)
+     - 0
+     - +6.4 (sign-off, every mode)
+     - -
+     - 0
+     - 13,465
+     - 92,856
+     - `sign-off on run 6 <signoff_4.rst>`_
 
 .. [#nowires] The routed stage report of route-3 and route-4 did not hand its
    extraction to the timer, so those routed flow figures carry no wire

@@ -1,16 +1,16 @@
 name,figure,value
 buteo_rte,bench_lookup_latency_cycles,8
 buteo_rte,bench_lookup_rate_pct,100
-buteo_rte,cell_area_um2,13111.5
+buteo_rte,cell_area_um2,13464.5
 buteo_rte,core_area_um2,93543.1
 buteo_rte,die_area_um2,96369.3
-buteo_rte,excepted_endpoints,6456
-buteo_rte,exceptions,33
-buteo_rte,hold_slack_ns,-0.018467
+buteo_rte,excepted_endpoints,6472
+buteo_rte,exceptions,36
+buteo_rte,hold_slack_ns,0.006442
 buteo_rte,max_delays_ns,5.709
 buteo_rte,period_ns,0.709
-buteo_rte,power_mw,330.288
-buteo_rte,setup_slack_ns,-0.033388
+buteo_rte,power_mw,328.67
+buteo_rte,setup_slack_ns,0.010458
 buteo_rte,synth_cells,53478
-buteo_rte,timed_endpoints,140369
-buteo_rte,wire_length_um,1.27944e+06
+buteo_rte,timed_endpoints,138321
+buteo_rte,wire_length_um,1.29877e+06
