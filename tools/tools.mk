@@ -31,8 +31,9 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_RESULTS = $(FLOW_DIR)/results/asap7/$(TOP)/base
 
 # Options of laypnr's clock tree builder that flow/config.mk puts in
-# CTS_ARGS: the bound on skew (40 ps) and copies of clock gates.
-FLOW_MAKE += CTS_TOOL_ARGS="-max_skew 40 -clone_clock_gates"
+# CTS_ARGS: the bound on skew (40 ps), copies of clock gates, and the slew
+# that the leaves aim at on register clock pins (45 ps).
+FLOW_MAKE += CTS_TOOL_ARGS="-max_skew 40 -clone_clock_gates -max_slew 45"
 
 # The synthesized netlist enters the flow as its stage 1 result.
 FLOOR_RUN = mkdir -p $(FLOW_RESULTS) && \
