@@ -7,8 +7,8 @@ export SYNTH_NETLIST_FILES ?= $(abspath $(FLOW_ROOT)/../build/synth/buteo_rte.v)
 export FLOW_SDC ?= $(abspath $(FLOW_ROOT)/../constraints/flow.sdc)
 export SDC_FILE = $(FLOW_SDC)
 
-# LVT gives flops, taps, fillers and clock leaves. SLVT serves late paths
-# and the clock trunk.
+# LVT gives flops, taps and fillers. SLVT serves late paths and the clock
+# trees.
 export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
 
@@ -81,12 +81,16 @@ export PRE_CTS_TCL = $(FLOW_ROOT)/cts.tcl
 export POST_CTS_TCL = $(FLOW_ROOT)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # Skew is bounded at 40 ps, since the tree builder otherwise spends it on
-# timing, and clock gates may be copied next to their registers. Both are
-# options of the layout tool's own tree builder, which tools/tools.mk passes
-# in CTS_TOOL_ARGS. The root and trunk take SLVT buffers to keep the
-# insertion delay under 380 ps across the die; the leaves stay LVT.
+# timing, clock gates may be copied next to their registers, and the leaves
+# aim at 45 ps of slew on the register clock pins. These are options of the
+# layout tool's own tree builder, which tools/tools.mk passes in
+# CTS_TOOL_ARGS. With LVT leaves at the libraries' slew of 33 ps, the tree
+# took 1,131 leaf buffers and up to 16 levels, and its insertion delay
+# reached 408 ps at SS. Every level takes SLVT buffers, and the looser leaf
+# slew saves a level on the longest branches, which keeps the insertion
+# delay under 380 ps across the die.
 export CTS_ARGS = $(CTS_TOOL_ARGS) \
-  -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+  -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
   -root_buf BUFx24_ASAP7_75t_SL -tree_buf BUFx24_ASAP7_75t_SL
 export HOLD_SLACK_MARGIN = 5
 
