@@ -121,9 +121,9 @@ plan, with its fix now in the plan or in Buteo-RTE interface.
        SLVT buffers, 100 branches and leaves, 30 reserve), checked at SS with
        the derate.
      - insertion and skew check on the routed layout in every mode
-     - open: 408.3 ps at SS from the clock pin with the derate (run 6, own
-       clock-tree check); 386.1 ps on route-4, 372.4 ps on route-3; skew
-       passes (55.4 ps)
+     - met: 365.3 ps at SS from the clock pin with the derate, 370.4 ps for
+       scan_clk in shift, skew 54.4 ps (run 7, own clock-tree check), after
+       the tree took SLVT leaves at 45 ps of slew; run 6 read 408.3 ps
    * - C1
      - A flow stops draining while a NAK of one of its earlier heads can
        still arrive, so new heads of the flow overtake that head's resend.

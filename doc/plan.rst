@@ -556,10 +556,12 @@ reserve                                                 30
 total                                                   380
 ======================================================= ======
 
-SLVT clock buffers take about 1% of the cells (est.), inside the 25% SLVT
-limit. Flops and other clock buffers are LVT. The SRAM clock pins join the
-register tree. The same tree serves func and capture, since the controller is
-in the functional path.
+Every clock buffer is SLVT, about 1% of the cells, inside the 25% SLVT limit,
+and the flops are LVT. The leaves aim at 45 ps of slew on the register clock
+pins. At the libraries' own 33 ps the tree needed up to 16 levels and its
+insertion reached 408 ps at SS (run record "Clock insertion delay"). The SRAM
+clock pins join the register tree. The same tree serves func and capture,
+since the controller is in the functional path.
 
 IR drop
 ~~~~~~~

@@ -243,6 +243,56 @@ stage was not reached or the figure was not taken.
      - 13,465
      - 92,856
      - `sign-off on run 6 <signoff_4.rst>`_
+   * - cts-7
+     - clock tree, SLVT leaves at 45 ps of slew
+     - -37.5
+     - -462.3
+     - -30.5
+     - -
+     - -
+     - 12,274
+     - 79,936
+     - `clock insertion delay <clock_tree_1.rst>`_
+   * - grt-7
+     - global route
+     - -63.1
+     - -310.2
+     - +1.2
+     - 1
+     - -
+     - 12,920
+     - 87,417
+     - `clock insertion delay <clock_tree_1.rst>`_
+   * - route-7
+     - detailed route
+     - +15.9 (flow, extracted)
+     - 0
+     - -0.6
+     - -
+     - 0
+     - 12,920
+     - 87,417
+     - `clock insertion delay <clock_tree_1.rst>`_
+   * - eco-7
+     - routed ECO, GDS
+     - +15.9 (flow, extracted)
+     - 0
+     - +6.7
+     - -
+     - 0
+     - 13,305
+     - 92,339
+     - `clock insertion delay <clock_tree_1.rst>`_
+   * - signoff-5
+     - whole sign-off on run 7: SIGNOFF PASS
+     - +16.7 (sign-off)
+     - 0
+     - +6.3 (sign-off, every mode)
+     - -
+     - 0
+     - 13,333
+     - 92,985
+     - `sign-off on run 7 <signoff_5.rst>`_
 
 .. [#nowires] The routed stage report of route-3 and route-4 did not hand its
    extraction to the timer, so those routed flow figures carry no wire

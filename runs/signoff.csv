@@ -1,16 +1,16 @@
 name,figure,value
 buteo_rte,bench_lookup_latency_cycles,8
 buteo_rte,bench_lookup_rate_pct,100
-buteo_rte,cell_area_um2,13464.5
+buteo_rte,cell_area_um2,13333.4
 buteo_rte,core_area_um2,93543.1
 buteo_rte,die_area_um2,96369.3
-buteo_rte,excepted_endpoints,6472
+buteo_rte,excepted_endpoints,6436
 buteo_rte,exceptions,36
-buteo_rte,hold_slack_ns,0.006442
+buteo_rte,hold_slack_ns,0.006277
 buteo_rte,max_delays_ns,5.709
 buteo_rte,period_ns,0.709
-buteo_rte,power_mw,328.67
-buteo_rte,setup_slack_ns,0.010458
+buteo_rte,power_mw,329.13
+buteo_rte,setup_slack_ns,0.01667
 buteo_rte,synth_cells,53478
-buteo_rte,timed_endpoints,138321
-buteo_rte,wire_length_um,1.29877e+06
+buteo_rte,timed_endpoints,139413
+buteo_rte,wire_length_um,1.30127e+06

@@ -1,0 +1,58 @@
+Sign-off on run 7
+=================
+
+``signoff run signoff/buteo_rte.toml -j 12 --record`` on run 7 (flow of
+commit 580d345, eco-7), followed by ``make own-checks``. The command took 73
+minutes, most of them in the constraint audits of func and capture. Its
+verdict was **SIGNOFF PASS**: 28 checks passed; frozen, antenna, rebuilt,
+levels, faults and record were not applicable. ``runs/signoff.csv`` holds the
+figures that ``--record`` wrote.
+
+Run 7 differs from run 6 only in the clock trees (run record "Clock insertion
+delay"), so the layout is the same up to placement.
+
+============ ======== =============================================================
+Check        Result   Figure
+============ ======== =============================================================
+slack        pass     54 of 54 items: setup +16.7 ps at SS in func and capture,
+                      hold +6.3 ps at FF in every mode
+constrained  pass     26 of 26 items, the lockup latch paths bounded
+exceptions   pass     36 exceptions, 6,436 excepted endpoints
+clocks       pass     port skew 28.2 ps on clk_core, mean arrival 339.0 ps at SS
+bench        pass     latency 8 cycles, rate 100%
+mutants      pass     90% caught, control 75%
+coverage     pass     lines 99.9%, branches 99.0%
+equiv, rtl   pass     routed netlist against the RTL, scan_en at 0
+drc          pass     3 of 3 items
+lvs          pass     7 of 7 items
+ir           pass     2.21% (15.5 mV) on VDD, 1.95% on VSS
+power        pass     329.1 mW on the workload at TT
+routing      pass     6 of 6 items
+============ ======== =============================================================
+
+Worst paths from the reports::
+
+  setup func/SS    +16.7 ps  out_ready -> u_egress.retire_count[3]
+  hold  func/FF     +6.3 ps  u_csr.resp_data[0] -> u_csr.cmd_data[13]
+  hold  shift/FF    +6.3 ps  the same path
+
+Setup rose from +10.5 ps on run 6, where the worst path ran from
+``out_ready`` into the output clock gates.
+
+The project's own checks on the same layout
+-------------------------------------------
+
+``make own-checks`` stops at its first failing target, so the SLVT share was
+run after it on its own (``make check-vt-share``). Scan flush of the eight
+chains, unknowns after reset, the clock controllers on the RTL and on the
+routed netlist, the floorplan and scan targets, the clock trees and the SLVT
+share (13.76% of cells) passed:
+
+- clock tree: clk_core insertion 365.3 ps at SS in func and capture, scan_clk
+  370.4 ps in shift, against 380 ps; skew 54.4 ps on clk_core and scan_clk
+  at SS, 39.6 ps at FF, against 60 ps.
+
+One failed, and the open list carries it:
+
+- utilization: 66.88% against 63% within 3 points. The die that gives 63%
+  for this design is 452.3 x 226.1 um (102,276.0 um2, core 99,363.9 um2).
