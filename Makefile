@@ -126,7 +126,9 @@ signoff: final
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
-own-checks: $(OWN_CHECKS)
+# Every own check runs, also after one fails.
+own-checks:
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(REPORT_DIR) $(STAMPS) $(BUILD)/place.png $(BUILD)/route.png $(BUILD)/equiv

@@ -42,8 +42,9 @@ Setup rose from +10.5 ps on run 6, where the worst path ran from
 The project's own checks on the same layout
 -------------------------------------------
 
-``make own-checks`` stops at its first failing target, so the SLVT share was
-run after it on its own (``make check-vt-share``). Scan flush of the eight
+``make own-checks`` stopped at its first failing target, so the SLVT share
+was run after it on its own (``make check-vt-share``). The target now runs
+every check, as ``make signoff`` does. Scan flush of the eight
 chains, unknowns after reset, the clock controllers on the RTL and on the
 routed netlist, the floorplan and scan targets, the clock trees and the SLVT
 share (13.76% of cells) passed:
