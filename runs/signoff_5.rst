@@ -57,3 +57,49 @@ One failed, and the open list carries it:
 
 - utilization: 66.88% against 63% within 3 points. The die that gives 63%
   for this design is 452.3 x 226.1 um (102,276.0 um2, core 99,363.9 um2).
+
+Surviving mutants
+-----------------
+
+Eight mutants survive the bench, three of 30 in the whole set and five of 20
+in the control set, the same as on run 6. Each was switched into a scratch
+copy of the RTL and all eleven bench runs were repeated on it. Every run
+passed at the ports, and monitors in the copy showed why. No port-level test
+can tell these mutants from the design, so none was added. The reasons below
+come from that simulation and from reading the logic. No formal proof was
+run.
+
+===================================== =================================================
+Mutant                                Why the ports cannot see it
+===================================== =================================================
+ring clock mux, ``~test_mode`` at 0   It acts only with ``test_mode`` low and
+                                      ``scan_en`` high, or just after test mode ends.
+                                      Leaving test mode, the ring clock then opens
+                                      three ring cycles after ``scan_en`` falls, as
+                                      the plan states.
+lane 3 late data, bit 3 at 1          A late rank-3 health clear in lane 3 always
+                                      meets a pending event or an unused stack, which
+                                      makes the stack unusable either way.
+dispatch scan settle reset value      The counter runs out two cycles after reset.
+                                      Route writes wait at least 64 cycles for the
+                                      health clear.
+lane 0 first_blocked inverted         The health model returns the old word on a
+                                      read and write of one word, and forwarding
+                                      covers the written bits. The lane's own
+                                      assertion fires, but mutant runs leave
+                                      assertions out.
+scanner waiting count, bit 3 at 0     At most six scan reads are outstanding, so bit
+                                      3 is never set.
+dispatch write settle count, bit 1    The count still reaches zero after six cycles,
+                                      and only zero is used.
+dispatch table age, bit 2 inverted    The age still first reads 15 on the sixteenth
+                                      cycle, and at 15 the table operation is always
+                                      granted.
+dispatch write settle loaded as 4     Scan reads resume two cycles sooner after a
+                                      route write, and their clears still land after
+                                      the write's health bits.
+===================================== =================================================
+
+Two branches that hold an age counter at 15 (dispatch) can never be reached
+for the same reason. With the ring node's line 88, they are the code that
+coverage leaves uncovered.
