@@ -100,6 +100,6 @@ dispatch write settle loaded as 4     Scan reads resume two cycles sooner after 
                                       the write's health bits.
 ===================================== =================================================
 
-Two branches that hold an age counter at 15 (dispatch) can never be reached
+Three branches that hold an age counter at 15 (dispatch) can never be reached
 for the same reason. With the ring node's line 88, they are the code that
 coverage leaves uncovered.
