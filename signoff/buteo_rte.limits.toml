@@ -3,7 +3,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 160000                 # ceiling: twice the planned 80,000 at four lanes
+cells = 107000                 # ceiling: twice the 53,478 cells that the frozen RTL synthesizes to at four lanes
 
 [limits]
 ir_drop_pct = 3                # static drop per rail
@@ -109,3 +109,11 @@ min = 100
 [[goal]]
 figure = "bench_lookup_latency_cycles"   # FIFO output register to egress register, without contention
 max = 8
+
+# OUTLINE
+# The 2:1 die whose core holds the routed cells, taps and macros at 63%
+# utilization, from the routed cell area of the frozen RTL (452.3 x 226.1 um).
+
+[[goal]]
+figure = "die_area_um2"
+max = 102300
