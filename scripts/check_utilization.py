@@ -7,8 +7,11 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_common import CheckFailed, Report, areas, load_block
 
+# The floorplan sizes the die to the nearest row (a step of about 0.15 point
+# of utilization) from the cell growth of the last routed run, so a layout
+# of the same design lands within a point.
 UTILIZATION_PCT = 63.0
-UTILIZATION_TOLERANCE_PCT = 3.0
+UTILIZATION_TOLERANCE_PCT = 1.0
 ASPECT_RATIO = 2.0
 ASPECT_TOLERANCE = 0.02
 
@@ -69,7 +72,7 @@ def main(report):
     high = UTILIZATION_PCT + UTILIZATION_TOLERANCE_PCT
     report.item("utilization", low <= figures["utilization"] <= high,
                 f"{figures['utilization']:.2f}% (cells, taps and macros over the core)",
-                f"{UTILIZATION_PCT:.0f}% +-{UTILIZATION_TOLERANCE_PCT:.0f}%")
+                f"{UTILIZATION_PCT:.0f}% +-{UTILIZATION_TOLERANCE_PCT:.0f} point")
 
 
 if __name__ == "__main__":

@@ -189,6 +189,7 @@ expect clock_ctrl_netlist_missing u_clock_ctrl_core_extraction sim_check check-c
 # ROUTED LAYOUT CHECKS
 expect utilization_tall outline_ratio "$scripts/check_utilization.py" --def "$cases/utilization/tall.def" --lef "$cases/floorplan/tiny.lef"
 expect utilization_dense utilization "$scripts/check_utilization.py" --def "$cases/utilization/dense.def" --lef "$cases/floorplan/tiny.lef"
+expect utilization_near utilization "$scripts/check_utilization.py" --def "$cases/utilization/near.def" --lef "$cases/floorplan/tiny.lef"
 expect vt_share_layout_low pass "$scripts/check_vt_share.py" --def "$cases/vt_share/low.def" --lef "$cases/floorplan/tiny.lef"
 expect vt_share_unknown_cell cell_names "$scripts/check_vt_share.py" --verilog "$cases/vt_share/unknown.v"
 
