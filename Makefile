@@ -119,6 +119,7 @@ model:
 OWN_CHECKS =
 include scripts/sim_checks.mk
 include scripts/layout_checks.mk
+include scripts/pictures.mk
 
 signoff: final
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP); \
