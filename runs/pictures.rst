@@ -1,0 +1,93 @@
+Unit and clock pictures of run 7
+================================
+
+These pictures show the routed layout of run 7 by unit. In
+``runs/place_units.png`` every standard cell is coloured by its top-level
+unit, with each lane in its own colour, and the 47 macros are filled by role.
+``runs/clock_core.png`` shows the routed wires of the clk_core tree from the
+pin down, coloured by level, with the tree's buffers and clock gates in white
+over the placed cells. Both come from the DEF that the routed stage report
+of run 7 wrote. KLayout's Python module draws them, and ImageMagick turns
+them into palette PNGs.
+
+.. code-block:: sh
+
+   make pictures PICTURE_DEF=/var/cache/buteo/build/reports/5_route.def \
+     PICTURE_DIR=runs PICTURE_TITLE="run 7 routed"
+
+Two runs of the command gave the same bytes. The log goes to
+``build/reports/picture_units.log``.
+
+Units of unnamed cells
+----------------------
+
+Synthesis writes a flat netlist. Only registers, clock gates, the wrappers'
+cells and the clock tree buffers keep a name that gives their unit (19,165 of
+the 92,985 standard cells). The others (``_N_``, ``holdN``, ``rebufferN`` and
+similar) are given a unit from their nets by ``scripts/picture_units.py``:
+
+- A logic cell takes the unit that most of its nearest named neighbours
+  belong to, one ring of neighbours at a time. A net and the nets that its
+  buffers and inverters drive count as one net. Nets of more than 64 cells,
+  clock nets and the scan in, scan enable and clock pins are left out,
+  because they reach every unit.
+- A buffer or inverter takes the unit of most of the cells that it drives,
+  or of its driver when it drives none. One that drives only scan in or scan
+  enable pins is drawn as a scan buffer.
+
+Every standard cell of run 7 got a unit, after four rounds of the spread.
+The table is from the log. The last two columns give the median place (x, y
+in um) of the named cells of a unit and of the cells given that unit by their
+nets.
+
+====================== ======== ======== ============ ============
+Unit                   Named    Drawn    Named at     Others at
+====================== ======== ======== ============ ============
+ingress                568      3,524    122, 9       120, 7
+beat FIFO              2,093    8,259    136, 32      157, 33
+dispatch               612      1,248    209, 54      212, 42
+lane 0                 1,577    7,407    76, 71       73, 74
+lane 1                 1,575    7,879    175, 125     136, 107
+lane 2                 1,594    7,626    262, 95      263, 90
+lane 3                 1,575    7,788    361, 61      363, 62
+scanner                256      1,164    212, 147     216, 153
+replay                 1,969    12,661   271, 28      264, 23
+egress                 5,701    13,156   303, 78      305, 74
+csr                    406      1,436    177, 52      177, 46
+ring node              118      547      175, 30      175, 30
+clock control, resets  48       55       212, 161     213, 158
+scan buffers           0        19,162   \-           227, 67
+clock tree buffers     1,073    1,073    226, 65      \-
+====================== ======== ======== ============ ============
+
+What the pictures show
+----------------------
+
+- Each lane's logic fills its tier channel and pin channels and runs down
+  to its health macro in the south band.
+- The egress unit is the largest (13,156 cells) and is not held to the south
+  band. Its registers fill the spine between lanes 1 and 2 and the pin
+  channels between lanes 2 and 3, and their median y is 78 um, where the
+  south band is about 40 um deep.
+- The replay logic sits in the middle of the south band (median x 271 um),
+  while its three macros stand at the east end (x from 391 to 433 um in the
+  DEF).
+- A fifth of the standard cells (19,162) drive only scan in or scan enable
+  pins. Of these, 17,853 are hold buffers (``holdN``) on the scan chains.
+- The clk_core tree has 15 levels below the pin, 1,594 buffers and clock
+  gates on 1,595 nets, and 16,189 sinks. The clock tree check of the own
+  checks on run 7 counts the same 16,189 clk_core sinks. Levels 11 to 15 are
+  one chain of single buffers down to the clock controller's own registers.
+
+What was not checked
+--------------------
+
+- The unit of an unnamed cell is inferred, not read from the netlist. No
+  cell was compared with the RTL hierarchy. The median places of named and
+  inferred cells agree within 12 um for every unit except the beat FIFO
+  (21 um in x) and lane 1 (39 um in x, both inside the lane 1 tile).
+- The pictures show placement and wires only, not timing.
+- ``make pictures`` is not part of ``make ci`` or ``make signoff``. The clock
+  picture needs a DEF from the clock tree stage or later. On the placed DEF
+  of run 7 the target wrote the unit picture and then failed on the clock
+  picture, as intended.
