@@ -18,3 +18,14 @@ SIM_GATE_OPTIONS = -nospecify
 # Every register below each instance of MODULE starts from a random value
 # drawn from SEED, the rest of the design from unknown.
 sim_random_start = --two-state=random:$(2) --two-state-module $(1)
+
+# $(call sim_delays,SCOPE,SDF,min or max)
+# Annotates the SDF below SCOPE with the cells' specify blocks on. Timing
+# checks are off, because a synchronizer's first flop would turn unknown at
+# each asynchronous input change.
+sim_delays = -sdf $(3):$(1)=$(2) -notimingchecks
+
+# $(call sim_random_cells,SEED)
+# Every sequential cell of the kit's models starts from a state drawn from
+# SEED. Unlike the two-state start, this goes with annotated delays.
+sim_random_cells = -initreg random:$(1)
