@@ -28,7 +28,9 @@ output_buffer = re.compile(r"^(\s*)buf \((QN?), (int_fwire_IQN?)\);", re.M)
 written = []
 for path in files:
     text = open(path).read()
-    text = output_buffer.sub(rf"\1buf #({args.clock_to_q}) (\2, \3);", text)
+    if float(args.clock_to_q) > 0:
+        text = output_buffer.sub(rf"\1buf #({args.clock_to_q}) (\2, \3);", text)
+    text = text.replace("`timescale 1ns/10ps", "`timescale 1ns/1ps")
     name = os.path.basename(path)
     for flavour in ("R", "L", "SL"):
         target = os.path.join(args.out, name.replace("_RVT_", f"_{flavour}VT_"))

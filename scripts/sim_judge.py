@@ -98,15 +98,26 @@ def judge_clock(args, report):
         if text is None:
             continue
         summary = re.search(r"^clock_ctrl: (.*)$", text, re.M)
+        results = re.findall(r"^RESULT (\S+) latency ([-\d.]+) spacing ([-\d.]+) ([-\d.]+) "
+                             r"shortest_high ([-\d.]+) shortest_low ([-\d.]+) glitches (\d+)$", text, re.M)
         mismatches = [line for line in text.splitlines() if line.startswith("MISMATCH")]
         passed = "BENCH PASS" in text and "BENCH FAIL" not in text and not mismatches
-        if summary is None:
-            report.fail(label, "the bench printed no summary")
-        elif passed:
+        if summary is None or len(results) != 2:
+            report.fail(label, "the bench printed no summary and results for clk_out and sink_clk")
+            continue
+        captures = re.search(r"(\d+) captures, (\d+) test mode exits", summary.group(1))
+        if not captures or int(captures.group(1)) == 0 or int(captures.group(2)) == 0:
+            report.fail(label, f"the bench ran no capture or no exit from test mode: {summary.group(1)}")
+            continue
+        if passed:
             report._verdict(label, True, summary.group(1))
         else:
             first = mismatches[0] if mismatches else "BENCH FAIL"
             report.fail(label, f"{len(mismatches)} mismatches, first: {first}")
+        for net, latency, spacing_low, spacing_high, high, low, glitches in results:
+            spacing = "" if float(spacing_high) == 0.0 else f", capture pulses {spacing_low} to {spacing_high} ns apart"
+            report.info(f"{label} {net}", f"latency {latency} ns{spacing}, shortest high {high} ns, "
+                        f"shortest low {low} ns, {glitches} glitches")
 
 
 def main():

@@ -307,6 +307,31 @@ def read_list(path):
 
 
 # CLOCK CONTROLLER
+REGISTER = re.compile(r"^(SDF|DFF)\w*_ASAP7_75t_")
+
+
+def sink_path(netlist, clock_out):
+    """Buffers from clock_out to the register clock pin with the most buffers
+    in between and no clock gate, as (buffers, register); ties go to the
+    first name."""
+    best = None
+    pending = [(clock_out, [], 0)]
+    seen = {clock_out}
+    while pending:
+        net, buffers, inversions = pending.pop(0)
+        for name, pin in sorted(netlist.loads.get(net, [])):
+            cell, pins = netlist.instances[name]
+            if BUFFER.match(cell) or INVERTER.match(cell):
+                out = pins.get("Y")
+                if out and out not in seen:
+                    seen.add(out)
+                    pending.append((out, buffers + [name], inversions + bool(INVERTER.match(cell))))
+            elif REGISTER.match(cell) and pin == "CLK" and inversions % 2 == 0:
+                if best is None or len(buffers) > len(best[0]):
+                    best = (buffers, name)
+    return best
+
+
 def extract_controller(args):
     netlist = Netlist(args.netlist, output_pins(read_list(args.models)))
     prefix = args.instance + "."
@@ -351,20 +376,42 @@ def extract_controller(args):
         if port not in {mapping[p] for p in ports}:
             raise NetlistError(f"the controller cone does not reach {port}")
 
+    # Tree from the OR to one register clock pin
+    path = sink_path(netlist, clock_out)
+    if path is None:
+        raise NetlistError(f"no register clock pin behind {root} without a clock gate")
+    buffers, sink = path
+    sink_net = netlist.instances[sink][1]["CLK"]
+    cells = cone | set(buffers) | {sink}
+    path_nets = {clock_out} | {netlist.instances[name][1]["Y"] for name in buffers}
+
     def net_name(net):
         if net in mapping:
             return mapping[net]
         if net == clock_out:
             return "clk_out"
+        if net == sink_net:
+            return "sink_clk"
         return "\\" + net + " " if not re.fullmatch(r"[A-Za-z_]\w*", net) else net
 
-    internal = sorted({net for name in cone for net in netlist.instances[name][1].values()} - set(mapping) - {clock_out})
-    lines = [f"module {args.module} (port_clk, scan_clk, test_mode, scan_en, clk_out);",
-             "  input port_clk;", "  input scan_clk;", "  input test_mode;", "  input scan_en;", "  output clk_out;"]
+    # The sink register keeps only its clock, with its data inputs tied low
+    # and its output open, and the tree buffers only their path.
+    def connection(name, pin, net):
+        if name == sink and pin != "CLK":
+            return "" if (name, pin) == netlist.driver.get(net) else "1'b0"
+        return net_name(net)
+
+    used = {net for name in cone for net in netlist.instances[name][1].values()} | path_nets | {sink_net}
+    internal = sorted(used - set(mapping) - {clock_out, sink_net})
+    lines = [f"module {args.module} (port_clk, scan_clk, test_mode, scan_en, clk_out, sink_clk);",
+             "  input port_clk;", "  input scan_clk;", "  input test_mode;", "  input scan_en;",
+             "  output clk_out;", "  output sink_clk;"]
     lines += [f"  wire {net_name(net)};" for net in internal]
-    for name in sorted(cone):
+    for name in sorted(cells):
         cell, pins = netlist.instances[name]
-        connections = ", ".join(f".{pin}({net_name(net)})" for pin, net in sorted(pins.items()))
+        if name in buffers:
+            pins = {"A": pins["A"], "Y": pins["Y"]}
+        connections = ", ".join(f".{pin}({connection(name, pin, net)})" for pin, net in sorted(pins.items()))
         lines.append(f"  {cell} \\{name} ({connections});")
     lines.append("endmodule")
     with open(args.out, "w") as handle:
@@ -376,7 +423,104 @@ def extract_controller(args):
     registers = sum(count for cell, count in kinds.items() if SEQUENTIAL.match(cell) and not cell.startswith("ICG"))
     gates = sum(count for cell, count in kinds.items() if cell.startswith("ICG"))
     return (f"{len(cone)} cells from {', '.join(sorted(ports))} to {clock_out}, "
-            f"{registers} registers and {gates} clock gates")
+            f"{registers} registers and {gates} clock gates; sink {sink} behind {len(buffers)} buffers")
+
+
+# DELAYS OF THE CUT
+def sdf_names(token):
+    """Instance and pin of an SDF pin name, without escapes; a port has no
+    instance."""
+    split = None
+    index = 0
+    while index < len(token):
+        if token[index] == "\\":
+            index += 2
+            continue
+        if token[index] == ".":
+            split = index
+        index += 1
+    unescape = lambda text: re.sub(r"\\(.)", r"\1", text)
+    if split is None:
+        return None, unescape(token)
+    return unescape(token[:split]), unescape(token[split + 1:])
+
+
+def cut_sdf(args):
+    """Copies the delays of the cut's cells and wires out of the whole
+    design's SDF, with the ports renamed as in the cut. Timing checks are left
+    out."""
+    with open(args.cut) as handle:
+        text = handle.read()
+    # Tie cells have no timing arcs and no entry in the SDF
+    instances = {name for cell, name in re.findall(r"^\s+(\w+) \\(\S+) \(", text, re.M) if not cell.startswith("TIE")}
+    mapping = {args.port_clock: "port_clk", "scan_clk": "scan_clk", "test_mode": "test_mode", "scan_en": "scan_en"}
+    if not instances:
+        raise NetlistError(f"{args.cut} holds no cells")
+    if not os.path.isfile(args.sdf):
+        raise NetlistError(f"no SDF {args.sdf}")
+
+    def keep_end(token):
+        instance, pin = sdf_names(token)
+        if instance is None:
+            return pin in mapping
+        return instance in instances
+
+    def rename(token):
+        instance, pin = sdf_names(token)
+        return mapping[pin] if instance is None else token
+
+    # The timer writes one statement a line, with each CELL closed by " )"
+    header, wires, cells = [], [], []
+    found = set()
+    block = []
+    in_cell = False
+    with open(args.sdf) as handle:
+        for line in handle:
+            stripped = line.strip()
+            if not in_cell and stripped == "(CELL":
+                block = [line]
+                in_cell = True
+                continue
+            if not in_cell:
+                if stripped != ")":
+                    header.append(line)
+                continue
+            block.append(line)
+            if stripped.startswith("(INTERCONNECT"):
+                words = stripped.split()
+                if keep_end(words[1]) and keep_end(words[2]):
+                    wires.append(line.replace(words[1], rename(words[1]), 1))
+            if line.startswith(" )"):
+                in_cell = False
+                match = next((re.match(r"\s*\(INSTANCE\s*(.*?)\)\s*$", item) for item in block
+                              if item.strip().startswith("(INSTANCE")), None)
+                name = sdf_names(match.group(1))[1] if match and match.group(1) else ""
+                if name in instances:
+                    found.add(name)
+                    kept, skipping = [], False
+                    for item in block:
+                        if item.strip().startswith("(TIMINGCHECK"):
+                            skipping = True
+                        elif skipping and item.startswith("  )"):
+                            skipping = False
+                            continue
+                        if not skipping:
+                            kept.append(item)
+                    cells.append("".join(kept))
+    if not header or not header[0].startswith("(DELAYFILE"):
+        raise NetlistError(f"{args.sdf} is no SDF file")
+    missing = sorted(instances - found)
+    with open(args.out, "w") as handle:
+        handle.write("".join(line.replace('"buteo_rte"', f'"{args.module}"') for line in header))
+        handle.write(f' (CELL\n  (CELLTYPE "{args.module}")\n  (INSTANCE)\n  (DELAY\n   (ABSOLUTE\n')
+        handle.write("".join(wires))
+        handle.write("   )\n  )\n )\n")
+        handle.write("".join(cells))
+        handle.write(")\n")
+    text = f"{len(found)} of {len(instances)} cells and {len(wires)} wires annotated"
+    if missing:
+        raise NetlistError(text + f", no delays for {', '.join(missing[:3])}")
+    return text
 
 
 def main():
@@ -393,16 +537,24 @@ def main():
     controller.add_argument("--models", required=True)
     controller.add_argument("--instance", required=True)
     controller.add_argument("--port-clock", required=True)
-    controller.add_argument("--module", default="clock_ctrl")
+    controller.add_argument("--module", default="clock_unit")
     controller.add_argument("--out", required=True)
     controller.add_argument("--result", required=True)
+    delays = commands.add_parser("sdf")
+    delays.add_argument("--cut", required=True, help="controller cut written by the controller command")
+    delays.add_argument("--sdf", required=True, help="SDF of the whole design")
+    delays.add_argument("--port-clock", required=True)
+    delays.add_argument("--module", default="clock_unit")
+    delays.add_argument("--name", required=True, help="name of the result line")
+    delays.add_argument("--out", required=True)
+    delays.add_argument("--result", required=True)
     args = parser.parse_args()
     if args.command == "chains":
         check_chains(args)
         return 0
-    name = f"{args.instance}_extraction"
+    name = f"{args.name}_delays" if args.command == "sdf" else f"{args.instance}_extraction"
     try:
-        line = f"PASS  {name}: " + extract_controller(args)
+        line = f"PASS  {name}: " + (cut_sdf(args) if args.command == "sdf" else extract_controller(args))
     except NetlistError as error:
         line = f"FAIL  {name}: {error}"
     with open(args.result, "w") as handle:

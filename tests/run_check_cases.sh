@@ -180,11 +180,27 @@ expect xprop_valid_reset rtl_out_valid xprop_rtl egress_valid_no_reset.sed egres
 expect xprop_no_netlist netlist_run sim_check check-xprop XPROP_VIEWS=netlist XPROP_NETLIST="$work/missing.v" SIM_DIR="$work/xprop_missing"
 
 expect clock_ctrl_rtl_open_gate rtl_core_seed1 sim_check check-clock-ctrl-rtl \
-  CLOCK_CTRL_RTL="$cases/clock_ctrl/open_gate.sv" SIM_SEEDS=1 SIM_DIR="$work/clock_rtl"
+  CLOCK_CTRL_RTL="$cases/clock_ctrl/open_gate.sv" CLOCK_UNITS="core link" SIM_SEEDS=1 SIM_DIR="$work/clock_rtl"
+expect clock_ctrl_rtl_ring_exit rtl_ring_seed1 sim_check check-clock-ctrl-rtl \
+  CLOCK_MUX_RTL="$cases/clock_ctrl/ring_without_test_mode.sv" CLOCK_UNITS=ring SIM_SEEDS=1 SIM_DIR="$work/clock_ring"
 expect clock_ctrl_netlist_tied netlist_core_seed1 sim_check check-clock-ctrl-netlist \
-  CLOCK_CTRL_NETLIST="$cases/clock_ctrl/tied_enable.v" SIM_SEEDS=1 SIM_DIR="$work/clock_tied"
+  CLOCK_CTRL_NETLIST="$cases/clock_ctrl/tied_enable.v" CLOCK_UNITS="core link" SIM_SEEDS=1 SIM_DIR="$work/clock_tied"
+expect clock_ctrl_netlist_ring pass sim_check check-clock-ctrl-netlist \
+  CLOCK_CTRL_NETLIST="$cases/clock_ctrl/ring_mux.v" CLOCK_UNITS=ring SIM_SEEDS=1 SIM_DIR="$work/clock_ring_netlist"
 expect clock_ctrl_netlist_missing u_clock_ctrl_core_extraction sim_check check-clock-ctrl-netlist \
   CLOCK_CTRL_NETLIST="$cases/scan/good.v" SIM_SEEDS=1 SIM_DIR="$work/clock_missing"
+
+# clock_timed SDF: the gate-level ring mux with the delays of one SDF at SS.
+# ring_narrow.sdf gives the leaf buffer 1.95 ns to rise and 20 ps to fall,
+# which leaves 70 ps of each ring pulse at the register.
+clock_timed() {
+  sim_check check-clock-ctrl-timed CLOCK_CTRL_NETLIST="$cases/clock_ctrl/ring_mux.v" CLOCK_SDF_SS="$1" \
+    CLOCK_CORNERS=SS CLOCK_UNITS=ring CLOCK_TIMED_SEEDS=1 SIM_DIR="$work/clock_timed"
+}
+
+expect clock_ctrl_timed_good pass clock_timed "$cases/clock_ctrl/ring_delays.sdf"
+expect clock_ctrl_timed_narrow timed_SS_ring_seed1 clock_timed "$cases/clock_ctrl/ring_narrow.sdf"
+expect clock_ctrl_timed_no_sdf SS_ring_delays clock_timed "$work/missing.sdf"
 
 # ROUTED LAYOUT CHECKS
 expect utilization_tall outline_ratio "$scripts/check_utilization.py" --def "$cases/utilization/tall.def" --lef "$cases/floorplan/tiny.lef"

@@ -20,6 +20,8 @@ module buteo_rte (clk_core,
  wire link_fast;
  wire link_scan;
  wire link_clk;
+ wire core_leaf;
+ wire link_leaf;
 
  TIEHIx1_ASAP7_75t_L \u_clock_ctrl_core.u_tie_open  (.H(core_open));
  TIELOx1_ASAP7_75t_L \u_clock_ctrl_core.u_tie_test  (.L(core_test_low));
@@ -37,6 +39,12 @@ module buteo_rte (clk_core,
  OR2x2_ASAP7_75t_L \u_clock_ctrl_core.u_or.u_or  (.A(core_fast),
     .B(core_scan),
     .Y(core_clk));
+ BUFx4_ASAP7_75t_L \clkbuf_leaf_core  (.A(core_clk),
+    .Y(core_leaf));
+ SDFHx1_ASAP7_75t_L \u_core_sink  (.CLK(core_leaf),
+    .D(core_test_low),
+    .SE(core_test_low),
+    .SI(core_test_low));
  TIEHIx1_ASAP7_75t_L \u_clock_ctrl_link.u_tie_open  (.H(link_open));
  TIELOx1_ASAP7_75t_L \u_clock_ctrl_link.u_tie_test  (.L(link_test_low));
  AND2x2_ASAP7_75t_L \u_clock_ctrl_link.u_scan_and  (.A(test_mode),
@@ -53,4 +61,10 @@ module buteo_rte (clk_core,
  OR2x2_ASAP7_75t_L \u_clock_ctrl_link.u_or.u_or  (.A(link_fast),
     .B(link_scan),
     .Y(link_clk));
+ BUFx4_ASAP7_75t_L \clkbuf_leaf_link  (.A(link_clk),
+    .Y(link_leaf));
+ SDFHx1_ASAP7_75t_L \u_link_sink  (.CLK(link_leaf),
+    .D(core_test_low),
+    .SE(core_test_low),
+    .SI(core_test_low));
 endmodule
