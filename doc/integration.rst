@@ -129,6 +129,10 @@ Test mode
   rises again.
 - In capture the ring domain is clocked by the edges applied to ``clk_ring``,
   from three ring cycles after ``scan_en`` falls.
+- ``scan_clk`` must be low when ``test_mode`` falls, and stay low. Both
+  controllers and the ring clock switch pass their port clocks from the second
+  rise of that clock after the fall, whether ``scan_en`` falls with
+  ``test_mode``, falls later or fell before.
 
 Sign-off state
 --------------

@@ -273,11 +273,38 @@ three ring cycles after ``scan_en`` falls and closes up to four ring cycles
 periods after ``scan_en`` rises. In capture the ring domain takes the edges
 that the chip applies to ``clk_ring``.
 
+A switch is glitch free when no high or low phase at its output, or at any
+register clock pin behind it, is shorter than the minimum pulse width of the
+trees (Sizes and margins, Minimum clock pulse width).
+
 Every other flop is a scan flop (SDFH, no asynchronous reset) on one of eight
 chains balanced in length. A chain stays within one clock domain or crosses
 with a lockup latch, and no chain ends on the first stage of a synchronizer.
 The scan ports stand in the RTL with ``scan_out`` tied low until the chains are
 stitched.
+
+Leaving test mode
+~~~~~~~~~~~~~~~~~
+
+The enable flop of the ring side takes ``~test_mode`` directly, beside the
+synchronized ``~scan_en``. When ``test_mode`` falls, the flop is set at the
+first clk_ring rise after the fall, and the second rise is the first that
+passes the ring clock. This holds whatever ``scan_en`` does:
+
+- If ``scan_en`` falls with ``test_mode``, the ring clock starts at the second
+  ring rise, two ring cycles before the synchronized ``scan_en`` would open
+  it.
+- If ``scan_en`` stays high, the ring clock still starts at the second ring
+  rise, and the later fall of ``scan_en`` changes nothing.
+- If ``scan_en`` has been low for at least three ring cycles (test mode left
+  from capture), the ring side is already open and no ring edge is lost.
+
+The port-clock gate of each controller opens in the same way, at the second
+rise of its port clock after ``test_mode`` falls, because ``fast_open`` takes
+``~test_mode`` directly too. The scan gates close when ``test_mode`` falls, or
+at the next fall of scan_clk if it is high. scan_clk must therefore be low
+when ``test_mode`` falls and stay low, or its last pulse can run into the first
+pulse of the port clock.
 
 Resets
 ------
@@ -345,6 +372,30 @@ exclusion carries its reason in the constraints.
 
 Sizes and margins
 -----------------
+
+Minimum clock pulse width
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock trees drive SDFH flops (x1 to x4, LVT and SLVT), ICGx1 clock gates,
+two DLL lockup latches and the SRAM macros. At SS the ``min_pulse_width``
+tables of the flops, gates and latches depend on the slew at the clock pin and
+on the state of the data pins. We take the worst state of every cell:
+
+================ ============================================================
+Slew at CLK      Minimum pulse width at SS, worst of all cells the trees drive
+================ ============================================================
+up to 40 ps      68.0 ps (high phase of the LVT SDFHx3)
+80 ps            80.6 ps, every cell
+160 ps           161.1 ps, every cell
+================ ============================================================
+
+From 80 ps on, every table lies 0.7% above the slew itself. The macros'
+views set no minimum pulse width. Run 7's clock tree check found at most 95.8 ps of slew at
+SS on any pin of the trees (an ICG clock pin in lane 3), which needs 96.5 ps.
+We take **100 ps** as the minimum pulse width of the trees. It holds as long
+as no tree pin sees more than 99 ps of slew at SS. Half a clk_core period
+(354.5 ps) is 3.5 times as long, so a correct switch meets it by far and a
+shorter phase can only come from a glitch.
 
 Egress buffer depth
 ~~~~~~~~~~~~~~~~~~~
@@ -752,10 +803,21 @@ Every reset run holds each reset for exactly its minimum length, starts from a
 random state of the flops, and ends with an access in the first cycle in which
 the ready is high.
 
-The controller bench simulates each clock controller from a random start of its
-own flops. It checks exactly two full-rate pulses per capture, none in shift,
-and no pulse shorter than half a period of the clock selected while the mode
-changes.
+The controller bench simulates both clock controllers and the ring clock mux
+from a random start of their own flops. It counts pulses at the unit's output
+and at a register clock pin behind it, which on the routed netlist sits
+behind the buffers of the tree. It checks exactly two full-rate pulses per
+capture (ring edges from the fourth ring rise in capture for the ring mux),
+none of the port clock in shift, and the first port-clock pulse on the second
+port rise after ``test_mode`` falls. No phase may be shorter than the minimum
+pulse width of the trees, nor shorter than half the port period. Mode changes
+(``test_mode`` and ``scan_en`` together and alone, in both directions) are
+swept in 36 steps over the port period and over the scan period. The routed
+netlist runs once without delays and once with the routed layout's delays at
+SS and FF (run record "Clock controllers in simulation"). With delays the
+controller flops see the port clock up to 0.34 ns after the pin, so a change
+within 0.3 ns of a port rise may be taken one rise off, and a phase at the
+register may fall up to 50 ps short of half the port period.
 
 Two Murphi models are checked with ``make model``, outside CI, at the smallest
 sizes at which requests collide. The replay model covers the messages between
