@@ -504,6 +504,8 @@ module clock_ctrl_tb;
     wait_port(8);
     latency[0] = since_rise(out_monitor.last_rise);
     latency[1] = since_rise(sink_monitor.last_rise);
+    foreach (latency[net])
+      if (latency[net] < 0.0) latency[net] = 0.0;
     functional_window(60);
 
     for (int round = 0; round < rounds; round++) begin
