@@ -294,6 +294,10 @@ stage was not reached or the figure was not taken.
      - 92,985
      - `sign-off on run 7 <signoff_5.rst>`_
 
+Simulation of the clock controllers and the ring clock mux on run 7's routed
+netlist, with and without its delays: `clock controllers in simulation
+<clock_ctrl_1.rst>`_.
+
 .. [#nowires] The routed stage report of route-3 and route-4 did not hand its
    extraction to the timer, so those routed flow figures carry no wire
    parasitics (see `routed ECO <route_3.rst>`_).
