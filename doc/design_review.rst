@@ -63,8 +63,9 @@ plan, with its fix now in the plan or in Buteo-RTE interface.
      - The controllers' flops stay off the chains. The counter is cleared
        while the synchronized ``scan_en`` is high.
      - controller bench, scan shift simulation on the final netlist
-     - passing (controller bench on the RTL and on the routed netlist, chain
-       flush of all eight chains on the routed netlist, runs route-4 and 6)
+     - passing (controller bench on the RTL and on run 7's routed netlist,
+       also with its delays at SS and FF; chain flush of all eight chains on
+       the routed netlist, runs route-4 and 6)
    * - R6
      - A reset of one side of the ring handshake clears its toggle while the
        other keeps its value. A ring reset then starts an access that no
