@@ -449,6 +449,8 @@ def cut_sdf(args):
     """Copies the delays of the cut's cells and wires out of the whole
     design's SDF, with the ports renamed as in the cut. Timing checks are left
     out."""
+    if not os.path.isfile(args.cut):
+        raise NetlistError(f"no controller cut {args.cut}")
     with open(args.cut) as handle:
         text = handle.read()
     # Tie cells have no timing arcs and no entry in the SDF
