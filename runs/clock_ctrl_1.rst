@@ -135,7 +135,7 @@ An annotated netlist starts with its clock nets unknown until the first edge
 has passed the tree, and a counter flop whose data input settled before that
 turned unknown. The count then stays unknown until ``scan_en`` clears it. The
 timed runs now begin with a ``scan_en`` pulse in functional mode
-(``+clear_start``). The random start of the cells (``-initreg``) still holds
+(``+clear_start``). The random start drawn for every cell by the seed still holds
 for every other flop.
 
 With delays the controller flops see the port clock 0.20 to 0.34 ns after the
