@@ -32,7 +32,8 @@ check-scan-flush:
 	python3 scripts/sim_judge.py scan --results $(SCAN_RUN)/structure.txt --log $(SCAN_RUN)/flush.log
 
 # UNKNOWNS AFTER RESET
-# Four-state run of the RTL and of the final netlist from unknown flops.
+# Four-state run of the RTL and of the final netlist from unknown flops, with
+# the route tables powered up as tb/route_power_up.sv does.
 XPROP_VIEWS ?= rtl netlist
 XPROP_RTL_FILES ?= $(RTL_FILES)
 XPROP_NETLIST ?= $(FINAL_NETLIST)
@@ -44,7 +45,7 @@ xprop_options_netlist = $(SIM_GATE_OPTIONS)
 check-xprop:
 	@$(call sim_prepare,$(XPROP_RUN)); \
 	$(foreach view,$(XPROP_VIEWS), \
-	  { printf '%s\n' $(xprop_sources_$(view)); cat $(XPROP_RUN)/models.f; echo $(abspath tb/xprop_tb.sv); } > $(XPROP_RUN)/$(view).f; \
+	  { printf '%s\n' $(xprop_sources_$(view)); cat $(XPROP_RUN)/models.f; printf '%s\n' $(abspath tb/route_power_up.sv tb/xprop_tb.sv); } > $(XPROP_RUN)/$(view).f; \
 	  $(call sim_run,xprop_tb,$(XPROP_RUN)/$(view).f,$(xprop_options_$(view)) +seed=1,$(XPROP_RUN)/$(view).log);) \
 	python3 scripts/sim_judge.py xprop $(foreach view,$(XPROP_VIEWS),--label $(view) --log $(XPROP_RUN)/$(view).log)
 

@@ -1,23 +1,5 @@
 `timescale 1ns/1ps
 
-// Route tables power up with arbitrary but known bits, as the macros do in
-// silicon. A scan pass reads every destination, also those never written,
-// and in four states such a word would turn the scanner's clear into an
-// unknown write. Their stacks have health 0 after reset, so the value read
-// there has no effect on a real part.
-module xprop_route_power_up;
-  initial begin
-    int unsigned seed;
-    seed = 32'h5EED_0000;
-    foreach (fakeram_256x128.mem[address]) begin
-      seed = seed * 32'd1103515245 + 32'd12345 + 32'(address);
-      fakeram_256x128.mem[address] = {seed, seed ^ 32'hA5A5_A5A5, ~seed, seed ^ 32'h0F0F_0F0F};
-    end
-  end
-endmodule
-
-bind fakeram_256x128 xprop_route_power_up u_power_up ();
-
 module xprop_tb;
 
   localparam real CORE_PERIOD = 0.709;
