@@ -91,6 +91,25 @@ def judge_xprop(args, report):
             report.info(f"{label} phase", phase)
 
 
+# BENCH
+def judge_bench(args, report):
+    for label, log in zip(args.label, args.log):
+        text = read_run(report, f"bench_{label}", log)
+        if text is None:
+            continue
+        lines = [line.strip() for line in text.splitlines() if line.strip()]
+        summary = re.search(r"^RUN (.*)$", text, re.M)
+        mismatches = [line for line in lines if line.startswith("MISMATCH")]
+        passed = bool(lines) and lines[-1] == "BENCH PASS" and "BENCH FAIL" not in lines
+        if passed:
+            report._verdict(f"bench_{label}", True, summary.group(1) if summary else "BENCH PASS")
+        elif not lines or "BENCH FAIL" not in lines:
+            report.fail(f"bench_{label}", "the bench did not reach its verdict")
+        else:
+            first = mismatches[0] if mismatches else "BENCH FAIL"
+            report.fail(f"bench_{label}", f"{len(mismatches)} mismatches shown, first: {first[:200]}")
+
+
 # CLOCK CONTROLLER
 def judge_clock(args, report):
     for label, log in zip(args.label, args.log):
@@ -122,7 +141,7 @@ def judge_clock(args, report):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=["scan", "xprop", "clock"])
+    parser.add_argument("kind", choices=["scan", "xprop", "bench", "clock"])
     parser.add_argument("--results", action="append", default=[], help="PASS and FAIL lines of a preparing script")
     parser.add_argument("--label", action="append", default=[])
     parser.add_argument("--log", action="append", default=[])
@@ -138,6 +157,8 @@ def main():
         report.fail("runs", "every run needs a label and a log")
     elif args.kind == "xprop":
         judge_xprop(args, report)
+    elif args.kind == "bench":
+        judge_bench(args, report)
     else:
         judge_clock(args, report)
     report.finish()

@@ -179,6 +179,23 @@ xprop_rtl() {
 expect xprop_valid_reset rtl_out_valid xprop_rtl egress_valid_no_reset.sed egress.sv
 expect xprop_no_netlist netlist_run sim_check check-xprop XPROP_VIEWS=netlist XPROP_NETLIST="$work/missing.v" SIM_DIR="$work/xprop_missing"
 
+# bench_rtl EDIT FILE RUN: one bench run on the RTL with one file edited
+bench_rtl() {
+  local copy=$work/bench_rtl
+  rm -rf "$copy" && mkdir -p "$copy" && cp "$root"/rtl/*.sv "$copy"/
+  sed -f "$cases/bench/$1" "$root/rtl/$2" > "$copy/$2"
+  if cmp -s "$root/rtl/$2" "$copy/$2"; then
+    echo "the edit $1 leaves rtl/$2 unchanged"
+    return 1
+  fi
+  sim_check check-bench-xprop BENCH_RUNS="$3" SIM_DIR="$work/bench_rtl_run" \
+    BENCH_RTL_FILES="$copy/buteo_pkg.sv $(ls "$copy"/*.sv | grep -v '/buteo_pkg.sv$' | tr '\n' ' ')"
+}
+
+expect bench_health_collision bench_test_workload bench_rtl lane0_first_blocked_inverted.sed lane.sv +test=workload
+expect bench_unwritten_routes bench_test_saturate sim_check check-bench-xprop BENCH_RUNS=+test=saturate BENCH_POWER_UP= \
+  SIM_DIR="$work/bench_unwritten"
+
 expect clock_ctrl_rtl_open_gate rtl_core_seed1 sim_check check-clock-ctrl-rtl \
   CLOCK_CTRL_RTL="$cases/clock_ctrl/open_gate.sv" CLOCK_UNITS="core link" SIM_SEEDS=1 SIM_DIR="$work/clock_rtl"
 expect clock_ctrl_rtl_ring_exit rtl_ring_seed1 sim_check check-clock-ctrl-rtl \

@@ -1,0 +1,1 @@
+s/^\( *assign first_blocked = \)l2_health_read && first_valid && /\1((LANE == 0) ^ (l2_health_read \&\& first_valid)) \&\& /
