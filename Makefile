@@ -118,6 +118,7 @@ model:
 # when an earlier one fails.
 OWN_CHECKS =
 include scripts/sim_checks.mk
+include scripts/bench_sim.mk
 include scripts/layout_checks.mk
 include scripts/pictures.mk
 
