@@ -293,6 +293,17 @@ stage was not reached or the figure was not taken.
      - 13,333
      - 92,985
      - `sign-off on run 7 <signoff_5.rst>`_
+   * - xprop-1
+     - RTL only: bench in four states, mutants and coverage with the stricter
+       register file models
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `unknowns in the four-state bench <xprop_1.rst>`_
 
 Simulation of the clock controllers and the ring clock mux on run 7's routed
 netlist, with and without its delays: `clock controllers in simulation

@@ -100,6 +100,10 @@ dispatch write settle loaded as 4     Scan reads resume two cycles sooner after 
                                       the write's health bits.
 ===================================== =================================================
 
+With the stricter register file models of run record "Unknowns in the
+four-state bench", the bench catches lane 0 first_blocked inverted, and seven
+mutants survive.
+
 Three branches that hold an age counter at 15 (dispatch) can never be reached
 for the same reason. With the ring node's line 88, they are the code that
 coverage leaves uncovered.
