@@ -240,5 +240,37 @@ expect layout_clock_tree_no_layout inputs layout_check check-clock-tree
 expect layout_utilization_no_layout inputs layout_check check-utilization
 expect layout_vt_share_no_layout inputs layout_check check-vt-share
 
+# TIMING EXCEPTIONS
+# Each bad case is the good sign-off run with one report replaced, or removed
+# where the replacement is "-".
+# exceptions_check NAME [FILE_IN_BAD DESTINATION]...
+exceptions_check() {
+  local name=$1
+  shift
+  local run=$work/exceptions_$name
+  rm -rf "$run"
+  cp -r "$cases/exceptions/good" "$run"
+  while [ $# -gt 0 ]; do
+    if [ "$1" = - ]; then
+      rm -f "$run/$2"
+    else
+      cp "$cases/exceptions/bad/$1" "$run/$2"
+    fi
+    shift 2
+  done
+  "$scripts/exceptions.py" --signoff "$run" --root "$cases/exceptions" --config signoff.toml --closure-modes capture
+}
+
+expect exceptions_good pass exceptions_check good
+expect exceptions_count excepted_endpoints exceptions_check count count.json report.json
+expect exceptions_no_audit inputs exceptions_check no_audit - timing/capture/SS/audit.tsv
+expect exceptions_truncated_audit inputs exceptions_check truncated truncated_audit.tsv timing/capture/SS/audit.tsv
+expect exceptions_no_report inputs exceptions_check no_report - report.json
+expect exceptions_no_link_group setup/capture/SS/clk_link exceptions_check no_link setup_no_link.rpt timing/capture/SS/setup.rpt
+expect exceptions_no_hold_report closure/capture exceptions_check no_hold - timing/capture/FF/hold.rpt
+expect exceptions_uncertainty uncertainty/capture/SS/clk_core/setup exceptions_check uncertainty uncertainty_sta.tsv timing/capture/SS/sta.tsv
+expect exceptions_unsynchronized crossings/capture exceptions_check unsynchronized \
+  unsynchronized_audit.tsv timing/capture/SS/audit.tsv unsynchronized_sta.tsv timing/capture/SS/sta.tsv unsynchronized.json report.json
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
