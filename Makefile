@@ -121,6 +121,7 @@ include scripts/sim_checks.mk
 include scripts/bench_sim.mk
 include scripts/layout_checks.mk
 include scripts/pictures.mk
+include scripts/capture.mk
 
 signoff: final
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP); \
