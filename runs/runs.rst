@@ -292,7 +292,7 @@ stage was not reached or the figure was not taken.
      - 0
      - 13,333
      - 92,985
-     - `sign-off on run 7 <signoff_5.rst>`_
+     - `sign-off on run 7 <signoff_5.rst>`_, `capture closure and exceptions <capture_1.rst>`_
    * - xprop-1
      - RTL only: bench in four states, mutants and coverage with the stricter
        register file models
