@@ -22,7 +22,8 @@ QUALIFIED = {
     "u_csr.cmd_": "u_csr.u_sync_ring",
     "u_ring_node.answer_": "u_ring_node.u_sync_core",
 }
-SYNCHRONIZER = re.compile(r"^(.+\.u_sync(?:_\w+)?)\.stage1\b")
+SYNCHRONIZER_MODULE = "sync_2ff"
+SCAN_INPUT = "SI"
 COVER_FILE = re.compile(r"\b((?:tb|rtl|formal)/[\w./-]+\.(?:sv|sby|eqy))\b")
 
 
@@ -224,15 +225,81 @@ def matches(side, objects_of, crossing):
     return any(glob_match(name, pattern) for pattern in patterns)
 
 
+# RTL
+def skip_group(text, index):
+    depth = 0
+    for position in range(index, len(text)):
+        if text[position] == "(":
+            depth += 1
+        elif text[position] == ")":
+            depth -= 1
+            if depth == 0:
+                return position + 1
+    return len(text)
+
+
+class Rtl:
+    """Module instances of the RTL, to tell whether a netlist register is the
+    first stage of a two-flop synchronizer."""
+
+    def __init__(self, root, top):
+        modules = {}
+        for path in sorted(glob.glob(os.path.join(root, "rtl", "*.sv"))):
+            with open(path) as handle:
+                text = re.sub(r"/\*.*?\*/", " ", handle.read(), flags=re.S)
+            text = re.sub(r"//[^\n]*", " ", text)
+            for match in re.finditer(r"\bmodule\s+(\w+)(.*?)\bendmodule\b", text, re.S):
+                modules[match.group(1)] = match.group(2)
+        if top not in modules:
+            raise CheckFailed(f"no module {top} in {root}/rtl")
+        if SYNCHRONIZER_MODULE not in modules:
+            raise CheckFailed(f"no module {SYNCHRONIZER_MODULE} in {root}/rtl")
+        first = re.search(r"(\w+)\s*<=\s*d\s*;", modules[SYNCHRONIZER_MODULE])
+        if not first:
+            raise CheckFailed(f"{SYNCHRONIZER_MODULE} has no register that takes d")
+        self.top = top
+        self.first_stage = first.group(1)
+        self.children = {name: {} for name in modules}
+        pattern = re.compile(r"\b(" + "|".join(map(re.escape, modules)) + r")\b\s*")
+        for parent, body in modules.items():
+            for match in pattern.finditer(body):
+                index = match.end()
+                if body.startswith("#", index):
+                    index = skip_group(body, body.index("(", index))
+                instance = re.match(r"\s*(\w+)\s*(?:\[[^\]]*\]\s*)?\(", body[index:])
+                if instance:
+                    self.children[parent][instance.group(1)] = match.group(1)
+
+    def synchronizer(self, register):
+        """The synchronizer instance whose first stage is this register
+        (u_ingress.u_sync_flush.stage1[0]$_DFF_P_ gives u_ingress.u_sync_flush),
+        or None. A scope that is no instance, such as a generate block, keeps
+        the module of its parent."""
+        parts = register.split(".")
+        module = self.top
+        for part in parts[:-1]:
+            module = self.children.get(module, {}).get(re.sub(r"\[\d+\]$", "", part), module)
+        name = re.sub(r"\[\d+\]$", "", re.sub(r"\$\w*$", "", parts[-1]))
+        if len(parts) > 1 and module == SYNCHRONIZER_MODULE and name == self.first_stage:
+            return ".".join(parts[:-1])
+        return None
+
+
 # CROSSINGS
-def synchronizer_of(endpoint):
-    match = SYNCHRONIZER.match(endpoint)
-    if match:
-        return match.group(1)
+def synchronizer_of(endpoint, rtl):
+    name = rtl.synchronizer(endpoint.rpartition("/")[0])
+    if name:
+        return name
     for prefix, qualifier in QUALIFIED.items():
         if endpoint.startswith(prefix):
             return f"{qualifier} (qualifies the held field)"
     return None
+
+
+def scan_path(crossing, lockups):
+    """A path into a scan input, or out of a lockup latch."""
+    start = crossing["start"].rpartition("/")[0]
+    return crossing["end"].rpartition("/")[2] == SCAN_INPUT or any(glob_match(start, name) for name in lockups)
 
 
 def reset_synchronizers(root):
@@ -254,7 +321,7 @@ def port_scheme(config, port, mode):
     return None
 
 
-def classify(exception, mode, config, resets, starts, between_pairs, qualifiers_seen):
+def classify(exception, mode, config, resets, starts, between_pairs, qualifiers_seen, rtl):
     """Synchronizer text, the problems found, and whether the exception is
     within one clock."""
     words = exception["words"]
@@ -266,8 +333,22 @@ def classify(exception, mode, config, resets, starts, between_pairs, qualifiers_
         if len(tied) != exception["covers"][mode]:
             problems.append(f"{len(tied)} crossing endpoints match it, the audit counts {exception['covers'][mode]}")
         names = set()
+        lockups = [name for entry in config.get("allow", []) if entry.get("what") == "latch"
+                   for name in entry.get("names", [])]
         for crossing in tied:
-            name = synchronizer_of(crossing["end"])
+            # A scan path is excepted only where it enters the next domain at
+            # a synchronizer's first stage. A held field does not qualify,
+            # since its toggle says nothing about the scan input.
+            if scan_path(crossing, lockups):
+                instance, _, pin = crossing["end"].rpartition("/")
+                name = rtl.synchronizer(instance) if pin == SCAN_INPUT else None
+                if name is None:
+                    problems.append(f"scan path {crossing['start']} to {crossing['end']} does not enter "
+                                    f"{crossing['capture']} at the scan input of a synchronizer's first stage")
+                else:
+                    names.add(f"{name} (scan input)")
+                continue
+            name = synchronizer_of(crossing["end"], rtl)
             if name is None:
                 problems.append(f"{crossing['start']} to {crossing['end']} passes no synchronizer")
             else:
@@ -307,6 +388,7 @@ def main(report):
     parser.add_argument("--signoff", required=True, help="folder of one sign-off run (report.json, timing/)")
     parser.add_argument("--root", default=".", help="project root, where constraints/ and rtl/ are read")
     parser.add_argument("--config", default="signoff/buteo_rte.toml")
+    parser.add_argument("--top", default="buteo_rte", help="top module of the RTL")
     parser.add_argument("--closure-modes", nargs="+", default=["capture", "func"])
     parser.add_argument("--clocks", nargs="+", default=["clk_core", "clk_link"])
     parser.add_argument("--slow", default="SS")
@@ -379,6 +461,11 @@ def main(report):
 
     # EXCEPTIONS
     resets = reset_synchronizers(args.root)
+    try:
+        rtl = Rtl(args.root, args.top)
+    except CheckFailed as error:
+        report.fail("rtl", str(error))
+        return
     exceptions = {}
     sites = {}
     try:
@@ -408,14 +495,14 @@ def main(report):
         covers, between, starts = audits[mode]
         qualifiers_seen = set()
         for crossing in starts:
-            match = SYNCHRONIZER.match(crossing["end"])
-            if match:
-                qualifiers_seen.add((match.group(1), crossing["launch"], crossing["capture"]))
+            name = rtl.synchronizer(crossing["end"].rpartition("/")[0])
+            if name and not crossing["end"].endswith("/" + SCAN_INPUT):
+                qualifiers_seen.add((name, crossing["launch"], crossing["capture"]))
         for site, exception in exceptions.items():
             if mode not in exception["covers"]:
                 continue
             text, problems, within = classify(exception, mode, config, resets, starts, between.get(site, set()),
-                                              qualifiers_seen)
+                                              qualifiers_seen, rtl)
             exception.setdefault("synchronizer", {})[mode] = text
             exception.setdefault("within", {})[mode] = within
             problems_by_mode[mode] += [f"{exception['name']}: {problem}" for problem in problems]
@@ -429,7 +516,8 @@ def main(report):
     for mode in modes:
         report.item(f"crossings/{mode}", not problems_by_mode[mode],
                     "; ".join(problems_by_mode[mode][:6]) or "every excepted crossing ends at a synchronizer "
-                    "or at a field that a synchronized toggle qualifies",
+                    "or at a field that a synchronized toggle qualifies, and every scan path at the scan input "
+                    "of a synchronizer's first stage",
                     "each through a synchronizer")
         report.item(f"within_clock/{mode}", not uncovered[mode],
                     ("no proof or testbench assertion cited for " + ", ".join(uncovered[mode])) if uncovered[mode]

@@ -241,9 +241,10 @@ expect layout_utilization_no_layout inputs layout_check check-utilization
 expect layout_vt_share_no_layout inputs layout_check check-vt-share
 
 # TIMING EXCEPTIONS
-# Each bad case is the good sign-off run with one report replaced, or removed
-# where the replacement is "-".
-# exceptions_check NAME [FILE_IN_BAD DESTINATION]...
+# Each case is the good sign-off run with some reports replaced, or removed
+# where the replacement is "-". A replacement is read from bad/ unless it
+# names its own folder.
+# exceptions_check NAME [REPLACEMENT DESTINATION]...
 exceptions_check() {
   local name=$1
   shift
@@ -253,6 +254,8 @@ exceptions_check() {
   while [ $# -gt 0 ]; do
     if [ "$1" = - ]; then
       rm -f "$run/$2"
+    elif [[ $1 == */* ]]; then
+      cp "$cases/exceptions/$1" "$run/$2"
     else
       cp "$cases/exceptions/bad/$1" "$run/$2"
     fi
@@ -271,6 +274,20 @@ expect exceptions_no_hold_report closure/capture exceptions_check no_hold - timi
 expect exceptions_uncertainty uncertainty/capture/SS/clk_core/setup exceptions_check uncertainty uncertainty_sta.tsv timing/capture/SS/sta.tsv
 expect exceptions_unsynchronized crossings/capture exceptions_check unsynchronized \
   unsynchronized_audit.tsv timing/capture/SS/audit.tsv unsynchronized_sta.tsv timing/capture/SS/sta.tsv unsynchronized.json report.json
+
+# lockup_check NAME: a lockup latch path from clk_link, ending where the
+# audit lockup/NAME_audit.tsv says
+lockup_check() {
+  exceptions_check "lockup_$1" "lockup/$1_audit.tsv" timing/capture/SS/audit.tsv \
+    lockup/sta.tsv timing/capture/SS/sta.tsv lockup/report.json report.json
+}
+
+expect exceptions_lockup_synchronizer pass lockup_check synchronizer
+expect exceptions_lockup_plain crossings/capture lockup_check plain
+expect exceptions_lockup_second_stage crossings/capture lockup_check second_stage
+expect exceptions_lockup_data_pin crossings/capture lockup_check data_pin
+expect exceptions_no_top rtl "$scripts/exceptions.py" --signoff "$cases/exceptions/good" --root "$cases/exceptions" \
+  --config signoff.toml --closure-modes capture --top missing
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -17,3 +17,12 @@ set_false_path -hold -from [get_clocks clk_link] -to [get_pins u_beat_fifo.u_syn
 # synchronizer or synchronized toggle qualifies it.
 set skid_data [get_pins u_beat_fifo.skid_data*/D]
 set_max_delay -ignore_clock_latency 709 -from [get_clocks clk_link] -to $skid_data
+
+# LOCKUP LATCHES
+# The path out of each lockup latch reaches only an SI pin, which scan_en
+# deselects in this mode.
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches] > 0} {
+  set_max_delay -ignore_clock_latency 709 -from $lockup_latches
+  set_false_path -hold -from $lockup_latches
+}
