@@ -2248,6 +2248,17 @@ module buteo_rte_tb;
     // Every reset pin low, acting without its synchronizer
     ring_in_valid = 1'b1;
     ring_in_data = frames[0];
+    // +reset_in_capture plays a tester that breaks the reset pin rule: the pins rise in this
+    // capture near the edges of their domains (core pulses from about 8 ns after scan_en
+    // falls, link pulses from about 12 ns, ring edges from about 14 ns).
+    if ($test$plusargs("reset_in_capture"))
+      fork
+        begin
+          #(8.0) rst_core_n = 1'b1;
+          #(4.0) rst_link_n = 1'b1;
+          #(8.0) rst_ring_n = 1'b1;
+        end
+      join_none
     capture_open();
     capture_edges(claimed, ready, 1);
     if (evt_ready !== 1'b0 || nak_ready !== 1'b0 || out_valid !== 1'b0 || in_ready !== 1'b0)
@@ -2472,3 +2483,62 @@ module buteo_rte_tb;
     if (errors > MAX_ERRORS) finish_run();
 
 endmodule
+
+// RESET PINS IN TEST MODE
+// With test_mode high a reset pin drives its domain's registers directly, and the
+// constraints drop the hold check on that path because the tester changes a pin
+// only while its domain's clock is stopped. The checker is bound into each reset
+// synchronizer, whose clock is that of the domain's registers in every mode, and
+// fails when the pin changes within QUIET_NS of a rising edge of that clock.
+// QUIET_NS is the longest bound that the constraints put on a reset pin, so a
+// change that keeps that far from every edge settles between two edges.
+module reset_pin_quiet #(
+  parameter real QUIET_NS = 4.0    // bound on rst_ring_n, one clk_ring period
+) (
+  input logic clk,
+  input logic rst_n_in,
+  input logic test_mode
+);
+
+  realtime last_edge = -1.0e9;
+  realtime last_change = -1.0e9;
+  realtime closest = 1.0e9;
+  int      changes = 0;
+
+  always @(posedge clk) begin
+    if (test_mode === 1'b1) begin
+      if ($realtime - last_change < closest) closest = $realtime - last_change;
+      quiet_before_edge: assert ($realtime - last_change >= QUIET_NS)
+        else $error("%m: reset pin changed %0.3f ns before a clock edge of its domain in test mode",
+                    $realtime - last_change);
+    end
+    last_edge = $realtime;
+  end
+
+  // A value set at time zero is the power-up state, not a change.
+  always @(rst_n_in) begin
+    if (test_mode === 1'b1 && $realtime > 0) begin
+      changes++;
+      last_change = $realtime;
+      if ($realtime - last_edge < closest) closest = $realtime - last_edge;
+      quiet_after_edge: assert ($realtime - last_edge >= QUIET_NS)
+        else $error("%m: reset pin changed %0.3f ns after a clock edge of its domain in test mode",
+                    $realtime - last_edge);
+    end
+  end
+
+  final
+    if (changes > 0)
+      $display("RESET PIN %m: %0d changes in test mode, nearest clock edge of the domain %0.3f ns away",
+               changes, closest);
+    else
+      $display("RESET PIN %m: no change in test mode");
+
+endmodule
+
+// A netlist has no reset synchronizer instances, so there the checker stays out.
+bind reset_sync reset_pin_quiet u_reset_pin_quiet (
+  .clk      (clk),
+  .rst_n_in (rst_n_in),
+  .test_mode(test_mode)
+);
