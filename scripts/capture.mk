@@ -10,3 +10,20 @@ capture-exceptions:
 	@mkdir -p $(CAPTURE_DIR)
 	@./scripts/exceptions.py --signoff $(SIGNOFF_RUN) --table $(CAPTURE_DIR)/exceptions.rst \
 	  > $(CAPTURE_DIR)/exceptions.rpt 2>&1; status=$$?; cat $(CAPTURE_DIR)/exceptions.rpt; exit $$status
+
+# RESET PINS IN TEST MODE
+# The bench's reset_all run starts in test mode, and a checker bound into each
+# reset synchronizer fails when a pin changes near an edge of its domain's
+# clock. RESET_PINS_ARGS adds plusargs, for the bad tester of the check cases.
+RESET_PINS_RUN = $(SIM_DIR)/reset_pins
+RESET_PINS_ARGS ?=
+RESET_PINS_FILES = $(RTL_FILES) model/buteo_model.sv tb/buteo_rte_tb.sv
+
+.PHONY: check-reset-pins
+OWN_CHECKS += check-reset-pins
+
+check-reset-pins:
+	@$(call sim_prepare,$(RESET_PINS_RUN)); \
+	{ cat $(RESET_PINS_RUN)/models.f; printf '%s\n' $(abspath $(RESET_PINS_FILES)); } > $(RESET_PINS_RUN)/files.f; \
+	$(call sim_run,buteo_rte_tb,$(RESET_PINS_RUN)/files.f,+test=reset_all $(RESET_PINS_ARGS),$(RESET_PINS_RUN)/reset_all.log); \
+	python3 scripts/sim_judge.py reset_pins --label reset_all --log $(RESET_PINS_RUN)/reset_all.log

@@ -139,9 +139,40 @@ def judge_clock(args, report):
                         f"shortest low {low} ns, {glitches} glitches")
 
 
+# RESET PINS IN TEST MODE
+RESET_DOMAINS = ("core", "link", "ring")
+
+
+def judge_reset_pins(args, report):
+    """The bench run, and the checker of each reset pin, which must have seen
+    the pin change in test mode and never near a clock edge of its domain."""
+    for label, log in zip(args.label, args.log):
+        if not os.path.isfile(log):
+            report.fail(label, f"no simulation log {log}")
+            continue
+        with open(log, errors="replace") as handle:
+            text = handle.read()
+        for domain in RESET_DOMAINS:
+            name = f"reset_pin_{domain}"
+            scope = f"u_reset_sync_{domain}.u_reset_pin_quiet"
+            broken = [line.strip() for line in text.splitlines() if scope in line and "reset pin changed" in line]
+            summary = re.search(rf"^RESET PIN \S*{re.escape(scope)}: (.*)$", text, re.M)
+            if broken:
+                report.fail(name, f"{len(broken)} failed assertions, first: {broken[0][:200]}")
+            elif summary is None:
+                report.fail(name, "the checker printed no summary, so it was not bound or the run stopped")
+            elif summary.group(1).startswith("no change"):
+                report.fail(name, "the pin never changed in test mode, so the run tested nothing")
+            else:
+                report._verdict(name, True, summary.group(1))
+        if read_run(report, f"{label}_run", log) is not None:
+            passed = "BENCH PASS" in text and "BENCH FAIL" not in text
+            report.item(f"{label}_run", passed, "BENCH PASS" if passed else "no BENCH PASS", "BENCH PASS")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=["scan", "xprop", "bench", "clock"])
+    parser.add_argument("kind", choices=["scan", "xprop", "bench", "clock", "reset_pins"])
     parser.add_argument("--results", action="append", default=[], help="PASS and FAIL lines of a preparing script")
     parser.add_argument("--label", action="append", default=[])
     parser.add_argument("--log", action="append", default=[])
@@ -159,6 +190,8 @@ def main():
         judge_xprop(args, report)
     elif args.kind == "bench":
         judge_bench(args, report)
+    elif args.kind == "reset_pins":
+        judge_reset_pins(args, report)
     else:
         judge_clock(args, report)
     report.finish()

@@ -219,6 +219,14 @@ expect clock_ctrl_timed_good pass clock_timed "$cases/clock_ctrl/ring_delays.sdf
 expect clock_ctrl_timed_narrow timed_SS_ring_seed1 clock_timed "$cases/clock_ctrl/ring_narrow.sdf"
 expect clock_ctrl_timed_no_sdf SS_ring_delays clock_timed "$work/missing.sdf"
 
+# The bad tester releases the reset pins inside a capture, next to the edges
+# of their domains.
+expect reset_pins_good pass sim_check check-reset-pins SIM_DIR="$work/reset_pins_good"
+expect reset_pins_in_capture reset_pin_core sim_check check-reset-pins SIM_DIR="$work/reset_pins_bad" \
+  RESET_PINS_ARGS="$(cat "$cases/reset_pins/in_capture.args")"
+expect reset_pins_unbound reset_pin_ring python3 "$scripts/sim_judge.py" reset_pins --label reset_all \
+  --log "$cases/reset_pins/unbound.log"
+
 # ROUTED LAYOUT CHECKS
 expect utilization_tall outline_ratio "$scripts/check_utilization.py" --def "$cases/utilization/tall.def" --lef "$cases/floorplan/tiny.lef"
 expect utilization_dense utilization "$scripts/check_utilization.py" --def "$cases/utilization/dense.def" --lef "$cases/floorplan/tiny.lef"
