@@ -1,9 +1,9 @@
 # RESETS
 # Each reset pin is asynchronous. It reaches its synchronizer's first stage in
-# functional mode, and around the synchronizer every register of its domain in
-# the test modes, so it is bounded to one period of its domain's clock rather
-# than timed against that clock. The zero input delay only gives the paths a
-# launching clock.
+# functional mode and every register of its domain in the test modes, so it is
+# bounded to one period of its domain's clock. The zero input delay only gives
+# the paths a launching clock. In test mode the tester changes a pin only while
+# its clock is stopped, which tb/buteo_rte_tb.sv asserts (reset_pin_quiet).
 set_input_delay -clock clk_core 0 [get_ports rst_core_n]
 set_input_delay -clock clk_link 0 [get_ports rst_link_n]
 set_input_delay -clock clk_ring 0 [get_ports rst_ring_n]
