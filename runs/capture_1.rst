@@ -7,6 +7,10 @@ uncertainties. This record reads the reports of signoff-5, the whole sign-off
 run on run 7, with ``make capture-exceptions SIGNOFF_RUN=`` set to that run's
 folder. Nothing was timed again for the figures. The tables were written by
 ``scripts/exceptions.py`` through that target and are copied here unedited.
+They were first written at commit 0dc9f58 and written again after the
+changes described under Changes since the first reading, on the same
+reports. Only the reset rows changed (their written reason and the assertion
+that covers them), and no figure changed.
 
 Closure
 -------
@@ -109,7 +113,8 @@ in shift.
 
 The script ties every crossing endpoint that the audit lists to its
 exception, and fails where that count differs from the audit's. Gray pointers
-and handshake levels end at the first stage of a ``sync_2ff``. The request
+and handshake levels end at the first stage of a ``sync_2ff``, which the
+script finds by walking the RTL's instances from the top. The request
 and response fields end at registers that take their clock through a gate
 enabled by the synchronized toggle (``u_csr.u_sync_ring`` for the ``cmd_``
 fields, ``u_ring_node.u_sync_core`` for the ``answer_`` fields). A reset pin
@@ -326,7 +331,7 @@ audit's. That session is not part of the project.
      - 1465
      - ``u_reset_sync_core.u_sync``; none, the pin acts directly
      - n/a
-     - Each reset pin is asynchronous. It reaches its synchronizer's first stage in functional mode, and around the synchronizer every register of its domain in the test modes, so it is bounded to one period of its domain's clock rather than timed against that clock. The zero input delay only gives the paths a launching clock.
+     - Each reset pin is asynchronous. It reaches its synchronizer's first stage in functional mode and every register of its domain in the test modes, so it is bounded to one period of its domain's clock. The zero input delay only gives the paths a launching clock. In test mode the tester changes a pin only while its clock is stopped, which tb/buteo_rte_tb.sv asserts (reset_pin_quiet).
    * - ``resets.tcl:11``
      - ``set_max_delay 1000 -ignore_clock_latency``
      - from ports ``rst_link_n``
@@ -335,7 +340,7 @@ audit's. That session is not part of the project.
      - 19
      - ``u_reset_sync_link.u_sync``; none, the pin acts directly
      - n/a
-     - Each reset pin is asynchronous. It reaches its synchronizer's first stage in functional mode, and around the synchronizer every register of its domain in the test modes, so it is bounded to one period of its domain's clock rather than timed against that clock. The zero input delay only gives the paths a launching clock.
+     - Each reset pin is asynchronous. It reaches its synchronizer's first stage in functional mode and every register of its domain in the test modes, so it is bounded to one period of its domain's clock. The zero input delay only gives the paths a launching clock. In test mode the tester changes a pin only while its clock is stopped, which tb/buteo_rte_tb.sv asserts (reset_pin_quiet).
    * - ``resets.tcl:12``
      - ``set_max_delay 4000 -ignore_clock_latency``
      - from ports ``rst_ring_n``
@@ -344,7 +349,7 @@ audit's. That session is not part of the project.
      - 58
      - ``u_reset_sync_ring.u_sync``; none, the pin acts directly
      - n/a
-     - Each reset pin is asynchronous. It reaches its synchronizer's first stage in functional mode, and around the synchronizer every register of its domain in the test modes, so it is bounded to one period of its domain's clock rather than timed against that clock. The zero input delay only gives the paths a launching clock.
+     - Each reset pin is asynchronous. It reaches its synchronizer's first stage in functional mode and every register of its domain in the test modes, so it is bounded to one period of its domain's clock. The zero input delay only gives the paths a launching clock. In test mode the tester changes a pin only while its clock is stopped, which tb/buteo_rte_tb.sv asserts (reset_pin_quiet).
    * - ``resets.tcl:13``
      - ``set_false_path -hold``
      - from ports ``rst_core_n rst_link_n rst_ring_n``
@@ -352,8 +357,8 @@ audit's. That session is not part of the project.
      - -
      - 1542
      - ``u_reset_sync_core.u_sync, u_reset_sync_link.u_sync, u_reset_sync_ring.u_sync``; none, the pin acts directly
-     - none
-     - Each reset pin is asynchronous. It reaches its synchronizer's first stage in functional mode, and around the synchronizer every register of its domain in the test modes, so it is bounded to one period of its domain's clock rather than timed against that clock. The zero input delay only gives the paths a launching clock.
+     - tb/buteo_rte_tb.sv
+     - Each reset pin is asynchronous. It reaches its synchronizer's first stage in functional mode and every register of its domain in the test modes, so it is bounded to one period of its domain's clock. The zero input delay only gives the paths a launching clock. In test mode the tester changes a pin only while its clock is stopped, which tb/buteo_rte_tb.sv asserts (reset_pin_quiet).
    * - ``resets_shift.tcl:7``
      - ``set_max_delay 709 -ignore_clock_latency``
      - from ports ``rst_core_n``
@@ -362,7 +367,7 @@ audit's. That session is not part of the project.
      - -
      - none, the pin acts directly
      - n/a
-     - In shift every domain runs on scan_clk, and each reset pin reaches its domain's registers around the synchronizer. The pins keep the bounds of the other modes, since the nets are the same. The zero input delay only gives the paths a launching clock.
+     - In shift every domain runs on scan_clk, and each reset pin reaches its registers around the synchronizer with the bounds of the other modes. The zero input delay only gives the paths a launching clock. A pin changes only with its clock stopped, as tb/buteo_rte_tb.sv asserts (reset_pin_quiet).
    * - ``resets_shift.tcl:8``
      - ``set_max_delay 1000 -ignore_clock_latency``
      - from ports ``rst_link_n``
@@ -371,7 +376,7 @@ audit's. That session is not part of the project.
      - -
      - none, the pin acts directly
      - n/a
-     - In shift every domain runs on scan_clk, and each reset pin reaches its domain's registers around the synchronizer. The pins keep the bounds of the other modes, since the nets are the same. The zero input delay only gives the paths a launching clock.
+     - In shift every domain runs on scan_clk, and each reset pin reaches its registers around the synchronizer with the bounds of the other modes. The zero input delay only gives the paths a launching clock. A pin changes only with its clock stopped, as tb/buteo_rte_tb.sv asserts (reset_pin_quiet).
    * - ``resets_shift.tcl:9``
      - ``set_max_delay 4000 -ignore_clock_latency``
      - from ports ``rst_ring_n``
@@ -380,7 +385,7 @@ audit's. That session is not part of the project.
      - -
      - none, the pin acts directly
      - n/a
-     - In shift every domain runs on scan_clk, and each reset pin reaches its domain's registers around the synchronizer. The pins keep the bounds of the other modes, since the nets are the same. The zero input delay only gives the paths a launching clock.
+     - In shift every domain runs on scan_clk, and each reset pin reaches its registers around the synchronizer with the bounds of the other modes. The zero input delay only gives the paths a launching clock. A pin changes only with its clock stopped, as tb/buteo_rte_tb.sv asserts (reset_pin_quiet).
    * - ``resets_shift.tcl:10``
      - ``set_false_path -hold``
      - from ports ``rst_core_n rst_link_n rst_ring_n``
@@ -388,8 +393,8 @@ audit's. That session is not part of the project.
      - 1542
      - -
      - none, the pin acts directly
-     - none
-     - In shift every domain runs on scan_clk, and each reset pin reaches its domain's registers around the synchronizer. The pins keep the bounds of the other modes, since the nets are the same. The zero input delay only gives the paths a launching clock.
+     - tb/buteo_rte_tb.sv
+     - In shift every domain runs on scan_clk, and each reset pin reaches its registers around the synchronizer with the bounds of the other modes. The zero input delay only gives the paths a launching clock. A pin changes only with its clock stopped, as tb/buteo_rte_tb.sv asserts (reset_pin_quiet).
    * - total
      - 
      - 
@@ -439,32 +444,99 @@ flow.sdc, which only the layout flow reads, has a ``set_disable_timing`` on
 the scan-side clock gates and its own test-port and lockup exceptions, and
 they are outside this count.
 
+Changes since the first reading
+-------------------------------
+
+The first reading found two kinds of exception that break the project's
+rules. Both have changed since.
+
+- Lockup latch paths (func.sdc and capture.sdc, lines 34 and 35). The layout
+  flow is being changed so that a chain enters each new domain at a
+  synchronizer: the lockup latch's Q drives the SI pin of the first stage of
+  a ``sync_2ff`` in the capturing domain. The script now accepts a path out
+  of a lockup latch, or any crossing into an SI pin, only where the endpoint
+  is the SI pin of a synchronizer's first stage. It reads the ``sync_2ff``
+  instances and the name of their first stage from the RTL rather than from
+  a list. A held field that a synchronized toggle qualifies does not count,
+  because the toggle says nothing about the scan input.
+- Reset hold paths in capture and shift (resets.tcl line 13,
+  resets_shift.tcl line 10). The bench binds the checker ``reset_pin_quiet``
+  into each reset synchronizer. With test_mode at 1 it fails when a reset pin
+  changes within 4 ns before or after a rising edge of the synchronizer's
+  clock, which is the clock of the domain's registers in every mode (scan_clk
+  in shift, the capture pulses of the port clock in capture). 4 ns is the
+  longest bound that the constraints put on a reset pin (``rst_ring_n``), so
+  a change that keeps that far from every edge reaches every register between
+  two edges, and the hold check that the false path removes cannot be broken.
+  The comments of both reset files now name the assertion, in the same number
+  of lines, so the audit's sites still point at the same commands. The script
+  accepts the false path by its existing rule, since the comment names
+  ``tb/buteo_rte_tb.sv``.
+
+The bench's reset_all run begins in test mode and releases the three pins
+once, after the first capture. The nearest clock edge of each domain was
+this far from that release, the same in the simulator and in Verilator:
+
+========== ================= ============================================
+Pin        Nearest edge (ns) Edge
+========== ================= ============================================
+rst_core_n 8.148             first core pulse of the next capture
+rst_link_n 11.717            first link pulse of the next capture
+rst_ring_n 9.485             last ring edge of the first capture
+========== ================= ============================================
+
+With ``+reset_in_capture`` the bench releases the pins inside the first
+capture instead. In the simulator the assertion fires for all three pins, on
+both sides of an edge, and in Verilator the first failure (``rst_core_n``,
+0.012 ns after a core pulse) stops the run. Lines from the simulator::
+
+  buteo_rte_tb.dut.u_reset_sync_core.u_reset_pin_quiet.quiet_after_edge:
+    reset pin changed 0.012 ns after a clock edge of its domain in test mode
+  buteo_rte_tb.dut.u_reset_sync_ring.u_reset_pin_quiet.quiet_before_edge:
+    reset pin changed 2.515 ns before a clock edge of its domain in test mode
+
+``make check-reset-pins``, now one of the own checks, runs reset_all in the
+simulator and judges each pin's checker. tests/run_check_cases.sh runs it on
+the bench as it is (pass), with the plusargs in
+tests/cases/reset_pins/in_capture.args (fail) and on a log without the
+checker's lines (fail). New exception cases show a lockup into a first stage
+passing and lockups into a plain flop, a second stage and a D pin failing.
+
+On signoff-5 the table now fails only the lockup items:
+
+==================== =================== ===================
+Item                 Commit 0dc9f58      Now
+==================== =================== ===================
+crossings/func       fail                fail
+crossings/capture    fail                fail
+within_clock/shift   fail                pass
+within_clock/capture fail                pass
+all items            20 pass, 4 fail     22 pass, 2 fail
+==================== =================== ===================
+
+Lines from ``make capture-exceptions`` on signoff-5::
+
+  FAIL  crossings/capture: capture.sdc:34: scan path scan_lockup_1/Q to
+        u_beat_fifo.fifo_data[24]$_DFF_P_/SI does not enter clk_core at the
+        scan input of a synchronizer's first stage; ...
+  PASS  within_clock/capture: no false or multicycle path within one clock
+        lacks a cited proof or assertion
+
 Open findings
 -------------
 
-Two kinds of exception break the project's rules, and
-``make capture-exceptions`` fails on them. The constraints were not changed
-for this record.
-
-- Lockup latch paths (func.sdc and capture.sdc, lines 34 and 35). Both are
-  crossings that pass no synchronizer: ``scan_lockup_1`` (clk_link) into the
-  SI pin of ``u_beat_fifo.fifo_data[24]`` (clk_core), and ``scan_lockup_0``
-  (clk_ring) into the SI pin of ``u_ingress.pin_data[18]`` (clk_link).
-  scan_en at 0 deselects those SI pins, but the timer cannot see that inside
-  the scan flop, and in capture a crossing may be excluded only through a
-  synchronizer. The exceptions must be removed and the paths timed, or the
-  chains rearranged. Items crossings/func and crossings/capture.
-- Reset hold paths in capture and shift (resets.tcl line 13,
-  resets_shift.tcl line 10). With test_mode at 1 the three reset pins drive
-  1,542 endpoints, each in the clock of its own pin, and
-  ``set_false_path -hold`` removes their hold check. The written reason is that the tester changes a reset only while the
-  clocks are stopped. The testbench's capture test keeps to that, but no
-  assertion checks it and no proof covers it. Items within_clock/capture and
-  within_clock/shift.
-
-The script accepts a false or multicycle path within one clock once its
-comment names the file under tb/, rtl/ or formal/ that holds the assertion or
-proof.
+- The lockup latches of run 7 still reach plain flops, ``scan_lockup_1``
+  (clk_link) the SI pin of ``u_beat_fifo.fifo_data[24]`` (clk_core) and
+  ``scan_lockup_0`` (clk_ring) the SI pin of ``u_ingress.pin_data[18]``
+  (clk_link), so signoff-5 fails crossings/func and crossings/capture as it
+  should. A sign-off run on a layout with the new stitching is needed, and
+  its chain report gives the first stages that the latches then reach. As a
+  trial of the rule only, a copy of signoff-5's reports with the two
+  endpoints renamed to ``u_beat_fifo.u_sync_flush_req.stage1`` and
+  ``u_ingress.u_sync_flush.stage1[0]`` passed all 24 items. No layout was
+  made for it.
+- The rule that the assertion checks is not yet among the rules for the
+  tester (Buteo-RTE integration, Test mode).
 
 Not checked
 -----------
@@ -475,3 +547,20 @@ Not checked
   paths was checked on those five per clock, and on the clock itself as read.
 - ``capture-exceptions`` is not among the own checks that ``make signoff``
   runs.
+- The reset pin checker is bound only where the RTL's reset synchronizers
+  stand. The sign-off's netlist runs have none, so it is absent there. The
+  bench with signoff-5's final netlist was elaborated in Verilator without
+  error, but not run.
+- Only reset_all changes a reset pin in test mode, once per pin, and
+  ``check-reset-pins`` runs it at seed 1, the seed that the sign-off uses.
+- In the simulator 8 of the 11 bench runs fail, with the same errors before
+  and after the checker was added: the lane assertion of rtl/lane.sv
+  (line 640, a health word read and written in one cycle) fires 128 times
+  over the runs, events, ring and reset_link also see unknown core-side
+  control outputs after reset, and saturate sees heads stamped with unknown
+  route bits. reset_all, replay and backtoback pass there,
+  and Verilator passes all 11 (the sign-off's bench check, run with
+  ``--only bench``). The cause was not looked into.
+- The 4 ns window is shorter than a scan_clk period (10 ns). A pin change
+  halfway between two shift edges therefore passes, which the bounds allow
+  but a stricter reading of "clock stopped" would not.
