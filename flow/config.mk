@@ -92,7 +92,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = $(CTS_TOOL_ARGS) \
   -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
   -root_buf BUFx24_ASAP7_75t_SL -tree_buf BUFx24_ASAP7_75t_SL
-export HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 3
 
 # ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/global_route.tcl
@@ -100,10 +100,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/global_route.tcl
 # ECO
 # The routed ECO aims at 10 ps of setup slack on extracted wires, since the
 # whole sign-off run on route-4 read its worst path 8 ps worse than the
-# flow's extraction of the same layout (-33.4 against -25.5 ps), and at 5 ps
-# of hold, as the stages before.
+# flow's extraction of the same layout (-33.4 against -25.5 ps). Hold aims
+# at 3 ps here and in the stages before. On run 7 the flow's routed hold and
+# the sign-off's differed by 0.4 ps (+6.7 against +6.3 ps), and the 5 ps
+# taken until then padded every end that met hold by less.
 export ECO_SETUP_MARGIN = 10
-export ECO_HOLD_MARGIN = 5
+export ECO_HOLD_MARGIN = 3
 
 # FINAL
 

@@ -1,3 +1,6 @@
+# SCAN ORDER
+source [file dirname [info script]]/scan_reorder.tcl
+
 # REPAIR
 # Port budgets count from the built tree, so the constraints are read again
 # before timing repair.
