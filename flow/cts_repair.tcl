@@ -1,3 +1,40 @@
+# PORT NETS
+# The controllers stand under the clock pins, so each port drives its few
+# controller pins directly and the tree builder's buffer on the port net
+# only adds its own delay. Every sink moves to the port net.
+set block [ord::get_db_block]
+foreach port {clk_core clk_link clk_ring scan_clk} {
+  set port_net [[$block findBTerm $port] getNet]
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set buffer [[lindex $loads 0] getInst]
+  if {![regexp {^BUF} [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set buffer_net [[$buffer findITerm Y] getNet]
+  set sinks {}
+  foreach iterm [$buffer_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $port_net
+  }
+  set buffer_name [$buffer getName]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $buffer_net
+  utl::info FLW 956 "Clock: $buffer_name removed from $port, [llength $sinks] sinks on the port net"
+}
+
 # SCAN ORDER
 source [file dirname [info script]]/scan_reorder.tcl
 

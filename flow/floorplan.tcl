@@ -312,3 +312,4 @@ puts [format "Floorplan: %d lanes, tiles %.1f x %.1f um, tier channel %.1f um, g
 
 source [file dirname [info script]]/channels.tcl
 source [file dirname [info script]]/ties.tcl
+source [file dirname [info script]]/clock_floorplan.tcl
