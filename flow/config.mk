@@ -41,6 +41,9 @@ export SKIP_REPORT_METRICS = 1
 # The floorplan script sizes the die from the synthesized area and places
 # the macros and pins itself.
 export CORE_UTILIZATION = 63
+# Routed cell area over the synthesized cell area with its scan flops, from
+# the last routed run (12,202 against 9,998 um2).
+export CELL_AREA_GROWTH = 1.22
 export CORE_ASPECT_RATIO = 0.5
 export CORE_MARGIN = 2
 export PRE_FLOORPLAN_TCL = $(FLOW_ROOT)/dont_use.tcl

@@ -68,10 +68,14 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Utilization is planned for the routed layout. Repair, the clock trees and
+# hold buffers grow the synthesized cell area by CELL_AREA_GROWTH, which is
+# measured on the last routed run.
 set tap_master [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
 set tap_share [expr {[microns [$tap_master getWidth]] / 25.0}]
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set core_target [expr {($cell_area + $macro_area) / ($utilization - $tap_share)}]
+set routed_cell_area [expr {$cell_area * $::env(CELL_AREA_GROWTH)}]
+set core_target [expr {($routed_cell_area + $macro_area) / ($utilization - $tap_share)}]
 
 # A die of 2h by h with the margin all round gives a core of (2h - 2m)(h - 2m).
 set die_height [expr {(6.0 * $margin + sqrt(4.0 * $margin * $margin + 8.0 * $core_target)) / 4.0}]
@@ -90,9 +94,10 @@ initialize_floorplan \
   -site $::env(PLACE_SITE)
 source $::env(MAKE_TRACKS)
 
-puts [format "Floorplan: cells %.0f um2, macros %.0f um2, die %.2f x %.2f um, utilization %.1f%%" \
-  $cell_area $macro_area $die_width $die_height \
-  [expr {100.0 * ($cell_area + $macro_area + $tap_share * $core_width * $core_height) / ($core_width * $core_height)}]]
+puts [format "Floorplan: cells %.0f um2 (%.0f um2 routed), macros %.0f um2, die %.2f x %.2f um, utilization %.1f%% now and %.1f%% routed" \
+  $cell_area $routed_cell_area $macro_area $die_width $die_height \
+  [expr {100.0 * ($cell_area + $macro_area + $tap_share * $core_width * $core_height) / ($core_width * $core_height)}] \
+  [expr {100.0 * ($routed_cell_area + $macro_area + $tap_share * $core_width * $core_height) / ($core_width * $core_height)}]]
 
 # MACROS BY ROLE
 set route {}
@@ -184,7 +189,7 @@ set small_pair_width [expr {[pair_offset $small_width $small_channel] + $small_w
 # hold them, and the band holds only the FIFO and health macros.
 set tier_channel 10.0
 set tier_least 6.0
-set south_gap 1.0
+set south_gap [expr {2.0 * $halo_y}]
 set upper_y [snap_down [expr {$core_ury - $route_height}] $y_step]
 set tile_y [snap_up [expr {$core_lly + $replay_height + $south_gap}] $y_step]
 set replay_in_spine [expr {$upper_y - $route_height - $tile_y < $tier_least}]
@@ -259,6 +264,25 @@ if {$replay_in_spine} {
   lappend occupied [list [expr {$replay_x - $halo_x}] [expr {$replay_x + $replay_width + $halo_x}]]
 } else {
   set replay_x [snap_down [expr {$core_urx - $replay_width - 4.0}] $x_step]
+
+  # The east replay macro's pin edge keeps the place against the M5 strap
+  # pairs that routed clean on run 7, 0.78 um after the start of a pair. At
+  # 2.29 um and at 0.95 um the router shorted pins to the macro's M4 supply
+  # stripes. The strap offset and pitch are those of the power grid script.
+  set strap_start [expr {$core_llx + 0.3}]
+  set strap_pitch 5.4
+  set pin_phase 0.78
+  for {set step 0} {$step < 25} {incr step} {
+    set pin_edge [expr {$replay_x + $replay_offset - $step * $x_step}]
+    set phase [expr {fmod($pin_edge - $strap_start, $strap_pitch)}]
+    if {abs($phase - $pin_phase) < 0.01} {
+      break
+    }
+  }
+  if {$step == 25} {
+    utl::error FLW 909 "Floorplan: no place for the replay macros at $pin_phase um after an M5 strap pair"
+  }
+  set replay_x [expr {$replay_x - $step * $x_step}]
   set flow_x [snap_down [expr {$replay_x - 2.0 * $halo_x - $small_width - 4.0}] $x_step]
   set flow_y $south_y
   lappend occupied [list [expr {$flow_x - $halo_x}] $core_urx]
