@@ -24,11 +24,13 @@ source $constraint_dir/resets.tcl
 source $constraint_dir/crossings.tcl
 
 # LOCKUP LATCHES
-# The path out of each lockup latch reaches only an SI pin, which scan_en
-# deselects in this mode, and crosses between unrelated clocks. It is bounded
-# by one core period without clock latency, as every crossing is, and has no
-# hold relation. The latches come with the chains, so the layout flow, which
-# reads its own constraints before stitching, leaves these paths untimed.
+# Each lockup latch feeds the scan input of the first stage of a
+# synchronizer in the next domain, which scan_en deselects in this mode.
+# The path crosses between unrelated clocks into that synchronizer, and is
+# bounded by one core period without clock latency with no hold relation,
+# as every crossing is. The latches come with the chains, so the layout
+# flow, which reads its own constraints before stitching, leaves these
+# paths untimed.
 set lockup_latches [get_cells -quiet scan_lockup_*]
 if {[llength $lockup_latches] > 0} {
   set_max_delay -ignore_clock_latency 709 -from $lockup_latches

@@ -84,15 +84,53 @@ foreach inst $flops {
   set along [expr {$column % 2 == 0 ? $y : -$y}]
   lappend members($domain) [list $column $along $x $name]
 }
+# DOMAIN ENTRIES
+# Where a chain passes from one domain to the next, the lockup latch feeds
+# the scan input of a synchronizer's first stage, followed by its second.
+# In the functional and capture modes that path then crosses between the
+# clocks into a synchronizer, as every other crossing does, and its
+# exception is of the same kind. The first stage nearest the end of the
+# domain before is taken.
 set order {}
+set previous_end {}
 foreach domain $domain_order {
   set sorted [lsort -dictionary -index 3 $members($domain)]
   set sorted [lsort -integer -index 2 $sorted]
   set sorted [lsort -integer -index 1 $sorted]
   set sorted [lsort -integer -index 0 $sorted]
+  set names {}
   foreach entry $sorted {
-    lappend order [lindex $entry 3]
+    lappend names [lindex $entry 3]
   }
+  if {[llength $order] > 0} {
+    lassign $previous_end end_x end_y
+    set entry ""
+    set nearest 0
+    foreach name $names {
+      if {![regexp {^(.*\.)stage1((\\?\[[0-9]+\\?\])?\$.*)$} $name -> prefix suffix]} {
+        continue
+      }
+      lassign [[$block findInst $name] getLocation] x y
+      set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+      if {$entry eq "" || $distance < $nearest} {
+        set entry $name
+        set second "${prefix}stage2$suffix"
+        set nearest $distance
+      }
+    }
+    if {$entry eq ""} {
+      utl::error FLW 948 "Scan: no synchronizer first stage in $domain to enter the domain at"
+    }
+    set names [lsearch -all -inline -not -exact $names $entry]
+    set head [list $entry]
+    if {[lsearch -exact $names $second] >= 0} {
+      set names [lsearch -all -inline -not -exact $names $second]
+      lappend head $second
+    }
+    set names [concat $head $names]
+  }
+  lappend order {*}$names
+  set previous_end [[$block findInst [lindex $names end]] getLocation]
 }
 
 # CHAINS
