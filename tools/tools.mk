@@ -145,3 +145,17 @@ EQUIV_RUN = rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in && \
   printf '%s\n' "$$EQUIV_RTL_JOB" | sed -e 's/,]/]/' > $(EQUIV_DIR)/rtl.yaml && \
   printf '%s\n' "$$EQUIV_CLONE_JOB" | sed -e 's/,]/]/' > $(EQUIV_DIR)/clones.yaml && \
   cd $(EQUIV_DIR) && eqcheck --config rtl.yaml && eqcheck --config clones.yaml
+
+# HAND-OFF VIEWS
+# The abstract and both netlists from the routed database: $(1) database,
+# $(2) folder, $(3) log
+VIEWS_LAYOUT_RUN = VIEWS_DB=$(1) VIEWS_DIR=$(2) VIEWS_TOP=$(TOP) \
+  $(PNR_EXE) -threads $(VIEWS_THREADS) -exit scripts/views_layout.tcl > $(3) 2>&1 \
+  || { tail -20 $(3); false; }
+
+# A timing model at one corner: $(1) database, $(2) SPEF, $(3) constraints,
+# $(4) libraries of the corner, $(5) library name, $(6) Liberty file, $(7) log
+VIEWS_MODEL_RUN = VIEWS_DB=$(1) VIEWS_SPEF=$(2) VIEWS_SDC=$(3) VIEWS_LIBS="$(4)" \
+  VIEWS_LIBRARY=$(5) VIEWS_TOP=$(TOP) VIEWS_OUT=$(6) \
+  $(PNR_EXE) -threads $(VIEWS_THREADS) -exit scripts/views_model.tcl > $(7) 2>&1 \
+  || { tail -20 $(7); false; }
