@@ -238,6 +238,27 @@ if [ -d "$platform/lib/NLDM" ]; then
   expect clock_tree_from_pin pass clock_tree far_tree.spef asap7sc7p5t_INVBUF_LVT driven.sdc
 fi
 
+# HAND-OFF VIEWS
+# views [LEF SS_MODEL FF_MODEL SS_ARCS FF_ARCS HANDOFF_SLACKS]: the small
+# block's views with one file replaced
+views() {
+  local c=$cases/views
+  python3 "$scripts/check_views.py" --top block --lef "$c/${1:-block.lef}" --def "$c/block.def" --netlist "$c/block.v" \
+    --liberty ss "$c/${2:-block_ss.lib}" "$c/kit_ss.lib" --liberty ff "$c/${3:-block_ff.lib}" "$c/kit_ff.lib" \
+    --arcs ss "$c/flat_ss.tsv" "$c/${4:-model_ss.tsv}" --arcs ff "$c/flat_ff.tsv" "$c/${5:-model_ff.tsv}" \
+    --sdc func "$c/func_project.tsv" "$c/${6:-func_handoff.tsv}"
+}
+
+expect views_good pass views
+expect views_moved_pin lef_pins views moved_pin.lef
+expect views_missing_port ports views "" missing_port.lib
+expect views_slow_as_fast liberty_ff_conditions views "" "" slow_as_fast.lib
+expect views_slow_output arcs_ff_clock_to_output_early views "" "" "" "" slow_output_ff.tsv
+expect views_untimed_port arcs_ss_setup views "" "" "" untimed_ss.tsv
+expect views_lost_reference sdc_func views "" "" "" "" "" func_no_reference.tsv
+expect views_broken_table views views "" "" "" "" "" broken.tsv
+expect views_missing_model views views "" missing.lib
+
 # layout_check TARGET: a make target of the routed layout without the
 # flow's final files
 layout_check() {

@@ -1,0 +1,126 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+EDGES = ("south", "north", "west", "east")
+HEADER = ("edge", "index", "pin", "direction", "layer", "x_um", "y_um")
+
+# A pin's shape turned by its DEF orientation
+TURNS = {
+    "N": lambda x, y: (x, y),
+    "W": lambda x, y: (-y, x),
+    "S": lambda x, y: (-x, -y),
+    "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y),
+    "FS": lambda x, y: (x, -y),
+    "FW": lambda x, y: (y, x),
+    "FE": lambda x, y: (-y, -x),
+}
+
+# The link, crossbar and NAK buses in the bit order of the interface
+SOUTH_BUSES = {"in": "in_data", "out": "out_data", "nak": "nak_data"}
+
+
+def read_def_pins(path):
+    """Die box and {pin: (direction, layer, xl, yl, xh, yh)} in DEF units, signal pins only."""
+    with open(path) as handle:
+        text = handle.read()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    block = re.search(r"^PINS \d+ ;\n(.*?)^END PINS", text, re.M | re.S)
+    if not units or not die or not block:
+        sys.exit(f"pin_order: {path} has no UNITS, DIEAREA or PINS section")
+    pins = {}
+    for entry in block.group(1).split(";\n"):
+        name = re.search(r"^\s*- (\S+)", entry)
+        if not name or re.search(r"\+ USE (POWER|GROUND)", entry):
+            continue
+        direction = re.search(r"\+ DIRECTION (\w+)", entry)
+        shape = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+        place = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)", entry)
+        if not shape or not place:
+            sys.exit(f"pin_order: pin {name.group(1)} has no placed shape")
+        turn = TURNS.get(place.group(3))
+        if turn is None:
+            sys.exit(f"pin_order: pin {name.group(1)} has an unknown orientation {place.group(3)}")
+        x, y = int(place.group(1)), int(place.group(2))
+        corners = [turn(int(shape.group(a)), int(shape.group(b))) for a, b in ((2, 3), (4, 5))]
+        xs = sorted(point[0] for point in corners)
+        ys = sorted(point[1] for point in corners)
+        pins[name.group(1)] = (direction.group(1).lower() if direction else "input", shape.group(1),
+                               x + xs[0], y + ys[0], x + xs[1], y + ys[1])
+    return int(units.group(1)), tuple(int(die.group(i)) for i in range(1, 5)), pins
+
+
+def edge_of(box, die):
+    xl, yl, xh, yh = box
+    sides = [side for side, touches in (("south", yl <= die[1]), ("north", yh >= die[3]),
+                                        ("west", xl <= die[0]), ("east", xh >= die[2])) if touches]
+    return sides[0] if len(sides) == 1 else None
+
+
+def order(units, die, pins):
+    """{edge: [(pin, direction, layer, x_um, y_um)]}, west to east or south to north."""
+    edges = {edge: [] for edge in EDGES}
+    for name, (direction, layer, *box) in pins.items():
+        edge = edge_of(box, die)
+        if edge is None:
+            sys.exit(f"pin_order: pin {name} does not sit on exactly one edge")
+        x = (box[0] + box[2]) / 2.0 / units
+        y = (box[1] + box[3]) / 2.0 / units
+        edges[edge].append((name, direction, layer, x, y))
+    for edge, rows in edges.items():
+        rows.sort(key=lambda row: (row[3], row[4]) if edge in ("south", "north") else (row[4], row[3]))
+    return edges
+
+
+def bit(name, bus):
+    match = re.match(rf"^{re.escape(bus)}\[(\d+)\]$", name)
+    return int(match.group(1)) if match else None
+
+
+def check_south(rows):
+    """Faults of the south edge against the interface's bit order."""
+    faults = []
+    names = [row[0] for row in rows]
+    for prefix, bus in SOUTH_BUSES.items():
+        group = [name for name in names if name.startswith(prefix + "_")]
+        if not group:
+            faults.append(f"no {prefix}_* pins on the south edge")
+            continue
+        first = names.index(group[0])
+        if names[first:first + len(group)] != group:
+            faults.append(f"the {prefix}_* pins are not together")
+        bits = [bit(name, bus) for name in group if bit(name, bus) is not None]
+        if bits != list(range(len(bits))):
+            wrong = next(index for index, value in enumerate(bits) if value != index)
+            faults.append(f"{bus} leaves ascending order at position {wrong} (bit {bits[wrong]})")
+    return faults
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Writes the block's pin order from a routed DEF.")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--layout", required=True, help="the DEF named on the first line, such as 'the routed DEF of run 7'")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    units, die, pins = read_def_pins(args.def_file)
+    edges = order(units, die, pins)
+    faults = check_south(edges["south"])
+    if faults:
+        sys.exit("pin_order: " + "; ".join(faults))
+
+    with open(args.out, "w") as handle:
+        handle.write(f"# Generated by scripts/pin_order.py from {args.layout}; do not edit.\n")
+        handle.write(",".join(HEADER) + "\n")
+        for edge in EDGES:
+            for index, (name, direction, layer, x, y) in enumerate(edges[edge]):
+                handle.write(f"{edge},{index},{name},{direction},{layer},{x:.3f},{y:.3f}\n")
+    print(f"pin_order: {sum(len(rows) for rows in edges.values())} pins, "
+          + ", ".join(f"{len(edges[edge])} {edge}" for edge in EDGES))
+
+
+if __name__ == "__main__":
+    main()
