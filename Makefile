@@ -122,6 +122,7 @@ include scripts/bench_sim.mk
 include scripts/layout_checks.mk
 include scripts/pictures.mk
 include scripts/capture.mk
+include scripts/views.mk
 
 signoff: final
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP); \
