@@ -121,3 +121,13 @@ check-views: $(VIEWS_FILES) $(VIEWS_TABLES)
 
 OWN_CHECKS += check-views
 
+# PIN ORDER
+# The committed pin order is written from the routed DEF, and the floorplan
+# check holds every later placement to it.
+PIN_ORDER_DEF ?= $(VIEWS_DEF)
+PIN_ORDER_LAYOUT ?= the routed DEF of the flow
+
+.PHONY: pin-order
+
+pin-order:
+	python3 scripts/pin_order.py --def $(PIN_ORDER_DEF) --layout "$(PIN_ORDER_LAYOUT)" --out doc/pin_order.csv
