@@ -11,20 +11,47 @@ neighbours must keep.
 Views
 -----
 
-The Makefile builds every view from the routed database.
+``make views`` writes every view into ``build/views`` from the final stage
+of the flow: the final database, its DEF, GDS and SPEF. ``make
+check-views`` then holds the views to one another and to flat timing.
 
-=========== ===============================================================
-View        Content
-=========== ===============================================================
-GDS         the block with its macros, layers up to M7
-LEF         outline, pins, and obstructions on M1 to M7 over the whole block
-Liberty     timing model in the functional mode at SS (0.63 V, 100 C), TT
-            and FF
-netlist     routed Verilog netlist with scan chains stitched and the SRAM
-            macros as instances
-SPEF        extracted parasitics, one file per corner
-SDC         one file per mode: ``func``, ``shift`` and ``capture``
-=========== ===============================================================
+=========== ===================================== =====================================
+View        File                                  Content
+=========== ===================================== =====================================
+GDS         ``buteo_rte.gds``                     the block with its macros, layers up
+                                                  to M7
+database    ``buteo_rte.odb``, ``buteo_rte.def``  the routed and filled layout
+LEF         ``buteo_rte.lef``                     outline, pins, and obstructions on
+                                                  M1 to M7 over the whole block
+Liberty     ``buteo_rte_ss.lib``,                 timing model in the functional mode
+            ``buteo_rte_ff.lib``                  at SS (0.63 V, 100 C) and FF
+                                                  (0.77 V, 0 C)
+netlist     ``buteo_rte.v``,                      routed Verilog netlist with scan
+            ``buteo_rte.physical.v``              chains stitched and the SRAM macros
+                                                  as instances, without and with the
+                                                  fill, decap and tap cells
+SPEF        ``buteo_rte_ss.spef``,                extracted parasitics, one file per
+            ``buteo_rte_ff.spef``                 corner
+SDC         ``buteo_rte_func.sdc``,               one file per mode, read by any SDC
+            ``buteo_rte_shift.sdc``,              timer without further files
+            ``buteo_rte_capture.sdc``
+=========== ===================================== =====================================
+
+Note these points when the views are used at the top:
+
+- Each Liberty model is written with its corner alone loaded, from the
+  functional constraints without the driving cell on the clock ports. The
+  clock edge is taken at the clock pin, and the model carries the insertion
+  delay inside the block as its clock tree path.
+- The setup and hold arcs of a model include the block's own 5% derates.
+  Its clock-to-output arcs do not, so the top's derates apply to them.
+- The platform's extraction rules have one corner, so both SPEF files hold
+  the flow's extraction of the final database.
+- The port budgets of the constraints count from the mean clock arrival at
+  the block's registers. The written files give each budget as a delay
+  relative to the clock pin of the register nearest that mean at both
+  corners (``-reference_pin``).
+- The models cover SS and FF only. No TT model is built.
 
 The chip routes over the block from M8 upward. The block's power grid is fed
 over its M7 straps. Static IR drop inside the block is held to 3% on each rail,
@@ -39,21 +66,29 @@ Pins
 ----
 
 The core is about 442 x 221 um at four lanes (est.). The LEF gives the exact
-pin positions. Every bus is in ascending bit order from west to east, with its
-valid and ready pins at its west end.
+pin shapes, and ``doc/pin_order.csv``, generated from the routed DEF, lists
+the pins of each edge in order with layer and position. The floorplan check
+holds every placement to that list. Every bus is in ascending bit order from
+west to east, or from south to north on the west and east edges.
 
 ======== ========================================================= ===========
 Edge     Pins                                                      Layers
 ======== ========================================================= ===========
-south    ``in_*`` on the west half, 514 pins, for the link layer   M5, M7
-south    ``out_*`` then ``nak_*`` on the east half, 644 pins, for  M5, M7
+south    ``in_*`` on the west half, 514 pins, for the link layer   M5
+south    ``out_*`` then ``nak_*`` on the east half, 644 pins, for  M5
          the crossbar
-north    clocks and resets at the centre, ``evt_*`` east of them,
-         ``test_mode``, ``scan_en`` and ``scan_in`` at the west
-         end, ``scan_out`` at the east end
-west     ``ring_in_*`` at the south end, bit 0 southmost
-east     ``ring_out_*`` at the south end, bit 0 southmost
+north    at the top of the spine, from west to east: ``scan_in``,  M5
+         ``scan_out``, ``scan_en``, ``test_mode``, the clocks and
+         resets, ``evt_*``
+west     ``ring_in_*`` at the south end, bit 0 southmost           M4
+east     ``ring_out_*`` at the south end, bit 0 southmost          M4
 ======== ========================================================= ===========
+
+In the routed layout of run 7 the valid and ready pins of ``in_*``,
+``out_*`` and ``nak_*`` stand at the east end of their bus, and the test
+ports sit beside the clock pins. The plan places the valid and ready pins at
+the west end of each bus and the test ports at the ends of the north edge,
+so the neighbours must take the pin order from the list.
 
 Clocks
 ------

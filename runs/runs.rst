@@ -304,6 +304,16 @@ stage was not reached or the figure was not taken.
      - -
      - -
      - `unknowns in the four-state bench <xprop_1.rst>`_
+   * - views-1
+     - hand-off views of run 7, checked against flat timing
+     - +14.7 (flow extraction, both corners loaded)
+     - 0
+     - +6.7
+     - -
+     - -
+     - -
+     - -
+     - `hand-off views of run 7 <views_1.rst>`_
 
 Simulation of the clock controllers and the ring clock mux on run 7's routed
 netlist, with and without its delays: `clock controllers in simulation
