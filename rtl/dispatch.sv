@@ -340,4 +340,81 @@ module dispatch
     assign lane_op[i] = {op_q, upper_q, dest_q, data_q};
   end
 
+  // CHECKS
+  // The checks start after the first reset, because flops power up at random.
+  logic checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  function automatic logic [LANES-1:0] lanes_with(input lane_op_t [LANES-1:0] ops, input op_e op);
+    for (int i = 0; i < LANES; i++) begin
+      lanes_with[i] = ops[i].op == op;
+    end
+  endfunction
+
+  // Scan and write interlock
+  settle_not_quiet: assert property (@(posedge clk) disable iff (rst || checks_armed !== 1'b1)
+    scan_settle == '0 || !scan_quiet)
+    else $error("dispatch: scan settle running with a quiet scanner");
+
+  write_when_quiet: assert property (@(posedge clk) disable iff (rst || checks_armed !== 1'b1)
+    !(table_go && table_write) || scan_quiet)
+    else $error("dispatch: route write granted with scan reads in flight");
+
+  scan_write_apart: assert property (@(posedge clk) disable iff (rst || checks_armed !== 1'b1)
+    !(scan_go && table_go && table_write))
+    else $error("dispatch: scan and route write granted together");
+
+  write_settle_range: assert property (@(posedge clk) disable iff (rst || checks_armed !== 1'b1)
+    write_settle <= 3'(WRITE_SETTLE))
+    else $error("dispatch: write settle above %0d", WRITE_SETTLE);
+
+  // Scans are held for exactly the six cycles after a route write grant.
+  write_settle_six: assert property (@(posedge clk) disable iff (rst || checks_armed !== 1'b1)
+    $past(rst, 1) || $past(rst, 2) || $past(rst, 3) || $past(rst, 4) || $past(rst, 5) || $past(rst, 6) ||
+      (write_settle != '0) == ($past(table_go && table_write, 1) || $past(table_go && table_write, 2)
+        || $past(table_go && table_write, 3) || $past(table_go && table_write, 4)
+        || $past(table_go && table_write, 5) || $past(table_go && table_write, 6)))
+    else $error("dispatch: scans not held for exactly six cycles after a route write");
+
+  // Lane input registers
+  scan_one_lane: assert property (@(posedge clk) disable iff (rst || checks_armed !== 1'b1)
+    $countones(lanes_with(lane_op, OP_SCAN)) == (($past(scan_go) && !$past(rst)) ? 1 : 0))
+    else $error("dispatch: scan ops differ from the scan grant");
+
+  // Each lane holds its own copy of the route table, so a route write goes to all of them.
+  write_all_lanes: assert property (@(posedge clk) disable iff (rst || checks_armed !== 1'b1)
+    lanes_with(lane_op, OP_WRITE) == (($past(table_go && table_write) && !$past(rst)) ? '1 : '0))
+    else $error("dispatch: write ops differ from the route write grant");
+
+  // Age counters
+  // The table age reads 15 exactly after 15 cycles of waiting in a row.
+  table_age_sixteenth: assert property (@(posedge clk) disable iff (rst || checks_armed !== 1'b1)
+    (table_age == 4'(AGE_LIMIT - 1)) == (
+      $past(table_ready && !table_go && !rst, 1) && $past(table_ready && !table_go && !rst, 2)
+      && $past(table_ready && !table_go && !rst, 3) && $past(table_ready && !table_go && !rst, 4)
+      && $past(table_ready && !table_go && !rst, 5) && $past(table_ready && !table_go && !rst, 6)
+      && $past(table_ready && !table_go && !rst, 7) && $past(table_ready && !table_go && !rst, 8)
+      && $past(table_ready && !table_go && !rst, 9) && $past(table_ready && !table_go && !rst, 10)
+      && $past(table_ready && !table_go && !rst, 11) && $past(table_ready && !table_go && !rst, 12)
+      && $past(table_ready && !table_go && !rst, 13) && $past(table_ready && !table_go && !rst, 14)
+      && $past(table_ready && !table_go && !rst, 15)))
+    else $error("dispatch: table age at 15 not on the sixteenth cycle of waiting");
+
+  table_age_granted: assert property (@(posedge clk) disable iff (rst || checks_armed !== 1'b1)
+    table_age != 4'(AGE_LIMIT - 1) || !(table_ready && !table_go))
+    else $error("dispatch: table operation waits with its age at 15");
+
+  // A resend or scan can still wait at 15 when a route table operation takes the cycle
+  // in which its age holds the beats back, so these are covered and not asserted.
+  resend_age_held: cover property (@(posedge clk) disable iff (rst || checks_armed !== 1'b1)
+    resend_age == 4'(AGE_LIMIT - 1) && resend_ready && !resend_go);
+
+  scan_age_held: cover property (@(posedge clk) disable iff (rst || checks_armed !== 1'b1)
+    scan_age == 4'(AGE_LIMIT - 1) && scan_ready && !scan_go);
+
 endmodule

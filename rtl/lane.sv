@@ -651,4 +651,26 @@ module lane
     end
   end
 
+  // PIPELINE TIMING
+  scan_result_l5: assert property (@(posedge clk) disable iff (rst || checks_armed !== 1'b1)
+    scan_valid == ($past(op_in.op == OP_SCAN, 4)
+      && !($past(rst, 1) || $past(rst, 2) || $past(rst, 3) || $past(rst, 4))))
+    else $error("lane %0d: scan result not four cycles after its op", LANE);
+
+  write_bits_l5: assert property (@(posedge clk) disable iff (rst || checks_armed !== 1'b1)
+    own_valid == ($past(op_in.op == OP_WRITE, 4)
+      && !($past(rst, 1) || $past(rst, 2) || $past(rst, 3) || $past(rst, 4))))
+    else $error("lane %0d: route write health bits not four cycles after its op", LANE);
+
+  // A scanner clear that met a route write still in the pipe would be overwritten by its bits.
+  clear_not_in_write: assert property (@(posedge clk) disable iff (rst || checks_armed !== 1'b1)
+    !(health_write.valid && (l2_op == OP_WRITE || l3_op == OP_WRITE || l4_op == OP_WRITE || own_valid)))
+    else $error("lane %0d: scanner clear while a route write is in L2 to L5", LANE);
+
+  // HEALTH FORWARD
+  late_clear_unusable: assert property (@(posedge clk) disable iff (rst || checks_armed !== 1'b1)
+    !$past((l3_op == OP_LOOKUP || l3_op == OP_RESEND) && late_mask[3] && !late_data[3] && !rst)
+      || !l4_base[3] || matched[3])
+    else $error("lane %0d: late rank-3 clear on a usable stack", LANE);
+
 endmodule

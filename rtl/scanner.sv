@@ -304,4 +304,35 @@ module scanner
     end
   end
 
+  // SCAN READ COUNT
+  // Every result returns six cycles after its grant, so the reads in flight are the
+  // grants of the last six cycles. A core reset within them empties the lanes as well.
+  scan_reads_counted: assert property (@(posedge clk) disable iff (rst || checks_armed !== 1'b1)
+    $past(rst, 1) || $past(rst, 2) || $past(rst, 3) || $past(rst, 4) || $past(rst, 5) || $past(rst, 6) ||
+      outstanding == 4'($past(scan_grant, 1)) + 4'($past(scan_grant, 2)) + 4'($past(scan_grant, 3))
+        + 4'($past(scan_grant, 4)) + 4'($past(scan_grant, 5)) + 4'($past(scan_grant, 6)))
+    else $error("scanner: scan reads in flight differ from the grants of the last six cycles");
+
+  scan_reads_six: assert property (@(posedge clk) disable iff (rst || checks_armed !== 1'b1)
+    outstanding_next <= 4'd6)
+    else $error("scanner: more than six scan reads in flight");
+
+  clear_after_grant: assert property (@(posedge clk) disable iff (rst || checks_armed !== 1'b1)
+    !(health_write.valid && health_ready) || $past(scan_grant, 6))
+    else $error("scanner: clear without a grant six cycles before");
+
+  // QUIET SCANNER
+  quiet_after_sweep: assert property (@(posedge clk) disable iff (rst || checks_armed !== 1'b1)
+    !health_ready || sweep_index == 7'(HEALTH_WORDS))
+    else $error("scanner: health clear ready before the sweep ended");
+
+  quiet_after_reset: assert property (@(posedge clk) disable iff (rst || checks_armed !== 1'b1)
+    !scan_quiet || !($past(rst, 1) || $past(rst, 2)))
+    else $error("scanner: quiet within two cycles of reset");
+
+  quiet_after_grant: assert property (@(posedge clk) disable iff (rst || checks_armed !== 1'b1)
+    !scan_quiet || !($past(scan_grant, 1) || $past(scan_grant, 2) || $past(scan_grant, 3)
+      || $past(scan_grant, 4) || $past(scan_grant, 5) || $past(scan_grant, 6)))
+    else $error("scanner: quiet within six cycles of a scan grant");
+
 endmodule
