@@ -29,6 +29,9 @@ step function signoff run signoff/buteo_rte.toml --only lock,design,bench,mutant
 # OWN CHECKS ON BAD INPUTS
 step check_cases bash tests/run_check_cases.sh
 
+# PROOFS OF THE INVARIANTS
+step formal make formal
+
 # FLOW THROUGH DETAILED ROUTING
 step flow make flow THREADS="$THREADS"
 step early make early THREADS="$THREADS"

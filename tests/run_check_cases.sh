@@ -231,6 +231,23 @@ expect reset_pins_in_capture reset_pin_core sim_check check-reset-pins SIM_DIR="
 expect reset_pins_unbound reset_pin_ring python3 "$scripts/sim_judge.py" reset_pins --label reset_all \
   --log "$cases/reset_pins/unbound.log"
 
+# FORMAL PROOFS
+# formal_rtl EDIT FILE PROOF: one proof on a copy of the sources with one RTL
+# file edited by a sed script
+formal_rtl() {
+  local copy=$work/formal_source
+  rm -rf "$copy" && mkdir -p "$copy" && cp -r "$root/rtl" "$root/formal" "$copy"/
+  sed -f "$cases/formal/$1" "$root/rtl/$2" > "$copy/rtl/$2"
+  if cmp -s "$root/rtl/$2" "$copy/rtl/$2"; then
+    echo "the edit $1 leaves rtl/$2 unchanged"
+    return 1
+  fi
+  sim_check formal FORMAL_SOURCE="$copy" FORMAL_DIR="$work/formal_run" FORMAL_PROOFS="$3"
+}
+
+expect formal_write_settle dispatch_prove formal_rtl dispatch_settle_four.sed dispatch.sv dispatch
+expect formal_no_source lane sim_check formal FORMAL_SOURCE="$work/missing" FORMAL_DIR="$work/formal_missing" FORMAL_PROOFS=lane
+
 # ROUTED LAYOUT CHECKS
 expect utilization_tall outline_ratio "$scripts/check_utilization.py" --def "$cases/utilization/tall.def" --lef "$cases/floorplan/tiny.lef"
 expect utilization_dense utilization "$scripts/check_utilization.py" --def "$cases/utilization/dense.def" --lef "$cases/floorplan/tiny.lef"
