@@ -123,6 +123,7 @@ include scripts/layout_checks.mk
 include scripts/pictures.mk
 include scripts/capture.mk
 include scripts/views.mk
+include scripts/formal.mk
 
 signoff: final
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP); \
