@@ -2,8 +2,8 @@
 # Each reset pin is asynchronous. It reaches its synchronizer's first stage in
 # functional mode and every register of its domain in the test modes, so it is
 # bounded to one period of its domain's clock. The zero input delay only gives
-# the paths a launching clock. In test mode the tester changes a pin only while
-# its clock is stopped, which tb/buteo_rte_tb.sv asserts (reset_pin_quiet).
+# the paths a launching clock. In test mode a pin changes only in shift, with no
+# edge of its domain within 4 ns, which tb/buteo_rte_tb.sv asserts (reset_pin_quiet).
 set_input_delay -clock clk_core 0 [get_ports rst_core_n]
 set_input_delay -clock clk_link 0 [get_ports rst_link_n]
 set_input_delay -clock clk_ring 0 [get_ports rst_ring_n]

@@ -12,9 +12,9 @@ capture-exceptions:
 	  > $(CAPTURE_DIR)/exceptions.rpt 2>&1; status=$$?; cat $(CAPTURE_DIR)/exceptions.rpt; exit $$status
 
 # RESET PINS IN TEST MODE
-# The bench's reset_all run starts in test mode, and a checker bound into each
-# reset synchronizer fails when a pin changes near an edge of its domain's
-# clock. RESET_PINS_ARGS adds plusargs, for the bad tester of the check cases.
+# The bench's reset_all run starts in test mode, and a checker on each reset pin
+# fails when the pin changes outside shift or near a rise of scan_clk.
+# RESET_PINS_ARGS adds plusargs, for the bad tester of the check cases.
 RESET_PINS_RUN = $(SIM_DIR)/reset_pins
 RESET_PINS_ARGS ?=
 RESET_PINS_FILES = $(RTL_FILES) model/buteo_model.sv tb/buteo_rte_tb.sv

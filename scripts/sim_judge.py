@@ -145,7 +145,7 @@ RESET_DOMAINS = ("core", "link", "ring")
 
 def judge_reset_pins(args, report):
     """The bench run, and the checker of each reset pin, which must have seen
-    the pin change in test mode and never near a clock edge of its domain."""
+    the pin change in test mode, only in shift and never near a scan_clk rise."""
     for label, log in zip(args.label, args.log):
         if not os.path.isfile(log):
             report.fail(label, f"no simulation log {log}")
@@ -154,13 +154,13 @@ def judge_reset_pins(args, report):
             text = handle.read()
         for domain in RESET_DOMAINS:
             name = f"reset_pin_{domain}"
-            scope = f"u_reset_sync_{domain}.u_reset_pin_quiet"
+            scope = f"u_reset_pin_quiet_{domain}"
             broken = [line.strip() for line in text.splitlines() if scope in line and "reset pin changed" in line]
             summary = re.search(rf"^RESET PIN \S*{re.escape(scope)}: (.*)$", text, re.M)
             if broken:
                 report.fail(name, f"{len(broken)} failed assertions, first: {broken[0][:200]}")
             elif summary is None:
-                report.fail(name, "the checker printed no summary, so it was not bound or the run stopped")
+                report.fail(name, "the checker printed no summary, so it was not instantiated or the run stopped")
             elif summary.group(1).startswith("no change"):
                 report.fail(name, "the pin never changed in test mode, so the run tested nothing")
             else:

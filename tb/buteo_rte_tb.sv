@@ -139,6 +139,11 @@ module buteo_rte_tb;
     .scan_out       (scan_out)
   );
 
+  // RESET PIN CHECKERS
+  reset_pin_quiet u_reset_pin_quiet_core (.rst_n_in(rst_core_n), .test_mode, .scan_en, .scan_clk);
+  reset_pin_quiet u_reset_pin_quiet_link (.rst_n_in(rst_link_n), .test_mode, .scan_en, .scan_clk);
+  reset_pin_quiet u_reset_pin_quiet_ring (.rst_n_in(rst_ring_n), .test_mode, .scan_en, .scan_clk);
+
   // RUN STATE
   string      test_name = "workload";
   bit         debug = 0;
@@ -2487,58 +2492,98 @@ endmodule
 // RESET PINS IN TEST MODE
 // With test_mode high a reset pin drives its domain's registers directly, and the
 // constraints drop the hold check on that path because the tester changes a pin
-// only while its domain's clock is stopped. The checker is bound into each reset
-// synchronizer, whose clock is that of the domain's registers in every mode, and
-// fails when the pin changes within QUIET_NS of a rising edge of that clock.
-// QUIET_NS is the longest bound that the constraints put on a reset pin, so a
-// change that keeps that far from every edge settles between two edges.
+// only while the clocks of its domain are stopped. The bench sees only the ports,
+// so the checker allows a change only in shift, after the port clocks have left
+// the trees, and never within QUIET_NS of a rise of scan_clk, which drives every
+// tree in shift. QUIET_NS is the longest bound that the constraints put on a
+// reset pin, so a change that keeps that far from every edge settles between two
+// edges.
 module reset_pin_quiet #(
   parameter real QUIET_NS = 4.0    // bound on rst_ring_n, one clk_ring period
 ) (
-  input logic clk,
   input logic rst_n_in,
-  input logic test_mode
+  input logic test_mode,
+  input logic scan_en,
+  input logic scan_clk
 );
 
-  realtime last_edge = -1.0e9;
+  // The ring switch passes clk_ring up to 16 ns after scan_en rises, and no capture pulse comes within 11 clk_core cycles (7.8 ns) of its fall, so a pin may change from 16 ns + QUIET_NS after the rise until the fall.
+  localparam real SHIFT_SETTLE_NS = 16.0 + QUIET_NS;
+
+  realtime shift_start = 0.0;
+  realtime shift_end = -1.0e9;
+  realtime last_scan_rise = -1.0e9;
   realtime last_change = -1.0e9;
-  realtime closest = 1.0e9;
+  realtime nearest_edge = 1.0e9;
+  realtime shortest_settle = 1.0e9;
   int      changes = 0;
 
-  always @(posedge clk) begin
+  // WINDOW
+  // Raising test_mode with scan_en already high also closes the port-clock gates.
+  always @(posedge scan_en or posedge test_mode)
+    shift_start = $realtime;
+
+  always @(negedge scan_en)
+    shift_end = $realtime;
+
+  // A pin that changes in the same step as the fall of scan_en still changed in
+  // shift. The verdict waits 1 ps, so the fall has been seen whichever of the two
+  // events the simulator runs first.
+  task automatic judge_window(realtime at);
+    #(0.001);
+    in_shift: assert (shift_end == at || scan_en === 1'b1)
+      else $error("%m: reset pin changed at %0.3f ns with scan_en low in test mode, where capture pulses reach its domain",
+                  at);
+    if (shift_end == at || scan_en === 1'b1) begin
+      if (at - shift_start < shortest_settle) shortest_settle = at - shift_start;
+      after_settle: assert (at - shift_start >= SHIFT_SETTLE_NS)
+        else $error("%m: reset pin changed %0.3f ns after scan_en rose, before the port clocks had left the trees",
+                    at - shift_start);
+    end
+  endtask
+
+  // SCAN CLOCK EDGES
+  always @(posedge scan_clk) begin
     if (test_mode === 1'b1) begin
-      if ($realtime - last_change < closest) closest = $realtime - last_change;
+      if ($realtime - last_change < nearest_edge) nearest_edge = $realtime - last_change;
       quiet_before_edge: assert ($realtime - last_change >= QUIET_NS)
-        else $error("%m: reset pin changed %0.3f ns before a clock edge of its domain in test mode",
+        else $error("%m: reset pin changed %0.3f ns before a rise of scan_clk in test mode",
                     $realtime - last_change);
     end
-    last_edge = $realtime;
+    last_scan_rise = $realtime;
   end
 
+  // PIN CHANGES
   // A value set at time zero is the power-up state, not a change.
   always @(rst_n_in) begin
     if (test_mode === 1'b1 && $realtime > 0) begin
       changes++;
       last_change = $realtime;
-      if ($realtime - last_edge < closest) closest = $realtime - last_edge;
-      quiet_after_edge: assert ($realtime - last_edge >= QUIET_NS)
-        else $error("%m: reset pin changed %0.3f ns after a clock edge of its domain in test mode",
-                    $realtime - last_edge);
+      if ($realtime - last_scan_rise < nearest_edge) nearest_edge = $realtime - last_scan_rise;
+      quiet_after_edge: assert ($realtime - last_scan_rise >= QUIET_NS)
+        else $error("%m: reset pin changed %0.3f ns after a rise of scan_clk in test mode",
+                    $realtime - last_scan_rise);
+      fork
+        judge_window($realtime);
+      join_none
     end
   end
 
+  // SUMMARY
+  function automatic string settle_text();
+    if (shortest_settle < 1.0e6) return $sformatf("the earliest %0.3f ns after scan_en rose", shortest_settle);
+    return "none in shift";
+  endfunction
+
+  function automatic string edge_text();
+    if (nearest_edge < 1.0e6) return $sformatf("nearest rise of scan_clk %0.3f ns away", nearest_edge);
+    return "no rise of scan_clk in test mode";
+  endfunction
+
   final
     if (changes > 0)
-      $display("RESET PIN %m: %0d changes in test mode, nearest clock edge of the domain %0.3f ns away",
-               changes, closest);
+      $display("RESET PIN %m: %0d changes in test mode, %s, %s", changes, settle_text(), edge_text());
     else
       $display("RESET PIN %m: no change in test mode");
 
 endmodule
-
-// A netlist has no reset synchronizer instances, so there the checker stays out.
-bind reset_sync reset_pin_quiet u_reset_pin_quiet (
-  .clk      (clk),
-  .rst_n_in (rst_n_in),
-  .test_mode(test_mode)
-);
