@@ -502,6 +502,13 @@ tests/cases/reset_pins/in_capture.args (fail) and on a log without the
 checker's lines (fail). New exception cases show a lockup into a first stage
 passing and lockups into a plain flop, a second stage and a D pin failing.
 
+The checker has since moved from the reset synchronizers to the top of the
+bench (``u_reset_pin_quiet_core``, ``_link`` and ``_ring``), because the bench
+may observe the design only at its ports. It now accepts a pin change only
+from 20 ns after ``scan_en`` rises until it falls and 4 ns clear of every
+scan_clk rise, and in the reset_all run of ``make check-reset-pins`` each pin
+was released 20.000 ns after the rise, in the same step as the next fall.
+
 On signoff-5 the table now fails only the lockup items:
 
 ==================== =================== ===================
