@@ -42,14 +42,3 @@ foreach inst $controller_cells {
 }
 puts [format "Clock floorplan: %d controller cells of %.1f um2 in a %.2f x %.2f um fence at x %.2f" \
   [llength $controller_cells] $controller_area $fence_width $fence_height $fence_x]
-
-# SCAN GATES
-# The flow's constraints stop scan_clk at the scan gates, so repair never
-# sizes them, and the LVT gate of the wrapper added 5 to 8 ps to the shift
-# insertion. They take the SLVT cell, as repair gives the functional gates.
-set fast_gate [[ord::get_db] findMaster ICGx1_ASAP7_75t_SL]
-foreach inst $controller_cells {
-  if {[string match *.u_gate_scan.u_icg [$inst getName]]} {
-    $inst swapMaster $fast_gate
-  }
-}

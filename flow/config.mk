@@ -42,8 +42,8 @@ export SKIP_REPORT_METRICS = 1
 # the macros and pins itself.
 export CORE_UTILIZATION = 63
 # Routed cell area over the synthesized cell area with its scan flops, from
-# the last routed run (12,202 against 9,998 um2).
-export CELL_AREA_GROWTH = 1.22
+# the routed run 8a (11,898 against 9,998 um2).
+export CELL_AREA_GROWTH = 1.19
 export CORE_ASPECT_RATIO = 0.5
 export CORE_MARGIN = 2
 export PRE_FLOORPLAN_TCL = $(FLOW_ROOT)/dont_use.tcl
