@@ -1,19 +1,19 @@
-Unit and clock pictures of run 7
-================================
+Unit and clock pictures
+=======================
 
-These pictures show the routed layout of run 7 by unit. In
+The committed pictures show the routed layout of run 8, the closing run, by
+unit. The figures below were taken on run 7, drawn the same way. In
 ``runs/place_units.png`` every standard cell is coloured by its top-level
 unit, with each lane in its own colour, and the 47 macros are filled by role.
 ``runs/clock_core.png`` shows the routed wires of the clk_core tree from the
 pin down, coloured by level, with the tree's buffers and clock gates in white
-over the placed cells. Both come from the DEF that the routed stage report
-of run 7 wrote. KLayout's Python module draws them, and ImageMagick turns
+over the placed cells. Both come from the DEF that the routed stage report writes. KLayout's Python module draws them, and ImageMagick turns
 them into palette PNGs.
 
 .. code-block:: sh
 
-   make pictures PICTURE_DEF=/var/cache/buteo/build/reports/5_route.def \
-     PICTURE_DIR=runs PICTURE_TITLE="run 7 routed"
+   make pictures PICTURE_DEF=build/reports/5_route.def \
+     PICTURE_DIR=runs PICTURE_TITLE="run 8 routed"
 
 Two runs of the command gave the same bytes. The log goes to
 ``build/reports/picture_units.log``.

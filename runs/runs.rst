@@ -293,6 +293,56 @@ stage was not reached or the figure was not taken.
      - 13,333
      - 92,985
      - `sign-off on run 7 <signoff_5.rst>`_, `capture closure and exceptions <capture_1.rst>`_
+   * - eco-8a
+     - routed ECO: scan order on the tree, 3 ps hold margins, from run 7's placement
+     - +13.9 (flow, extracted)
+     - 0
+     - +8.2
+     - 4
+     - 0
+     - 11,898
+     - 75,356
+     - `hold buffers, clock structure and outline <closure_1.rst>`_
+   * - eco-8b
+     - routed ECO: controller fence, port nets, die for 63%, south gap, scan domain entries
+     - +13.3 (flow, extracted)
+     - 0
+     - +7.8
+     - 1
+     - 0
+     - 12,202
+     - 78,990
+     - `hold buffers, clock structure and outline <closure_1.rst>`_
+   * - eco-8c
+     - routed ECO: run 8b with the trunk on M6 and M7 at double width
+     - +11.8 (flow, extracted)
+     - 0
+     - +3.9
+     - 1
+     - 0
+     - 12,011
+     - 77,236
+     - `hold buffers, clock structure and outline <closure_1.rst>`_
+   * - route-8d
+     - detailed route stopped: die for growth 1.22, no M6 adjustment
+     - -
+     - -
+     - -
+     - 0
+     - 9
+     - 12,024
+     - 76,583
+     - `hold buffers, clock structure and outline <closure_1.rst>`_
+   * - eco-8e
+     - routed ECO: run 8d with both replay macros mirrored
+     - +20.8 (flow, extracted)
+     - 0
+     - +8.6
+     - 1
+     - 0
+     - 11,972
+     - 76,049
+     - `hold buffers, clock structure and outline <closure_1.rst>`_
    * - xprop-1
      - RTL only: bench in four states, mutants and coverage with the stricter
        register file models
