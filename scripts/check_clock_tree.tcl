@@ -201,9 +201,13 @@ proc run_job {job} {
       }
       lappend over [format "%s %.1f" [lindex $entry 1] [lindex $entry 0]]
     }
+    set total 0.0
+    foreach entry $ranked {
+      set total [expr {$total + [lindex $entry 0]}]
+    }
     item [expr {$latest <= $insertion_limit_ps}] "$tag $name insertion" \
-      [format "max %.1f ps at %s, min %.1f ps at %s, %d sinks%s" $latest $latest_pin $earliest $earliest_pin \
-        [llength $ranked] [expr {[llength $over] ? ", over: [join $over {, }]" : ""}]] \
+      [format "max %.1f ps at %s, min %.1f ps at %s, mean %.1f ps, %d sinks%s" $latest $latest_pin $earliest $earliest_pin \
+        [expr {$total / [llength $ranked]}] [llength $ranked] [expr {[llength $over] ? ", over: [join $over {, }]" : ""}]] \
       [format "%.0f ps from the pin, late arrivals" $insertion_limit_ps]
     set skew [expr {$latest - $earliest}]
     set early {}
