@@ -65,8 +65,8 @@ rests on them is an estimate until characterized views replace them.
 Pins
 ----
 
-The core is about 442 x 221 um at four lanes (est.). The LEF gives the exact
-pin shapes, and ``doc/pin_order.csv``, generated from the routed DEF, lists
+The die is 446.04 x 223.02 um and the core 441.7 x 218.7 um (run 8). The LEF
+gives the exact pin shapes, and ``doc/pin_order.csv``, generated from the routed DEF, lists
 the pins of each edge in order with layer and position. The floorplan check
 holds every placement to that list. Every bus is in ascending bit order from
 west to east, or from south to north on the west and east edges.
@@ -84,11 +84,8 @@ west     ``ring_in_*`` at the south end, bit 0 southmost           M4
 east     ``ring_out_*`` at the south end, bit 0 southmost          M4
 ======== ========================================================= ===========
 
-In the routed layout of run 7 the valid and ready pins of ``in_*``,
-``out_*`` and ``nak_*`` stand at the east end of their bus, and the test
-ports sit beside the clock pins. The plan places the valid and ready pins at
-the west end of each bus and the test ports at the ends of the north edge,
-so the neighbours must take the pin order from the list.
+The valid and ready pins of ``in_*``, ``out_*`` and ``nak_*`` stand at the
+east end of their bus.
 
 Clocks
 ------
@@ -153,9 +150,11 @@ Test mode
   ``scan_in``. After it rises, the first shift edge comes at least two scan
   periods (20 ns) later, so that the ring clock switch has closed its ring
   side.
-- Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, balanced in length
-  (about 1,560 flops each, est.), shifted by ``scan_clk`` at up to 100 MHz in
-  every domain.
+- Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, of 2,097 or 2,098
+  flops (16,777 in all), shifted by ``scan_clk`` at up to 100 MHz in every
+  domain. Chain 0 passes from the ring domain to the link domain and then to
+  the core domain, each time through a lockup latch. The chain report of the
+  flow (``scan_chains.rpt``) lists every flop in shift order.
 - ``clk_core`` and ``clk_link`` must run in shift and capture, because the
   clock controllers work on them. Each controller gives exactly two pulses of
   its port clock at full rate, starting about twelve port cycles after

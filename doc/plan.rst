@@ -11,9 +11,11 @@ that the crossbar NAKs are sent again on the next rank, in order per flow.
 Configuration and status go over a register ring on ``clk_ring``.
 
 The block is one flat level, ``buteo_rte``, in ASAP7 at 1.41 GHz (709 ps). At
-the planned four lanes it holds about 80,000 cells (est.) and 47 SRAM macros.
-The parameter ``LANES`` (2 to 4) sets the lane count, and lookups per cycle
-equal it. What is seen at the ports and registers is specified in Buteo-RTE
+four lanes, the top of the range and the planned size, it synthesizes to
+53,478 cells with 47 SRAM macros. The routed count of the closing layout is
+given in the README. The first estimate, about 80,000 cells, is replaced by
+these figures. The parameter ``LANES`` (2 to 4) sets the lane count, and
+lookups per cycle equal it. What is seen at the ports and registers is specified in Buteo-RTE
 interface. This note gives the structure behind it, its clocking and floorplan,
 and the sizes and margins that follow from them.
 
@@ -500,12 +502,15 @@ Macro                   Size (um)        um2     Count    um2 in all
 total                                            47       48,595
 ======================= ================ ======= ======== ==============
 
-Standard cells take about 13,000 um2 (est.): about 12,500 scan flops at
-0.36 um2 and 67,500 other cells at about 0.12 um2, taps and clock buffers
-included. At 63% utilization (cells, taps and macros over the core) the core
-is (48,595 + 13,000) / 0.63 = 97,800 um2, so the 2:1 core is about
-442 x 221 um with the long edge south (est.). The floorplan script derives the
-outline from the synthesized area and ``LANES``.
+Utilization is planned for the routed layout, as cells, taps and macros over
+the core. Synthesis gives 9,998 um2 of standard cells with their scan flops.
+Repair, the clock trees and hold buffers grow that by a factor measured on the
+last routed run, 1.19 on run 8a (11,898 um2). The floorplan script takes the
+core for 63% from that grown area, the macros and the tap share, makes the
+die 2:1 with the long edge south and rounds its height to a row, which is a
+step of about 0.15 point of utilization. On run 8b the die is 446.04 x 223.02
+um (99,476 um2, inside the goal of 102,300 um2), and the routed layout reads
+63.6%. The own utilization check allows one point either way.
 
 Timing budget at SS
 ~~~~~~~~~~~~~~~~~~~
@@ -545,7 +550,7 @@ whole output clock gates").
 
 The flow's repairs run on estimated wires. A last stage repairs setup and
 hold on the extracted wires of the routed database and routes its changes,
-aiming at 10 ps of setup and 5 ps of hold. It times the flow's constraints and
+aiming at 10 ps of setup and 3 ps of hold. It times the flow's constraints and
 the shift mode's. In shift, the paths between clock domains, which the
 functional modes leave to their synchronizers, are paths on one clock with a
 hold check, and the flow's extraction reads a clock tree about 2% faster than
@@ -590,29 +595,75 @@ Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Insertion must stay within 380 ps from pin to flop, controller included, to
-match the crossbar's clk_core tree, and skew within 60 ps in each domain. The
-farthest sinks (ingress at the south-west, egress at the south-east) lie about
-435 um from the clock pins at the top of the spine, and no buffer can sit over
-the lane macros. A tree built as for smaller blocks gives 370 to 405 ps here,
-so we split the budget and check it at SS with the 5% derate:
+match the crossbar's clk_core tree, and skew within 60 ps in each domain. We
+aim at 350 ps and 50 ps at SS in func, capture and shift, which leaves room
+for the changes of the routed ECO. The farthest sinks (egress and replay at
+the south-east, ingress at the south-west) lie about 440 um from the clock
+pins at the top of the spine, and no buffer can sit over the lane macros.
+
+The trees are built in this order:
+
+- Both controllers and the ring clock mux stand in a fence of four rows right
+  under the clock pins (flow/clock_floorplan.tcl). Each port then drives its
+  controller's gate and its few controller flops directly, and the buffer
+  that the tree builder puts on each port net is taken out after the tree is
+  built (flow/cts_repair.tcl). The controller's fast gate and OR are sized
+  SLVT by repair.
+- The tree builder builds each tree from the controller's OR output with
+  SLVT buffers (BUFx12, BUFx16f, BUFx24) at every level and a skew bound of
+  40 ps. Its upper nets take the builder's rule of double spacing. The
+  leaves aim at 45 ps of slew and drive at most 64 register clock pins each.
+  The SRAM clock pins join the register tree.
+- The builder may copy a bank clock gate of the RTL next to each group of its
+  registers (about 500 copies in clk_core). The sixteen output clock gates of
+  egress stay whole, because ``out_ready`` reaches their enables (see above).
+- The scan chains are ordered again leaf by leaf on the built tree (see
+  Hold below).
+
+On run 8b the latest clk_core sinks sit about 12 levels from the pin. A
+typical path of that run at SS splits as follows:
 
 ======================================================= ======
 Part                                                    ps
 ======================================================= ======
-port buffer and clock controller (clock gate and OR)    70
-trunk down the spine and along the south band, M7 at    180
-double width and spacing, SLVT buffers
-branches, bank clock gates and leaves                   100
-reserve                                                 30
-total                                                   380
+pin to the controller output (fast gate and OR)         49
+root and three levels down to the bank gates            168
+bank clock gate                                         41
+the gate's own buffers and leaf                         74
+total, from the pin                                     332
 ======================================================= ======
 
-Every clock buffer is SLVT, about 1% of the cells, inside the 25% SLVT limit,
-and the flops are LVT. The leaves aim at 45 ps of slew on the register clock
-pins. At the libraries' own 33 ps the tree needed up to 16 levels and its
-insertion reached 408 ps at SS (run record "Clock insertion delay"). The SRAM
-clock pins join the register tree. The same tree serves func and capture,
-since the controller is in the functional path.
+Branches with a longer way to their gate reach 362.2 ps in func and capture
+and 373.1 ps in shift, whose scan gate is an LVT cell, with 48.3 and 53.6 ps
+of skew (run 8b). Both aims are missed by these figures, while the limits of
+380 and 60 ps are met. Every clock buffer is SLVT, about 1% of the cells,
+inside the 25% SLVT limit, and the flops are LVT. The same tree serves func
+and capture, since the controller is in the functional path.
+
+We tried three changes that did not stay (run record "Hold buffers, clock
+structure and outline"): trunk and branch nets on M6 and M7 at double width
+and spacing, evened out again by the tree builder (370.5 ps and 56.7 ps, and
+64.5 ps of skew in shift); the builder's own settings for cluster size and
+diameter, buffer distance, skew bound and leaf slew on two placements, none of
+which came under the plain setting; and the tree evened out again on the
+routed layout, which brought clk_link skew from 59.2 to 30.3 ps but raised
+shift skew to 61.7 ps. The builder's result also moves with the placement:
+with otherwise equal settings, a die 1 um wider with the replay macros
+mirrored (run 8e) gave a tree two levels deeper and 390.8 ps.
+
+Hold
+~~~~
+
+Hold is repaired after the tree, at global route and on the routed layout,
+each time to 3 ps at FF. On run 7 the flow's routed hold and sign-off's
+differed by 0.4 ps (+6.7 against +6.3 ps), so 3 ps covers that gap with room
+for it to vary. The chains are stitched by location before the tree exists,
+so neighbours often hung on different leaves, and their skew then entered
+each scan hop's hold check. After the tree the flops of each run of one
+domain are taken leaf by leaf, which left 1,533 hops between leaves of 16,777
+(12,155 before) and cut the hold buffers on scan inputs from 18,476 to about
+1,500. Most of the rest serve short functional paths between leaves and the
+link inputs, whose hold budget is zero at the mean clock arrival.
 
 IR drop
 ~~~~~~~
@@ -644,20 +695,23 @@ Floorplan
 Four lanes
 ~~~~~~~~~~
 
-The core is about 442 x 221 um (est.). It has two bands.
+The core is 441.7 x 218.7 um on run 8b, inside a die of 446.04 x 223.02 um.
+It has two bands.
 
 - The north band holds the four lane tiles, lane 0 at the west. A lane tile is
   two tiers of two bank pairs with a 10 um channel between the tiers for the
   lane logic, about 91 x 178 um. The two macros of a bank pair are placed
   unrotated, one mirrored, so that they face one common pin channel of about
   12 um (the pins are on the left edge in M4). The health macro of each lane
-  sits beside its tier channel on the side toward the spine.
+  stands in the south band under the middle of its tile.
 - A vertical spine of about 28 um between lanes 1 and 2 carries the clock
   trunk, the event bus and the scanner. The clock pins enter at its top.
 - The south band, about 40 um deep, holds from west to east the ingress
   registers, the eight FIFO macros, dispatch, the egress buffer and output
   registers, and the replay and flow-state macros beside the NAK pins. Ring
-  logic sits at the west and east ends of the band.
+  logic sits at the west and east ends of the band. Placement spreads the
+  egress registers up the spine and between lanes 2 and 3 as well
+  (runs/place_units.png).
 
 The macros block M1 to M4 only. Beat fan-out and stamped heads cross the lane
 tiles on M5 to M7. The bands leave 221 - 40 - 178 = 3 um of height, so the
@@ -668,9 +722,10 @@ channels. Its density is checked at the first placement.
 Pins
 ~~~~
 
-About 1,160 pins sit on the south edge, on the vertical layers M5 and M7. Every
+About 1,160 pins sit on the south edge, on the vertical layer M5. Every
 bus is placed in ascending bit order from west to east, with its valid and
-ready pins at its west end.
+ready pins at its east end. doc/pin_order.csv gives every pin with its edge,
+layer and position, generated from the routed layout.
 
 =============== =========== ========================================== ========
 Edge            Ports       Position                                   Pitch
@@ -682,9 +737,8 @@ north           clocks,     at the top of the spine
                 resets
 north           ``evt_*``   east of the clock pins, ascending west to
                             east
-north           test ports  ``test_mode``, ``scan_en`` and ``scan_in``
-                            at the west end, ``scan_out`` at the east
-                            end
+north           test ports  ``scan_in``, ``scan_out``, ``scan_en``
+                            and ``test_mode``, west of the clock pins
 west            ring in     ``ring_in_*``, south end, bit 0 southmost
 east            ring out    ``ring_out_*``, south end, bit 0 southmost
 =============== =========== ========================================== ========
@@ -698,7 +752,8 @@ from the estimate above (more than a third of the cells go at two lanes):
 ====== ======= =========== ========== ============== ===================
 Lanes  Macros  Macro um2   Cell um2   Core um2       Core (est.)
 ====== ======= =========== ========== ============== ===================
-4      47      48,595      13,000     97,800         442 x 221 um
+4      47      48,595      12,202     96,604         441.7 x 218.7 um
+                           (run 8b)   (run 8b)       (run 8b)
 3      38      37,125      10,850     76,200         390 x 195 um
 2      29      25,655      8,700      54,500         330 x 165 um
 ====== ======= =========== ========== ============== ===================
