@@ -113,7 +113,8 @@ model:
 	$(MAKE) -f model/murphi/model.mk
 
 # SIGN-OFF
-# The command runs first. The project's own checks follow, each a target
+# The command runs first and writes its figures to runs/signoff.csv, which
+# its record check holds later runs to. The project's own checks follow, each a target
 # that the two includes add to OWN_CHECKS, and every one of them runs even
 # when an earlier one fails.
 OWN_CHECKS =
@@ -126,7 +127,7 @@ include scripts/views.mk
 include scripts/formal.mk
 
 signoff: final
-	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP); \
+	signoff run signoff/$(TOP).toml -j $(THREADS) --record --out $(BUILD)/signoff/$(TOP); \
 	status=$$?; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	exit $$status
