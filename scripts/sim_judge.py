@@ -100,7 +100,9 @@ def judge_bench(args, report):
         lines = [line.strip() for line in text.splitlines() if line.strip()]
         summary = re.search(r"^RUN (.*)$", text, re.M)
         mismatches = [line for line in lines if line.startswith("MISMATCH")]
-        passed = bool(lines) and lines[-1] == "BENCH PASS" and "BENCH FAIL" not in lines
+        # The reset pin checkers print their summaries after the verdict.
+        verdicts = [line for line in lines if line in ("BENCH PASS", "BENCH FAIL")]
+        passed = bool(verdicts) and verdicts[-1] == "BENCH PASS" and "BENCH FAIL" not in lines
         if passed:
             report._verdict(f"bench_{label}", True, summary.group(1) if summary else "BENCH PASS")
         elif not lines or "BENCH FAIL" not in lines:

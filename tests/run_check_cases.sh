@@ -197,6 +197,11 @@ bench_rtl() {
 }
 
 expect bench_health_collision bench_test_workload bench_rtl lane0_first_blocked_inverted.sed lane.sv +test=workload
+# The bench's verdict, with the reset pin checkers' summaries after it
+expect bench_verdict_first pass python3 "$scripts/sim_judge.py" bench --label workload \
+  --log "$cases/bench/verdict_then_checkers.log"
+expect bench_no_verdict bench_workload python3 "$scripts/sim_judge.py" bench --label workload \
+  --log "$cases/bench/no_verdict.log"
 expect bench_unwritten_routes bench_test_saturate sim_check check-bench-xprop BENCH_RUNS=+test=saturate BENCH_POWER_UP= \
   SIM_DIR="$work/bench_unwritten"
 
