@@ -118,13 +118,15 @@ plan, with its fix now in the plan or in Buteo-RTE interface.
        sites over the macros. A conventional tree gives 370 to 405 ps against
        the 380 ps limit, before derate.
      - medium
-     - A written split of the insertion (70 controller, 180 trunk on M7 with
-       SLVT buffers, 100 branches and leaves, 30 reserve), checked at SS with
-       the derate.
+     - Both controllers stand under the clock pins with no buffer on the port
+       nets, and the tree is built from the controller's OR output with SLVT
+       buffers, a 40 ps skew bound and leaves at 45 ps of slew (Buteo-RTE
+       plan, Clock insertion and skew).
      - insertion and skew check on the routed layout in every mode
-     - met: 365.3 ps at SS from the clock pin with the derate, 370.4 ps for
-       scan_clk in shift, skew 54.4 ps (run 7, own clock-tree check), after
-       the tree took SLVT leaves at 45 ps of slew; run 6 read 408.3 ps
+     - met: 362.2 ps at SS from the clock pin with the derate, 373.1 ps for
+       scan_clk in shift, skew 48.3 ps on clk_core, 59.2 ps on clk_link and
+       53.6 ps in shift (run 8, own clock-tree check); the aims of 350 and
+       50 ps are not met
    * - C1
      - A flow stops draining while a NAK of one of its earlier heads can
        still arrive, so new heads of the flow overtake that head's resend.

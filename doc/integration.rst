@@ -54,9 +54,16 @@ Note these points when the views are used at the top:
 - The models cover SS and FF only. No TT model is built.
 
 The chip routes over the block from M8 upward. The block's power grid is fed
-over its M7 straps. Static IR drop inside the block is held to 3% on each rail,
-so the chip's drop down to those straps comes on top of it and must be
-budgeted at the chip level.
+over its M7 straps. Static IR drop inside the block, from those straps down,
+is 2.73% on VDD (19.1 mV of 0.7 V) and 2.59% on VSS on run 8 (signoff-6),
+with the macros at 2.0 mW for each 256x128, 1.0 mW for each 128x64 and
+0.8 mW for each 64x64. The limit of 3% holds for the whole path from the
+bumps, so the chip's grid down to the block's M7 straps has 0.27% of VDD
+left, and its own drop must be budgeted against that.
+
+Power on the bench's workload at TT is 328.9 mW (signoff-6): 309.4 mW in the
+SRAM macros, 10.2 mW in the clock trees, and the rest in the logic (6.4 mW
+of leakage).
 
 The SRAM macros are the kit's ``fakeram_256x128``, ``fakeregfile_64x64`` and
 ``fakeregfile_128x64``, whose views carry typical timing only. Timing that
@@ -102,7 +109,63 @@ Clock        Period   Source
 The three functional clocks are asynchronous to one another. Insertion delay
 inside the block is at most 380 ps from pin to flop in func and capture, to
 match the crossbar's clk_core tree, and skew at most 60 ps in each domain. The
-Liberty model carries the measured insertion.
+Liberty models carry the measured insertion. The chip balances its trees
+against the mean arrival at the block's registers, which the own clock-tree
+check gives for run 8 (from the clock pin, late arrivals, with the block's
+5% derates):
+
+========== ========= ============ ============ ============ ============
+Clock      Mode      Mean at SS   Max at SS    Mean at FF   Max at FF
+========== ========= ============ ============ ============ ============
+clk_core   func,     339.8 ps     362.2 ps     231.6 ps     256.5 ps
+           capture
+clk_link   func,     268.3 ps     316.1 ps     185.7 ps     214.4 ps
+           capture
+clk_ring   func,     196.6 ps     206.2 ps     136.0 ps     138.6 ps
+           capture
+scan_clk   shift     349.9 ps     373.1 ps     235.4 ps     260.8 ps
+========== ========= ============ ============ ============ ============
+
+Skew at SS is 48.3 ps on clk_core, 59.2 ps on clk_link and 17.6 ps on
+clk_ring in func and capture, and 53.6 ps on scan_clk in shift. The latest
+clk_link sinks are the controller's own flops, which the tree builder
+delays to the level of the gated tree. The port budgets below count from the
+mean arrival, so the chip's own insertion does not enter them.
+
+Port budgets
+------------
+
+Each port is timed against the mean clock arrival at the block's registers
+of its clock (``set_input_delay`` and ``set_output_delay`` with a reference
+pin). The neighbours must keep the external delays below, and the block
+keeps the rest of the period. Every input has a minimum delay of 0 ps at
+that mean arrival, so the block holds inputs that change right at the clock
+edge.
+
+===================== ========== ================ =====================
+Ports                 Clock      External delay   Block's share (ps)
+===================== ========== ================ =====================
+``in_valid``,         clk_link   450 ps in        520
+``in_data``
+``in_ready``          clk_link   450 ps out       520
+``evt_*`` inputs      clk_core   285 ps in        403
+``evt_ready``         clk_core   285 ps out       403
+``nak_valid``,        clk_core   320 ps in        368
+``nak_data``
+``nak_ready``         clk_core   355 ps out       333
+``out_ready``         clk_core   355 ps in        333
+``out_valid``,        clk_core   355 ps out       333
+``out_data``
+``ring_in_*``,        clk_ring   1600 ps          2280
+``ring_out_*``
+``scan_in``,          scan_clk   3000 ps          6700
+``scan_en``,
+``scan_out``
+===================== ========== ================ =====================
+
+The block's share is the period less the external delay and the setup
+uncertainty (21 ps on clk_core, 30 ps on clk_link, 120 ps on clk_ring, 300 ps
+on scan_clk). Buteo-RTE plan, Ports, gives the derivation.
 
 Resets
 ------
@@ -171,5 +234,18 @@ Test mode
 Sign-off state
 --------------
 
-The block is not signed off yet. Results at each mode and corner, and every
-miss with its figure, are to be filled from the sign-off runs.
+Run 8 is the hand-off layout. The whole sign-off run on it ends in SIGNOFF
+PASS in func, shift and capture at SS, TT and FF (runs/signoff_6.rst), and
+the project's own checks pass on it. These items stay open, each in
+signoff/pending with its figure:
+
+- one track of global-route overflow, which detailed routing clears,
+- the Liberty models' arcs at the ring inputs, which differ from flat timing
+  by up to 12.4 ps of setup (pessimistic) and 5.6 ps of hold (optimistic) on
+  run 7 (runs/views_1.rst); the ring inputs carry 31 ps or more of hold
+  slack at their budgets,
+- the clock aims of 350 ps of insertion and 50 ps of skew, which the limits
+  of 380 and 60 ps do not require.
+
+SRAM timing rests on the kit's typical-only views, so every path through a
+macro is an estimate until characterized views replace them.

@@ -343,6 +343,56 @@ stage was not reached or the figure was not taken.
      - 11,972
      - 76,049
      - `hold buffers, clock structure and outline <closure_1.rst>`_
+   * - place-8
+     - placement, clean clone of b1497fc
+     - -5.7
+     - -5.7
+     - -14.1
+     - -
+     - -
+     - 10,414
+     - 61,724
+     - `sign-off on run 8 <signoff_6.rst>`_
+   * - cts-8
+     - clock trees and hold repair
+     - -14.5
+     - -16.9
+     - +4.4
+     - -
+     - -
+     - 11,669
+     - 72,805
+     - `sign-off on run 8 <signoff_6.rst>`_
+   * - grt-8
+     - global route
+     - -88.2
+     - -307.1
+     - +6.4
+     - 1
+     - -
+     - 12,077
+     - 77,420
+     - `sign-off on run 8 <signoff_6.rst>`_
+   * - eco-8
+     - routed ECO, GDS
+     - +13.3 (flow, extracted)
+     - 0
+     - +7.8
+     - -
+     - 0
+     - 12,202
+     - 78,990
+     - `sign-off on run 8 <signoff_6.rst>`_
+   * - signoff-6
+     - whole sign-off on run 8: SIGNOFF PASS
+     - +19.5 (sign-off)
+     - 0
+     - +7.6 (sign-off, every mode)
+     - -
+     - 0
+     - 12,230
+     - 79,636
+     - `sign-off on run 8 <signoff_6.rst>`_, `capture closure and exceptions on run 8 <capture_2.rst>`_
    * - xprop-1
      - RTL only: bench in four states, mutants and coverage with the stricter
        register file models
