@@ -119,7 +119,9 @@ builder's delay chain (316.1 ps, the rest of the domain at most about
 282 ps), which leaves 0.8 ps of the 60 ps skew limit.
 
 Also run on the same build folder, as CI does: ``make early`` (SIGNOFF
-PARTIAL, 4 passed) and ``make equiv`` (EQUIVALENT, exit 0).
+PARTIAL, 4 passed) and ``make equiv`` (EQUIVALENT, exit 0). A clean clone of
+commit 9b703fe then passed CI (``.ci/run`` with an empty HOME, 7 of 7 steps,
+about 25 minutes), and its flow gave run 8's stage figures again.
 
 Not run
 -------
