@@ -2,11 +2,16 @@
 # The platform reserves a quarter of every layer for the detailed router,
 # which the placer reads as well. Global routing takes less: M2 and M3 keep
 # room for pin access among the cells, and the upper layers, which mostly
-# carry the south-edge buses over the macros, give up little. The remaining
-# overflow sat over the health macro east of the spine, on M6.
+# carry the south-edge buses over the macros, give up little. M6 gives up
+# nothing: on run 8b the one edge left over its adjusted capacity after the
+# repairs of this stage was an M6 edge at the foot of lane 0's tile, whose
+# free tracks the router reported, and the detailed router finished M6 with
+# no violation. With M6 at its full capacity (run 9a), the same placement
+# and tree routed globally with no overflow, and then in detail with no
+# violation.
 set_global_routing_layer_adjustment M2 0.15
 set_global_routing_layer_adjustment M3 0.20
 set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.10
-set_global_routing_layer_adjustment M6 0.05
+set_global_routing_layer_adjustment M6 0.00
 set_global_routing_layer_adjustment M7 0.05
