@@ -2,11 +2,21 @@ set insertion_limit_ps 380.0
 set skew_limit_ps 60.0
 set worst_shown 5
 
+# AIMS
+# The plan aims below the limits at the slow corner, to leave margin under
+# them (doc/plan.rst, clock insertion and skew). A missed aim fails like a
+# limit unless the open list carries the row clock_tree.aims, which turns
+# every missed aim into an open item and fails once every aim is met, so
+# that the row does not go stale.
+set insertion_aim_ps 350.0
+set skew_aim_ps 50.0
+set aim_corners {ss}
+
 # WORKER
 # One corner and one mode: read the layout, parasitics and constraints, then
 # measure every clock tree.
 proc run_job {job} {
-  global insertion_limit_ps skew_limit_ps worst_shown
+  global insertion_limit_ps skew_limit_ps worst_shown insertion_aim_ps skew_aim_ps aim_corners
   set tag "[dict get $job corner]/[dict get $job mode]"
 
   foreach library [dict get $job libs] {
@@ -209,6 +219,11 @@ proc run_job {job} {
       [format "max %.1f ps at %s, min %.1f ps at %s, mean %.1f ps, %d sinks%s" $latest $latest_pin $earliest $earliest_pin \
         [expr {$total / [llength $ranked]}] [llength $ranked] [expr {[llength $over] ? ", over: [join $over {, }]" : ""}]] \
       [format "%.0f ps from the pin, late arrivals" $insertion_limit_ps]
+    if {[dict get $job corner] in $aim_corners} {
+      item [expr {$latest <= $insertion_aim_ps}] "$tag $name insertion_aim" \
+        [format "max %.1f ps at %s" $latest $latest_pin] \
+        [format "aim %.0f ps from the pin" $insertion_aim_ps]
+    }
     set skew [expr {$latest - $earliest}]
     set early {}
     foreach entry [lrange [lreverse $ranked] 0 [expr {$worst_shown - 1}]] {
@@ -218,6 +233,11 @@ proc run_job {job} {
       [format "%.1f ps, %.1f at %s to %.1f at %s, earliest: %s" $skew $earliest $earliest_pin $latest $latest_pin \
         [join $early {, }]] \
       [format "%.0f ps, late arrivals" $skew_limit_ps]
+    if {[dict get $job corner] in $aim_corners} {
+      item [expr {$skew <= $skew_aim_ps}] "$tag $name skew_aim" \
+        [format "%.1f ps, %.1f at %s to %.1f at %s" $skew $earliest $earliest_pin $latest $latest_pin] \
+        [format "aim %.0f ps" $skew_aim_ps]
+    }
   }
 
   # Slew at every pin of each tree
@@ -337,9 +357,28 @@ proc usage {} {
     optionally --log-dir DIR and --threads N (CLOCK_CHECK_LOG_DIR, CLOCK_CHECK_THREADS)"
 }
 
+# The open list's row clock_tree.aims, from CHECK_PENDING
+proc aims_pending {} {
+  if {![info exists ::env(CHECK_PENDING)] || $::env(CHECK_PENDING) eq ""} {
+    return 0
+  }
+  set handle [open $::env(CHECK_PENDING)]
+  set rows [split [read $handle] "\n"]
+  close $handle
+  foreach row $rows {
+    if {[lindex [split [string trim $row]] 0] eq "clock_tree.aims"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc run_all {options} {
   set failed 0
   set passed 0
+  set open 0
+  set aims_missed 0
+  set aims_listed [aims_pending]
   set problems {}
 
   set layout {}
@@ -455,10 +494,18 @@ proc run_all {options} {
       set finished 0
       foreach line $lines {
         if {[regexp {^(PASS|FAIL|SKIP)  |^      \S} $line -> kind]} {
+          if {$kind eq "FAIL" && [regexp {^FAIL  \S+ \S+ \S+_aim: } $line]} {
+            incr aims_missed
+            if {$aims_listed} {
+              set kind OPEN
+              set line "OPEN[string range $line 4 end]"
+            }
+          }
           puts $line
           switch $kind {
             PASS { incr passed }
             FAIL { incr failed }
+            OPEN { incr open }
           }
         } elseif {$line eq "JOB DONE"} {
           set finished 1
@@ -472,7 +519,11 @@ proc run_all {options} {
       }
     }
   }
-  puts "$passed passed, $failed failed"
+  if {$aims_listed && $aims_missed == 0 && $failed == 0} {
+    puts "FAIL  aims: every aim is met, but the open list still carries clock_tree.aims: remove the row"
+    incr failed
+  }
+  puts "$passed passed, $failed failed, $open open"
   exit [expr {$failed > 0 || $passed == 0}]
 }
 

@@ -44,7 +44,7 @@ judged = $(2) > $(1) 2>&1; status=$$?; cat $(1); exit $$status
 # the other, with the session logs beside the report.
 check-clock-tree:
 	@$(call final_files,$(REPORT_DIR)/clock_tree.rpt,$(FINAL_DEF) $(FINAL_SPEF))
-	@$(call judged,$(REPORT_DIR)/clock_tree.rpt,tclsh scripts/check_clock_tree.tcl \
+	@$(call judged,$(REPORT_DIR)/clock_tree.rpt,CHECK_PENDING=signoff/pending tclsh scripts/check_clock_tree.tcl \
 	  --def $(FINAL_DEF) --lef "$(CHECK_LEFS)" --spef $(FINAL_SPEF) \
 	  --ss-libs "$(call corner_libs,SS)" --ff-libs "$(call corner_libs,FF)" \
 	  --sdc func=constraints/func.sdc --sdc capture=constraints/capture.sdc --sdc shift=constraints/shift.sdc \

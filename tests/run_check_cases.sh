@@ -101,6 +101,11 @@ clock_tree() {
     --sdc "func=$cases/clock_tree/${3-func.sdc}" --log-dir "$work/clock_tree" --threads 1 --spef "$cases/clock_tree/$1"
 }
 
+# The same with the open list carrying the aims' row
+clock_tree_listed() {
+  CHECK_PENDING="$cases/clock_tree/pending_aims" clock_tree "$@"
+}
+
 if [ -d "$platform/lib/NLDM" ]; then
   expect clock_tree_good pass clock_tree good.spef
   expect clock_tree_insertion "ss/func clk_core insertion" clock_tree slow_branch.spef
@@ -262,6 +267,11 @@ expect vt_share_unknown_cell cell_names "$scripts/check_vt_share.py" --verilog "
 
 if [ -d "$platform/lib/NLDM" ]; then
   expect clock_tree_from_pin pass clock_tree far_tree.spef asap7sc7p5t_INVBUF_LVT driven.sdc
+  # The plan's aims: a tree between aim and limit fails unless the open list
+  # carries the aims, and a listed row fails once every aim is met.
+  expect clock_tree_aim "ss/func clk_core insertion_aim" clock_tree aim_tree.spef asap7sc7p5t_INVBUF_LVT driven.sdc
+  expect clock_tree_aim_open pass clock_tree_listed aim_tree.spef asap7sc7p5t_INVBUF_LVT driven.sdc
+  expect clock_tree_aim_stale aims clock_tree_listed far_tree.spef asap7sc7p5t_INVBUF_LVT driven.sdc
 fi
 
 # HAND-OFF VIEWS
