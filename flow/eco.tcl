@@ -68,6 +68,36 @@ source $here/global_route.tcl
 # The fillers leave the rows while the repair places its cells.
 remove_fillers
 
+# PORT BUFFERS
+# Inserted on the routed database rather than with the tree, since run 9b,
+# which inserted them after the tree was built, routed the clock nets
+# otherwise and took clk_core from 362 to 372 ps at SS. Here only the new
+# buffers move in the legalisation, and only the nets that they change are
+# routed again.
+source $here/port_buffers.tcl
+set block [ord::get_db_block]
+global_route -start_incremental
+lassign [buffer_far_inputs 30 BUFx4f_ASAP7_75t_L] port_buffers port_nets
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $port_buffers} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+foreach net $port_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -droute_end_iter 64 -verbose 0
+
 # REPAIR
 # The repair script extracts, repairs, routes the changes and extracts again,
 # round by round, and writes the stage's router report.
