@@ -557,6 +557,20 @@ hold check, and the flow's extraction reads a clock tree about 2% faster than
 sign-off's, so the shift mode takes a 7% late clock derate there in place of
 5%.
 
+The same stage first puts a buffer at the pin of every data input whose
+loads lie more than 30 um away (32 inputs on run 9c: 25 ring data inputs,
+five NAK data and two event prefix inputs), so that each port net is short.
+The timing model handed to the top holds a port as a lumped pin load, and on
+run 8 the ring data inputs, whose first gates stood up to 100 um in from the
+west edge, read hold up to 5.3 ps better in the model than in flat timing.
+The buffers go in on the routed database with every other cell held, and
+only the nets that they change are routed again: inserted with the clock
+tree instead, they changed the signal routes around the tree, and the router
+took some tree nets round longer ways (run 9b, 9 ps more insertion). Global
+routing gives M6 its full capacity, since the last edge over its adjusted
+capacity on run 8b lay on M6 with free tracks (run record "Global-route
+overflow, port buffers and the clock aims").
+
 Ports
 ~~~~~
 
@@ -635,8 +649,11 @@ total, from the pin                                     332
 
 Branches with a longer way to their gate reach 362.2 ps in func and capture
 and 373.1 ps in shift, whose scan gate is an LVT cell, with 48.3 and 53.6 ps
-of skew (run 8b). Both aims are missed by these figures, while the limits of
-380 and 60 ps are met. Every clock buffer is SLVT, about 1% of the cells,
+of skew (run 8b); run 9c, whose placement and tree are run 8b's, measures
+362.4 ps and 49.3 ps in func and capture, 373.0 ps and 53.5 ps in shift, and
+59.2 ps of skew on clk_link. The aims are missed by these figures, while the
+limits of 380 and 60 ps are met. The own clock-tree check reports each aim
+at SS beside its limit, and the open list carries the misses. Every clock buffer is SLVT, about 1% of the cells,
 inside the 25% SLVT limit, and the flops are LVT. The same tree serves func
 and capture, since the controller is in the functional path.
 
@@ -649,7 +666,10 @@ which came under the plain setting; and the tree evened out again on the
 routed layout, which brought clk_link skew from 59.2 to 30.3 ps but raised
 shift skew to 61.7 ps. The builder's result also moves with the placement:
 with otherwise equal settings, a die 1 um wider with the replay macros
-mirrored (run 8e) gave a tree two levels deeper and 390.8 ps.
+mirrored (run 8e) gave a tree two levels deeper and 390.8 ps. The routed
+tree moves with the signal routes as well: on run 9b, with the same tree,
+changed routes around it took one clk_core net from 160 to 174 um and its
+leaf 15 ps later, and scan_clk to 382.3 ps in shift.
 
 Hold
 ~~~~
