@@ -123,10 +123,10 @@ plan, with its fix now in the plan or in Buteo-RTE interface.
        buffers, a 40 ps skew bound and leaves at 45 ps of slew (Buteo-RTE
        plan, Clock insertion and skew).
      - insertion and skew check on the routed layout in every mode
-     - met: 362.2 ps at SS from the clock pin with the derate, 373.1 ps for
-       scan_clk in shift, skew 48.3 ps on clk_core, 59.2 ps on clk_link and
-       53.6 ps in shift (run 8, own clock-tree check); the aims of 350 and
-       50 ps are not met
+     - met: 362.4 ps at SS from the clock pin with the derate, 373.0 ps for
+       scan_clk in shift, skew 49.3 ps on clk_core, 59.2 ps on clk_link and
+       53.5 ps in shift (run 9, own clock-tree check); the aims of 350 and
+       50 ps are not met and stay on the open list
    * - C1
      - A flow stops draining while a NAK of one of its earlier heads can
        still arrive, so new heads of the flow overtake that head's resend.

@@ -43,6 +43,9 @@ Note these points when the views are used at the top:
   functional constraints without the driving cell on the clock ports. The
   clock edge is taken at the clock pin, and the model carries the insertion
   delay inside the block as its clock tree path.
+- Every data input whose first gates lie more than 30 um from its pin has a
+  buffer at the pin (32 inputs, most of them ``ring_in_data``), so that the
+  model's lumped pin load matches the short port net.
 - The setup and hold arcs of a model include the block's own 5% derates.
   Its clock-to-output arcs do not, so the top's derates apply to them.
 - The platform's extraction rules have one corner, so both SPEF files hold
@@ -55,7 +58,7 @@ Note these points when the views are used at the top:
 
 The chip routes over the block from M8 upward. The block's power grid is fed
 over its M7 straps. Static IR drop inside the block, from those straps down,
-is 2.73% on VDD (19.1 mV of 0.7 V) and 2.59% on VSS on run 8 (signoff-6),
+is 2.73% on VDD (19.1 mV of 0.7 V) and 2.59% on VSS on run 9 (signoff-7),
 with the macros at 2.0 mW for each 256x128, 1.0 mW for each 128x64 and
 0.8 mW for each 64x64. The limit of 3% holds for the whole path from the
 bumps, so the chip's grid down to the block's M7 straps has 0.27% of VDD
@@ -72,7 +75,7 @@ rests on them is an estimate until characterized views replace them.
 Pins
 ----
 
-The die is 446.04 x 223.02 um and the core 441.7 x 218.7 um (run 8). The LEF
+The die is 446.04 x 223.02 um and the core 441.7 x 218.7 um (run 9). The LEF
 gives the exact pin shapes, and ``doc/pin_order.csv``, generated from the routed DEF, lists
 the pins of each edge in order with layer and position. The floorplan check
 holds every placement to that list. Every bus is in ascending bit order from
@@ -111,23 +114,23 @@ inside the block is at most 380 ps from pin to flop in func and capture, to
 match the crossbar's clk_core tree, and skew at most 60 ps in each domain. The
 Liberty models carry the measured insertion. The chip balances its trees
 against the mean arrival at the block's registers, which the own clock-tree
-check gives for run 8 (from the clock pin, late arrivals, with the block's
+check gives for run 9 (from the clock pin, late arrivals, with the block's
 5% derates):
 
 ========== ========= ============ ============ ============ ============
 Clock      Mode      Mean at SS   Max at SS    Mean at FF   Max at FF
 ========== ========= ============ ============ ============ ============
-clk_core   func,     339.8 ps     362.2 ps     231.6 ps     256.5 ps
+clk_core   func,     339.7 ps     362.4 ps     231.5 ps     257.5 ps
            capture
-clk_link   func,     268.3 ps     316.1 ps     185.7 ps     214.4 ps
+clk_link   func,     268.0 ps     316.1 ps     185.4 ps     214.4 ps
            capture
-clk_ring   func,     196.6 ps     206.2 ps     136.0 ps     138.6 ps
+clk_ring   func,     196.3 ps     206.1 ps     135.7 ps     138.6 ps
            capture
-scan_clk   shift     349.9 ps     373.1 ps     235.4 ps     260.8 ps
+scan_clk   shift     349.5 ps     373.0 ps     235.2 ps     261.7 ps
 ========== ========= ============ ============ ============ ============
 
-Skew at SS is 48.3 ps on clk_core, 59.2 ps on clk_link and 17.6 ps on
-clk_ring in func and capture, and 53.6 ps on scan_clk in shift. The latest
+Skew at SS is 49.3 ps on clk_core, 59.2 ps on clk_link and 17.8 ps on
+clk_ring in func and capture, and 53.5 ps on scan_clk in shift. The latest
 clk_link sinks are the controller's own flops, which the tree builder
 delays to the level of the gated tree. The port budgets below count from the
 mean arrival, so the chip's own insertion does not enter them.
@@ -234,16 +237,17 @@ Test mode
 Sign-off state
 --------------
 
-Run 8 is the hand-off layout. The whole sign-off run on it ends in SIGNOFF
-PASS in func, shift and capture at SS, TT and FF (runs/signoff_6.rst), and
-the project's own checks pass on it. These items stay open, each in
+Run 9 is the hand-off layout. The whole sign-off run on it ends in SIGNOFF
+PASS in func, shift and capture at SS, TT and FF (runs/signoff_7.rst), and
+the project's own checks pass on it apart from these items, each in
 signoff/pending with its figure:
 
-- one track of global-route overflow, which detailed routing clears,
-- the Liberty models' arcs at the ring inputs, which differ from flat timing
-  by up to 12.4 ps of setup (pessimistic) and 5.6 ps of hold (optimistic) on
-  run 7 (runs/views_1.rst); the ring inputs carry 31 ps or more of hold
-  slack at their budgets,
+- the Liberty models' setup arcs at seven ring data inputs and
+  ``out_ready`` at SS and at ``ring_in_valid`` at FF, and the hold arc at
+  ``out_ready`` at SS, which differ
+  from flat timing by up to 11.0 ps on the pessimistic side (the model gives
+  less slack); on the optimistic side the models stay within 0.9 ps of flat
+  timing (runs/closure_2.rst),
 - the clock aims of 350 ps of insertion and 50 ps of skew, which the limits
   of 380 and 60 ps do not require.
 

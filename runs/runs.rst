@@ -393,6 +393,87 @@ stage was not reached or the figure was not taken.
      - 12,230
      - 79,636
      - `sign-off on run 8 <signoff_6.rst>`_, `capture closure and exceptions on run 8 <capture_2.rst>`_
+   * - eco-9a
+     - routed ECO: run 8b with M6 at its full capacity in global routing
+     - +12.2 (flow, extracted)
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 12,244
+     - 78,967
+     - `overflow, port buffers and the clock aims <closure_2.rst>`_
+   * - eco-9b
+     - routed ECO: run 9a with buffers at the far input pins added after the
+       tree (clk_core 371.5 ps, scan_clk 382.3 ps in shift)
+     - +23.0 (flow, extracted)
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 12,172
+     - 78,250
+     - `overflow, port buffers and the clock aims <closure_2.rst>`_
+   * - eco-9c
+     - routed ECO: run 9a with the same buffers added in the routed ECO
+     - +12.2 (flow, extracted)
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 12,250
+     - 79,013
+     - `overflow, port buffers and the clock aims <closure_2.rst>`_
+   * - place-9
+     - placement, clean clone of f7ebccc
+     - -5.7
+     - -5.7
+     - -14.1
+     - -
+     - -
+     - 10,414
+     - 61,724
+     - `sign-off on run 9 <signoff_7.rst>`_
+   * - cts-9
+     - clock trees and hold repair
+     - -14.5
+     - -16.9
+     - +4.4
+     - -
+     - -
+     - 11,669
+     - 72,805
+     - `sign-off on run 9 <signoff_7.rst>`_
+   * - grt-9
+     - global route, M6 at full capacity
+     - -58.1
+     - -165.7
+     - +6.3
+     - 0
+     - -
+     - 12,132
+     - 77,550
+     - `sign-off on run 9 <signoff_7.rst>`_
+   * - eco-9
+     - routed ECO with the buffers at the far input pins, GDS
+     - +12.2 (flow, extracted)
+     - 0
+     - +7.6
+     - -
+     - 0
+     - 12,250
+     - 79,013
+     - `sign-off on run 9 <signoff_7.rst>`_
+   * - signoff-7
+     - whole sign-off on run 9: SIGNOFF PASS
+     - +22.6 (sign-off)
+     - 0
+     - +7.5 (sign-off, every mode)
+     - -
+     - 0
+     - 12,278
+     - 79,659
+     - `sign-off on run 9 <signoff_7.rst>`_
    * - xprop-1
      - RTL only: bench in four states, mutants and coverage with the stricter
        register file models
