@@ -121,6 +121,12 @@ run 8 the hold arcs reached +5.3 ps at both corners on the optimistic side.
 
 ``make signoff`` exited 0.
 
+A clean clone of commit 84f259c, which adds this record's first version,
+then passed CI (``.ci/run`` with an empty HOME, 7 of 7 steps, about 30
+minutes: function 749 s, check cases 100 s with 111 cases, formal 75 s,
+flow 513 s, early 331 s, floorplan 10 s, equiv 32 s), and its flow gave run
+9's stage figures again.
+
 Not run
 -------
 
