@@ -97,6 +97,36 @@ of slew at the gate, where the model writer's own timer gives more delay than
 OpenSTA. These rows stay on the open list; the ring paths have 3.7 ns of
 setup slack.
 
+Two further trials on the ring input setup arcs
+-----------------------------------------------
+
+Both start from run 9's routed build and change only the routed ECO, in a
+scratch copy of the flow that is not committed. Neither is in the signed-off
+layout.
+
+- Run 9d: every buffer and inverter between a data input and its first
+  logic gate that drives a net spanning more than 30 um took a stronger cell
+  (BUFx6f or INVx4; 532 cells, the hold delay cells and cells held by
+  dont_touch left alone). Setup at SS stayed off by up to 9.9 ps
+  (``ring_in_data[29]``), at FF by 6.0 ps (``ring_in_valid``); hold agreed
+  within 1.0 ps at both corners. On ``ring_in_data[29]`` the slew at the AO32
+  fell to 101 ps, with 27.5 ps of wire delay before it, and the model still
+  read 9.9 ps less slack.
+- Run 9e: 9d, and a repeater halfway along each such net that spans more
+  than 50 um with at most four loads (157 repeaters). Setup at SS came to
+  within 6.1 ps (``ring_in_data[29]``), at FF it stayed 6.0 ps off at
+  ``ring_in_valid``, and hold agreed within 0.9 ps. The routed ECO's setup
+  slack fell from +12.2 to +9.5 ps.
+
+Shorter wire pieces narrowed the gap at SS, so it follows the long wires
+from the west-edge ring pins to the ring node, about 130 um for
+``ring_in_data[29]``, more than the drivers. How the model writer's timer
+reduces such wires against OpenSTA was not measured, and the gap at
+``ring_in_valid`` at FF did not move in either trial. Moving the ring node's
+input logic toward its pins is a floorplan change, which moves the placement
+and with it the clock trees (runs/closure_1.rst, run 8e), and was not
+tried.
+
 Flow figures
 ------------
 

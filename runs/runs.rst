@@ -424,6 +424,28 @@ stage was not reached or the figure was not taken.
      - 12,250
      - 79,013
      - `overflow, port buffers and the clock aims <closure_2.rst>`_
+   * - eco-9d
+     - routed ECO trial on run 9: stronger drivers on the long input wires
+       (scratch, not committed)
+     - +12.2 (flow, extracted)
+     - 0
+     - +7.6
+     - -
+     - 0
+     - 12,260
+     - 79,018
+     - `overflow, port buffers and the clock aims <closure_2.rst>`_
+   * - eco-9e
+     - routed ECO trial: 9d and repeaters halfway along those wires
+       (scratch, not committed)
+     - +9.5 (flow, extracted)
+     - 0
+     - +7.6
+     - -
+     - 0
+     - 12,283
+     - 79,166
+     - `overflow, port buffers and the clock aims <closure_2.rst>`_
    * - place-9
      - placement, clean clone of f7ebccc
      - -5.7
