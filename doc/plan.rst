@@ -217,6 +217,24 @@ The counts are for four lanes. Route table and health macros scale with
 - Flow state: 256 flows of 32 bits, two flows per word (word flow[7:1], half
   flow[0]), written with the mask.
 
+Every macro clock pin has a clock gate of its own in the memory's wrapper.
+The gate takes the port enable that the macro takes on ``ce_in``, ``wen_in``
+or ``ren_in``, so the macro is clocked only in the cycles that access that
+port. The macros' views charge their clock pins on every edge, whatever the
+enables, and with free-running clocks the 62 clock pins drew about 226 mW of
+the 329.0 mW of release 1.1 on the workload (runs/power_1.rst).
+
+- In func and capture the gate passes each edge whose cycle has the enable
+  high, so capture clocks the macros exactly as func does.
+- The gate's test enable is tied low. In shift the gate follows the enable
+  that the chains shift through. The macros are on no chain, and their
+  contents are undefined after shift, as they were with free-running clocks.
+- The enable is timed at the gate's latch by the cell's clock-gating check in
+  every mode. It arrives at the gate a gate delay earlier than it would at the
+  macro's own enable pin.
+- An assertion in each wrapper and the proof ``macro_clock`` in ``make
+  formal`` hold that no macro clock edge comes without an access.
+
 Clocks and modes
 ----------------
 
@@ -924,4 +942,11 @@ The first whole sign-off run of the routed design asked for no RTL change. A
 later change to ``rtl/`` needs a reason from a sign-off report, a review
 finding or a failing test, and its commit message names it. Coverage joins CI
 from the freeze on.
+
+Release 1.2 changes the RTL after the freeze for power. The power report of
+release 1.1 (runs/power_1.rst, from signoff-7) puts 226.1 of the 329.0 mW on
+the workload in the 62 macro clock pins, which the macros' views charge on
+every clock edge whatever their enables. Each memory wrapper now gates its
+macro's clock pins with the port enables (Memories). Nothing else in the RTL
+changes, and the bench and the reference model stay as they were.
 
