@@ -14,6 +14,8 @@ cutpoint -blackbox
 # dispatch, need the rest of the core.
 chformal -remove t:$check c:$* %i a:src=lane.sv:639.* %d
 chformal -remove c:*clear_not_in_write c:*late_clear_unusable
+# The memory wrappers' access checks have a proof of their own.
+chformal -remove c:*macro_clock_on_access c:*write_clock_on_access c:*read_clock_on_access
 # Three asserts and the reset assumption
 select -assert-count 4 t:$check
 

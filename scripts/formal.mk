@@ -5,12 +5,13 @@
 # formal/.
 FORMAL_DIR ?= $(BUILD)/formal
 FORMAL_SOURCE ?= $(CURDIR)
-FORMAL_PROOFS ?= scanner dispatch lane
+FORMAL_PROOFS ?= scanner dispatch lane macro_clock
 FORMAL_TIMEOUT ?= 300
 
 formal_runs_scanner = scanner
 formal_runs_dispatch = dispatch_prove dispatch_cover
 formal_runs_lane = lane
+formal_runs_macro_clock = macro_clock
 
 .PHONY: formal
 

@@ -256,6 +256,8 @@ formal_rtl() {
 }
 
 expect formal_write_settle dispatch_prove formal_rtl dispatch_settle_four.sed dispatch.sv dispatch
+expect formal_read_clock_free macro_clock formal_rtl regfile_read_free.sed sram_regfile.sv macro_clock
+expect formal_read_wrong_clock macro_clock formal_rtl regfile_read_wrong_clock.sed sram_regfile.sv macro_clock
 expect formal_no_source lane sim_check formal FORMAL_SOURCE="$work/missing" FORMAL_DIR="$work/formal_missing" FORMAL_PROOFS=lane
 
 # ROUTED LAYOUT CHECKS

@@ -1,0 +1,1 @@
+s/\.enable   (read_enable),/.enable   (1'b1),/

@@ -1,0 +1,1 @@
+s/\.clk      (read_clk),/.clk      (write_clk),/
