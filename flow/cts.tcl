@@ -13,37 +13,3 @@ if {[llength $output_gates] != 16} {
   error "cts.tcl: [llength $output_gates] output clock gates found, 16 expected"
 }
 set_dont_touch $output_gates
-
-# OUTPUT REGISTERS
-# The 32 registers behind each output gate are drawn together at their
-# centre before the tree is built. Left where placement put them, a group
-# spread over up to 60 um, and its gate, which stays by out_ready, needed a
-# subtree one level deeper, to which the tree builder delayed every other
-# branch (clk_core from 381 to 421 ps at the tree on run 10a, 371 to 411 ps
-# with the groups drawn together).
-set block [ord::get_db_block]
-foreach gate $output_gates {
-  set gate_inst [$block findInst [get_full_name $gate]]
-  set registers {}
-  set x_sum 0
-  set y_sum 0
-  foreach iterm [[[$gate_inst findITerm GCLK] getNet] getITerms] {
-    set register [$iterm getInst]
-    if {$register eq $gate_inst} {
-      continue
-    }
-    lassign [$register getLocation] x y
-    set x_sum [expr {$x_sum + $x}]
-    set y_sum [expr {$y_sum + $y}]
-    lappend registers $register
-  }
-  if {[llength $registers] != 32} {
-    error "cts.tcl: [$gate_inst getName] drives [llength $registers] registers, 32 expected"
-  }
-  set x_centre [expr {round($x_sum / 32.0)}]
-  set y_centre [expr {round($y_sum / 32.0)}]
-  foreach register $registers {
-    $register setLocation $x_centre $y_centre
-  }
-}
-detailed_placement
