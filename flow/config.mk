@@ -45,6 +45,12 @@ export CORE_UTILIZATION = 63
 # the routed run 8a (11,898 against 9,998 um2).
 export CELL_AREA_GROWTH = 1.19
 export CORE_ASPECT_RATIO = 0.5
+# Release 1.2 keeps the outline of release 1.1, 446.04 x 223.02 um, so that
+# the chip's floorplan and the pins stand. Its 62 macro clock gates would
+# take the sized die one row taller, and on that die the clock tree came out
+# a level deeper (clk_core 381 to 421 ps at the tree, against 366 to 403 ps
+# on the kept outline, run 10).
+export DIE_HEIGHT = 223.02
 export CORE_MARGIN = 2
 export PRE_FLOORPLAN_TCL = $(FLOW_ROOT)/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/floorplan.tcl

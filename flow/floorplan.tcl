@@ -80,6 +80,9 @@ set core_target [expr {($routed_cell_area + $macro_area) / ($utilization - $tap_
 # A die of 2h by h with the margin all round gives a core of (2h - 2m)(h - 2m).
 set die_height [expr {(6.0 * $margin + sqrt(4.0 * $margin * $margin + 8.0 * $core_target)) / 4.0}]
 set die_height [expr {round($die_height / $row_height) * $row_height}]
+if {[info exists ::env(DIE_HEIGHT)]} {
+  set die_height $::env(DIE_HEIGHT)
+}
 set die_width [expr {2.0 * $die_height}]
 set core_llx $margin
 set core_lly $margin
