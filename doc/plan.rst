@@ -230,10 +230,30 @@ the 329.0 mW of release 1.1 on the workload (runs/power_1.rst).
   that the chains shift through. The macros are on no chain, and their
   contents are undefined after shift, as they were with free-running clocks.
 - The enable is timed at the gate's latch by the cell's clock-gating check in
-  every mode. It arrives at the gate a gate delay earlier than it would at the
-  macro's own enable pin.
-- An assertion in each wrapper and the proof ``macro_clock`` in ``make
-  formal`` hold that no macro clock edge comes without an access.
+  every mode. The gate's clock comes one gate delay ahead of the macro's, so
+  the enable must settle that much earlier than it had to at the macro's own
+  enable pin, which it must still meet as well.
+- An assertion in each wrapper, live in every bench run on the RTL, holds
+  that no macro clock edge comes without an access. The proof
+  ``macro_clock`` in ``make formal`` shows both directions on the wrappers:
+  no edge without an access, and an edge for every access.
+
+Each gate takes an enable made in the clock that it gates, so no enable
+crosses a clock domain:
+
+============================ =========== ============ ================================
+Macros                       Clock pin   Clock        Enable, made in
+============================ =========== ============ ================================
+route table (32)             ``clk``     clk_core     ``l2_macro_enable``, L2 register
+health bits (4)              ``wclk``    clk_core     held or staged health write
+health bits (4)              ``rclk``    clk_core     ``l2_health_read``, L2 register
+beat FIFO (8)                ``wclk``    clk_link     ``pin_write``, ingress pin stage
+beat FIFO (8)                ``rclk``    clk_core     ``issue``, FIFO read pointer
+replay queue (2)             ``wclk``    clk_core     ``pin_valid``, pin register
+replay queue (2)             ``rclk``    clk_core     ``fetch_ok``, fetch counters
+flow state (1)               ``wclk``    clk_core     ``mark_valid``, mark register
+flow state (1)               ``rclk``    clk_core     ``pin_valid``, pin register
+============================ =========== ============ ================================
 
 Clocks and modes
 ----------------
@@ -937,16 +957,19 @@ orientation, chains and routing layers).
 RTL freeze
 ----------
 
-The RTL is frozen at commit 4740df2, the last commit that changed ``rtl/``.
-The first whole sign-off run of the routed design asked for no RTL change. A
-later change to ``rtl/`` needs a reason from a sign-off report, a review
-finding or a failing test, and its commit message names it. Coverage joins CI
-from the freeze on.
+The RTL of releases 1.0 and 1.1 was frozen at commit 4740df2. The first
+whole sign-off run of the routed design asked for no RTL change. A later
+change to ``rtl/`` needs a reason from a sign-off report, a review finding or
+a failing test, and its commit message names it. Coverage joins CI from the
+freeze on.
 
-Release 1.2 changes the RTL after the freeze for power. The power report of
-release 1.1 (runs/power_1.rst, from signoff-7) puts 226.1 of the 329.0 mW on
-the workload in the 62 macro clock pins, which the macros' views charge on
+Release 1.2 changes the RTL after that freeze, for power. The power report
+of release 1.1 (runs/power_1.rst, from signoff-7) puts 226.1 of the 329.0 mW
+on the workload in the 62 macro clock pins, which the macros' views charge on
 every clock edge whatever their enables. Each memory wrapper now gates its
-macro's clock pins with the port enables (Memories). Nothing else in the RTL
-changes, and the bench and the reference model stay as they were.
+macro's clock pins with the port enables (Memories), in commit 18c1b4b,
+which freezes the RTL again. Nothing else in the RTL changes, and the bench
+and the reference model stay as they were. The change is a new release, not
+an ECO: synthesis, the whole layout flow, the sign-off run with coverage and
+mutants, and the own checks run again from the new RTL.
 
