@@ -78,6 +78,33 @@ source $here/port_buffers.tcl
 set block [ord::get_db_block]
 global_route -start_incremental
 lassign [buffer_far_inputs 30 BUFx4f_ASAP7_75t_L] port_buffers port_nets
+
+# CORE SCAN GATE
+# In shift, scan_clk enters the core tree through the core controller's scan
+# gate and OR. The flow's constraints stop scan_clk at that gate, so neither
+# placement nor repair treats it as part of the tree. On run 10 it stood
+# 16 um from its OR as an LVT cell, 9.4 ps slower than the fast gate beside
+# the OR, and shift insertion reached 394.3 ps against 371.9 ps in func. It
+# takes the fast gate's SLVT cell and a place beside the OR, and its nets are
+# routed again with the port nets. The link and ring scan gates stay as they
+# are, since their trees are the earliest in shift.
+set scan_gate [$block findInst u_clock_ctrl_core.u_gate_scan.u_icg]
+set core_or [$block findInst u_clock_ctrl_core.u_or.u_or]
+if {$scan_gate eq "NULL" || $core_or eq "NULL"} {
+  error "eco.tcl: the core controller's scan gate or OR is missing"
+}
+$scan_gate swapMaster [[ord::get_db] findMaster ICGx1_ASAP7_75t_SL]
+lassign [$core_or getLocation] or_x or_y
+$scan_gate setLocation $or_x $or_y
+$scan_gate setPlacementStatus PLACED
+foreach iterm [$scan_gate getITerms] {
+  set net [$iterm getNet]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    lappend port_nets $net
+  }
+}
+lappend port_buffers $scan_gate
+
 set held {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $port_buffers} {
