@@ -105,6 +105,94 @@ foreach iterm [$scan_gate getITerms] {
 }
 lappend port_buffers $scan_gate
 
+# SCAN RUN ENDS
+# The lockup latch at the end of a domain's run of a chain must not take its
+# data from a synchronizer's first stage, whose output would then feed more
+# than its second stage. The stitch guards the chain ends and the first flop
+# of each domain, but on run 10 the ring domain's run ended on
+# u_ring_node.u_sync_core.stage1[0]. Such a first stage changes places with
+# the flop before it in the chain, the three scan nets are routed again with
+# the port nets, and the chain report follows.
+proc scan_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+set chain_report $::env(ECO_REPORTS)/scan_chains.rpt
+set swaps {}
+foreach lockup [$block getInsts] {
+  if {![string match scan_lockup_* [$lockup getName]]} {
+    continue
+  }
+  set lockup_input [$lockup findITerm D]
+  set stage_net [$lockup_input getNet]
+  set stage [scan_driver $stage_net]
+  if {$stage eq "NULL" || ![regexp {\.stage1(\\?\[[0-9]+\\?\])?\$} [$stage getName]]} {
+    continue
+  }
+  set stage_input [$stage findITerm SI]
+  set before_net [$stage_input getNet]
+  set before [scan_driver $before_net]
+  if {$before eq "NULL" || ![regexp {^SDFH} [[$before getMaster] getName]]} {
+    error "eco.tcl: the flop before [$stage getName] in its chain is not found"
+  }
+  set before_input [$before findITerm SI]
+  set first_net [$before_input getNet]
+  $stage_input disconnect
+  $stage_input connect $first_net
+  $before_input disconnect
+  $before_input connect $stage_net
+  $lockup_input disconnect
+  $lockup_input connect $before_net
+  lappend port_nets $first_net $stage_net $before_net
+  lappend swaps [list [string map {\\ {}} [$before getName]] [string map {\\ {}} [$stage getName]]]
+  utl::info FLW 959 "Scan: [$stage getName] moved ahead of [$before getName], before [$lockup getName]"
+}
+
+# The report lists each chain in scan order and each lockup latch with the
+# flops on either side. A swap already in it is left.
+if {[llength $swaps] > 0} {
+  set handle [open $chain_report r]
+  set lines [split [read -nonewline $handle] "\n"]
+  close $handle
+  foreach swap $swaps {
+    lassign $swap before stage
+    set before_line -1
+    set stage_line -1
+    for {set i 0} {$i < [llength $lines]} {incr i} {
+      set words [regexp -all -inline {\S+} [lindex $lines $i]]
+      if {[llength $words] == 4 && [lindex $words 3] eq $before} {
+        set before_line $i
+      }
+      if {[llength $words] == 4 && [lindex $words 3] eq $stage} {
+        set stage_line $i
+      }
+    }
+    if {$before_line < 0 || $stage_line < 0} {
+      error "eco.tcl: $before or $stage is missing from the chain report"
+    }
+    if {$stage_line == $before_line + 1} {
+      lassign [regexp -all -inline {\S+} [lindex $lines $before_line]] chain position domain
+      lassign [regexp -all -inline {\S+} [lindex $lines $stage_line]] stage_chain stage_position stage_domain
+      set lines [lreplace $lines $before_line $stage_line \
+        [format "%-6d %8d %-10s %s" $chain $position $stage_domain $stage] \
+        [format "%-6d %8d %-10s %s" $stage_chain $stage_position $domain $before]]
+    } elseif {$before_line != $stage_line + 1} {
+      error "eco.tcl: $before and $stage are not neighbours in the chain report"
+    }
+    set lines [lmap line $lines {
+      expr {[string match scan_lockup_* $line] ? [string map [list "$stage /" "$before /"] $line] : $line}
+    }]
+  }
+  set handle [open $chain_report w]
+  puts $handle [join $lines "\n"]
+  close $handle
+}
+
 set held {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $port_buffers} {
