@@ -665,7 +665,8 @@ The trees are built in this order:
   SLVT buffers (BUFx12, BUFx16f, BUFx24) at every level and a skew bound of
   40 ps. Its upper nets take the builder's rule of double spacing. The
   leaves aim at 45 ps of slew and drive at most 64 register clock pins each.
-  The SRAM clock pins join the register tree.
+  Each SRAM clock pin hangs on the register tree behind its own clock gate
+  (Memories), which the builder balances like the bank gates.
 - The builder may copy a bank clock gate of the RTL next to each group of its
   registers (about 500 copies in clk_core). The sixteen output clock gates of
   egress stay whole, because ``out_ready`` reaches their enables (see above).
@@ -689,8 +690,14 @@ Branches with a longer way to their gate reach 362.2 ps in func and capture
 and 373.1 ps in shift, whose scan gate is an LVT cell, with 48.3 and 53.6 ps
 of skew (run 8b); run 9c, whose placement and tree are run 8b's, measures
 362.4 ps and 49.3 ps in func and capture, 373.0 ps and 53.5 ps in shift, and
-59.2 ps of skew on clk_link. The aims are missed by these figures, while the
-limits of 380 and 60 ps are met. The own clock-tree check reports each aim
+59.2 ps of skew on clk_link. With the macro clock gates of release 1.2, run
+10 measures 371.6 ps and 43.3 ps in func and capture, 374.0 ps and 43.3 ps
+in shift, and 30.6 ps of skew on clk_link (runs/closure_3.rst). Two changes
+keep it there: the die stays at release 1.1's outline, since the die sized
+from the new cell area gave a tree one level deeper, and the routed ECO gives
+the core controller's scan gate the fast gate's SLVT cell and a place beside
+the OR. The insertion aim is missed by these figures and the skew aim is met,
+while the limits of 380 and 60 ps are met. The own clock-tree check reports each aim
 at SS beside its limit, and the open list carries the misses. Every clock buffer is SLVT, about 1% of the cells,
 inside the 25% SLVT limit, and the flops are LVT. The same tree serves func
 and capture, since the controller is in the functional path.

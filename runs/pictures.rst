@@ -1,7 +1,7 @@
 Unit and clock pictures
 =======================
 
-The committed pictures show the routed layout of run 9, the closing run, by
+The committed pictures show the routed layout of run 10, release 1.2, by
 unit. The figures below were taken on run 7, drawn the same way. In
 ``runs/place_units.png`` every standard cell is coloured by its top-level
 unit, with each lane in its own colour, and the 47 macros are filled by role.
@@ -13,7 +13,7 @@ them into palette PNGs.
 .. code-block:: sh
 
    make pictures PICTURE_DEF=build/reports/5_route.def \
-     PICTURE_DIR=runs PICTURE_TITLE="run 9 routed"
+     PICTURE_DIR=runs PICTURE_TITLE="run 10 routed"
 
 Two runs of the command gave the same bytes. The log goes to
 ``build/reports/picture_units.log``.
