@@ -2,8 +2,9 @@ Buteo-RTE design review
 =======================
 
 Each row is a fault shown by working a concrete case through the design, R1
-to R11 in the architecture before design work began and C1 to C5 in Buteo-RTE
-plan, with its fix now in the plan or in Buteo-RTE interface.
+to R11 in the architecture before design work began, C1 to C5 in Buteo-RTE
+plan, and P1 to P6 in the macro clock gates of release 1.2, with its fix now
+in the plan or in Buteo-RTE interface.
 
 .. list-table::
    :header-rows: 1
@@ -170,3 +171,60 @@ plan, with its fix now in the plan or in Buteo-RTE interface.
        reaches only lookups dispatched after the write.
      - events, lane assertion
      - passing (bench events, lane assertion)
+   * - P1
+     - Every insertion and skew figure of the plan came from layouts whose
+       62 macro clock pins were plain leaves. Behind a gate each pin needs
+       its branch reached one gate delay earlier, with clk_link skew at
+       59.2 ps against 60 and shift insertion at 373.0 ps against 380.
+     - high
+     - The layout was built again with the gates. On the die sized from
+       the new area the tree came out a level deeper, so release 1.2 keeps
+       release 1.1's outline, and the core controller's scan gate is sized
+       and placed as its fast gate.
+     - own clock-tree check, runs/closure_3.rst
+     - fixed on run 10 (371.6 ps in func, 374.0 ps in shift, skew 43.3 ps
+       at most)
+   * - P2
+     - The plan said the enable arrives a gate delay earlier. The gate's
+       clock comes a gate delay ahead of the macro's, so the enable's
+       deadline moves earlier, and no budget covered the enable paths.
+     - medium
+     - Sentence corrected. Each gate's enable is timed by the cell's
+       clock-gating check in every mode; the worst slack by macro kind is
+       reported with scripts/macro_gate_slack.tcl.
+     - sign-off slack, runs/signoff_8.rst
+     - fixed (at least +74.7 ps of setup at SS and +84.3 ps of hold at FF
+       on run 10)
+   * - P3
+     - Which enable drives which of the 30 register-file clock pins was not
+       stated. A FIFO ``wclk`` gate enabled from clk_core would be an
+       unsynchronized crossing into a clock-gating check.
+     - low
+     - Table of clock pins, clocks and enables in the plan, Memories. Every
+       enable is made in the clock that it gates.
+     - sign-off crossings
+     - fixed
+   * - P4
+     - The plan still called 4740df2 the RTL freeze while release 1.2
+       changes ``rtl/``, and did not say whether the change is an ECO.
+     - medium
+     - The plan's RTL freeze names the new freeze (18c1b4b) and its reason.
+       Release 1.2 is a new release, built and signed off again from
+       synthesis, not an ECO on the routed database.
+     - whole sign-off run, runs/signoff_8.rst
+     - fixed
+   * - P5
+     - A proof that no macro clock edge comes without an access also holds
+       for a gate that never opens.
+     - low
+     - ``macro_clock`` proves both directions on both wrappers. The wrapper
+       assertions are live in every bench run on the RTL.
+     - make formal, check cases formal_read_clock_free and
+       formal_read_wrong_clock
+     - passing
+   * - P6
+     - The plan's IR split still used an estimate of 40 mW of cell power.
+     - low
+     - IR split updated with the measured figures.
+     - sign-off IR and power, runs/signoff_8.rst
+     - fixed
