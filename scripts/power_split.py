@@ -193,6 +193,7 @@ def trace_clock_tree(path, clock_ports, macro_masters):
     masters = {}
     outputs = collections.defaultdict(list)
     loads = collections.defaultdict(list)
+    macro_pins = collections.defaultdict(dict)
     statement = re.compile(r"^ (\w+) (\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
     for match in statement.finditer(text, header + 2):
         master, name = match.group(1), match.group(2).lstrip("\\")
@@ -207,21 +208,36 @@ def trace_clock_tree(path, clock_ports, macro_masters):
                     outputs[name].append(net)
                 else:
                     loads[net].append(name)
+                    if master in macro_masters:
+                        macro_pins[name][pin] = net
     if not masters:
         raise SplitFailed(f"{path} holds no instance")
 
+    # Each clock is traced on its own, the shortest period first. A macro clock
+    # pin takes the first clock that reaches it, so a tree that the scan clock
+    # also reaches through a controller's scan gate keeps its functional clock.
     tree = set()
-    nets = [port for port in clock_ports if port in loads]
-    if not nets:
+    clock_of = {}
+    if not any(port in loads for port in clock_ports):
         raise SplitFailed(f"{path}: no clock port ({', '.join(clock_ports)}) drives a cell")
-    while nets:
-        for name in loads[nets.pop()]:
-            master = masters[name]
-            if name in tree or REGISTER.match(master) or master in macro_masters:
-                continue
-            tree.add(name)
-            nets += outputs[name]
-    return masters, tree
+    for port in sorted(clock_ports, key=lambda port: clock_ports[port]):
+        reached = {port}
+        nets = [port]
+        seen = set()
+        while nets:
+            for name in loads[nets.pop()]:
+                master = masters[name]
+                if name in seen or REGISTER.match(master) or master in macro_masters:
+                    continue
+                seen.add(name)
+                reached.update(outputs[name])
+                nets += outputs[name]
+        tree |= seen
+        for name, pins in macro_pins.items():
+            for pin, net in pins.items():
+                if net in reached:
+                    clock_of.setdefault((name, pin), port)
+    return masters, tree, clock_of
 
 
 # TABLES
@@ -291,7 +307,7 @@ def split(args):
         raise SplitFailed(f"no macro Liberty in {os.path.join(folder, 'power')}")
     macros = read_macro_liberty(liberty_paths)
     rows = read_instances(os.path.join(folder, "power", "instances.tsv"))
-    netlist, tree = trace_clock_tree(os.path.join(folder, "layout", "final.v"), periods, macros)
+    netlist, tree, clock_of = trace_clock_tree(os.path.join(folder, "layout", "final.v"), periods, macros)
 
     # Groups
     kind_of, group_of = {}, {}
@@ -337,8 +353,12 @@ def split(args):
                 raise SplitFailed(f"the activity has no {pin} or {enable} of {name}")
             toggles, _ = activity[name][pin]
             _, duty = activity[name][enable]
-            clock = min(bench, key=lambda port: abs(bench[port][0] - 2e9 / toggles))
+            clock = clock_of.get((name, pin))
+            if clock is None or clock not in bench:
+                raise SplitFailed(f"no clock of the bench reaches {name}/{pin}")
             period_ns, cycles = bench[clock]
+            if toggles * period_ns * 1e-9 > 2.0 * (1 + 1e-3):
+                raise SplitFailed(f"{name}/{pin} toggles faster than its clock {clock}")
             accesses = duty * workload_ns / period_ns
             clock_w += energy * toggles
             floor_w += 2 * energy * accesses / (workload_ns * 1e-9)
