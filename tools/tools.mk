@@ -88,7 +88,9 @@ EQUIV_MACROS = fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64
 # routed netlist in which each clock gate that the layout's repair cloned is
 # folded back into its original. The second proves that copy against the
 # routed netlist register by register. In one job the clones, which may power
-# up unlike their originals, leave the search without a relation.
+# up unlike their originals, leave the search without a relation. A second
+# job without an answer (exit 2) stays open while signoff/pending lists
+# equiv.clones; any other failure, and a listed row that is proven, fail.
 define EQUIV_COMMON
 verilog_design1_top: '$(TOP)'
 verilog_design2_top: '$(TOP)'
@@ -144,7 +146,18 @@ EQUIV_RUN = rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in && \
     $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages scan_out && \
   printf '%s\n' "$$EQUIV_RTL_JOB" | sed -e 's/,]/]/' > $(EQUIV_DIR)/rtl.yaml && \
   printf '%s\n' "$$EQUIV_CLONE_JOB" | sed -e 's/,]/]/' > $(EQUIV_DIR)/clones.yaml && \
-  cd $(EQUIV_DIR) && eqcheck --config rtl.yaml && eqcheck --config clones.yaml
+  cd $(EQUIV_DIR) && eqcheck --config rtl.yaml && \
+  { eqcheck --config clones.yaml; status=$$?; \
+    listed=$$(grep -c '^equiv.clones ' $(CURDIR)/signoff/pending); \
+    if [ $$status -eq 0 ] && [ $$listed -eq 0 ]; then \
+      echo "PASS  equiv.clones: the routed netlist equals its copy with the clones folded"; \
+    elif [ $$status -eq 0 ]; then \
+      echo "FAIL  equiv.clones: proven, but listed as pending: remove the row"; false; \
+    elif [ $$status -eq 2 ] && [ $$listed -ne 0 ]; then \
+      echo "OPEN  equiv.clones: no answer (exit 2), listed in signoff/pending"; \
+    else \
+      echo "FAIL  equiv.clones: eqcheck exit $$status"; false; \
+    fi; }
 
 # HAND-OFF VIEWS
 # The abstract and both netlists from the routed database: $(1) database,
