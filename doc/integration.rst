@@ -58,15 +58,20 @@ Note these points when the views are used at the top:
 
 The chip routes over the block from M8 upward. The block's power grid is fed
 over its M7 straps. Static IR drop inside the block, from those straps down,
-is 2.73% on VDD (19.1 mV of 0.7 V) and 2.59% on VSS on run 9 (signoff-7),
+is 1.61% on VDD (11.3 mV of 0.7 V) and 1.53% on VSS on run 10 (signoff-8),
 with the macros at 2.0 mW for each 256x128, 1.0 mW for each 128x64 and
-0.8 mW for each 64x64. The limit of 3% holds for the whole path from the
-bumps, so the chip's grid down to the block's M7 straps has 0.27% of VDD
-left, and its own drop must be budgeted against that.
+0.8 mW for each 64x64 and the cells at their power on the workload. The
+limit of 3% holds for the whole path from the bumps, so the chip's grid down
+to the block's M7 straps has 1.39% of VDD (9.7 mV) left on VDD and 1.47% on
+VSS, against 0.27% with release 1.1 (2.73%, signoff-7).
 
-Power on the bench's workload at TT is 328.9 mW (signoff-6): 309.4 mW in the
-SRAM macros, 10.2 mW in the clock trees, and the rest in the logic (6.4 mW
-of leakage).
+Power on the bench's workload at TT is 115.5 mW on run 10 (signoff-8),
+against 329.0 mW for release 1.1 (signoff-7): 96.7 mW in the SRAM macros, of
+which 76.6 mW is their fixed share, 13.8 mW in the macro clock pins, 9.6 mW
+in the clock trees, 6.0 mW in the registers and 3.2 mW in the logic (6.4 mW
+of leakage in all). runs/power_2.rst gives the split by group. Each macro
+port is clocked only in the cycles that access it, so the macros' power
+follows the traffic.
 
 The SRAM macros are the kit's ``fakeram_256x128``, ``fakeregfile_64x64`` and
 ``fakeregfile_128x64``, whose views carry typical timing only. Timing that
@@ -114,25 +119,27 @@ inside the block is at most 380 ps from pin to flop in func and capture, to
 match the crossbar's clk_core tree, and skew at most 60 ps in each domain. The
 Liberty models carry the measured insertion. The chip balances its trees
 against the mean arrival at the block's registers, which the own clock-tree
-check gives for run 9 (from the clock pin, late arrivals, with the block's
+check gives for run 10 (from the clock pin, late arrivals, with the block's
 5% derates):
 
 ========== ========= ============ ============ ============ ============
 Clock      Mode      Mean at SS   Max at SS    Mean at FF   Max at FF
 ========== ========= ============ ============ ============ ============
-clk_core   func,     339.7 ps     362.4 ps     231.5 ps     257.5 ps
+clk_core   func,     350.0 ps     371.6 ps     239.8 ps     257.4 ps
            capture
-clk_link   func,     268.0 ps     316.1 ps     185.4 ps     214.4 ps
+clk_link   func,     272.3 ps     278.8 ps     186.5 ps     193.1 ps
            capture
-clk_ring   func,     196.3 ps     206.1 ps     135.7 ps     138.6 ps
+clk_ring   func,     189.9 ps     203.4 ps     128.9 ps     136.2 ps
            capture
-scan_clk   shift     349.5 ps     373.0 ps     235.2 ps     261.7 ps
+scan_clk   shift     352.4 ps     374.0 ps     241.1 ps     258.8 ps
 ========== ========= ============ ============ ============ ============
 
-Skew at SS is 49.3 ps on clk_core, 59.2 ps on clk_link and 17.8 ps on
-clk_ring in func and capture, and 53.5 ps on scan_clk in shift. The latest
-clk_link sinks are the controller's own flops, which the tree builder
-delays to the level of the gated tree. The port budgets below count from the
+Skew at SS is 43.3 ps on clk_core, 30.6 ps on clk_link and 19.8 ps on
+clk_ring in func and capture, and 43.3 ps on scan_clk in shift. Against
+release 1.1 the mean clk_core arrival is 10.3 ps later (350.0 against
+339.7 ps at SS), and a chip tree balanced to release 1.1 must move by that
+much. Every SRAM clock pin sits behind a clock gate of its own, which the
+tree balances with the registers. The port budgets below count from the
 mean arrival, so the chip's own insertion does not enter them.
 
 Port budgets
@@ -229,6 +236,9 @@ Test mode
   rises again.
 - In capture the ring domain is clocked by the edges applied to ``clk_ring``,
   from three ring cycles after ``scan_en`` falls.
+- The SRAM macros are on no chain. In shift each macro clock follows the
+  port enable that the chains shift through, so the macros' contents are
+  undefined after shift. In capture the macros are clocked as in func.
 - ``scan_clk`` must be low when ``test_mode`` falls, and stay low. Both
   controllers and the ring clock switch pass their port clocks from the second
   rise of that clock after the fall, whether ``scan_en`` falls with
@@ -237,19 +247,26 @@ Test mode
 Sign-off state
 --------------
 
-Run 9 is the hand-off layout. The whole sign-off run on it ends in SIGNOFF
-PASS in func, shift and capture at SS, TT and FF (runs/signoff_7.rst), and
-the project's own checks pass on it apart from these items, each in
-signoff/pending with its figure:
+Run 10 is the hand-off layout of release 1.2. The whole sign-off run on it
+ends in SIGNOFF PASS in func, shift and capture at SS, TT and FF
+(runs/signoff_8.rst), and the project's own checks pass on it apart from
+these items, each in signoff/pending with its figure:
 
-- the Liberty models' setup arcs at seven ring data inputs and
-  ``out_ready`` at SS and at ``ring_in_valid`` at FF, and the hold arc at
-  ``out_ready`` at SS, which differ
-  from flat timing by up to 11.0 ps on the pessimistic side (the model gives
-  less slack); on the optimistic side the models stay within 0.9 ps of flat
-  timing (runs/closure_2.rst),
-- the clock aims of 350 ps of insertion and 50 ps of skew, which the limits
-  of 380 and 60 ps do not require.
+- the Liberty models' setup and hold arcs at the ring inputs, which differ
+  from flat timing by up to 11.9 ps of setup and 14.7 ps of hold at SS and
+  5.0 ps of each at FF, all on the pessimistic side (the model gives less
+  slack); on the optimistic side the models stay within 0.8 ps of flat
+  timing,
+- the clock aim of 350 ps of insertion, which the limit of 380 ps does not
+  require,
+- the team's equivalence run on the cloned clock gates, for which the tool
+  gives no answer on run 10, while the RTL against the routed netlist with
+  the clones folded is proven and the sign-off command's equivalence check
+  passes.
+
+The outline and the pins of release 1.1 stand: the die is the same
+446.04 x 223.02 um, and the pin order is unchanged. The timing views are
+written anew from run 10.
 
 SRAM timing rests on the kit's typical-only views, so every path through a
 macro is an estimate until characterized views replace them.

@@ -748,8 +748,9 @@ total                        47             76.6
 ============================ ===== ======== =========
 
 Each lane tile draws 16.8 mW of macro power (24 mA) in about 91 x 178 um,
-which makes the lane tiles the densest load. Cell power is about 40 mW (est.,
-replaced by the workload run's activity). We divide the 21 mV per rail into
+which makes the lane tiles the densest load. On the workload at TT the
+standard cells draw 19.6 mW on release 1.1 (signoff-7) and 18.8 mW on
+release 1.2 (signoff-8), where the drop is 1.61% on VDD. We divide the 21 mV per rail into
 about 7 mV in the M7 straps from the feed to the tile, 7 mV in M5 and M6 and
 7 mV in the rails and vias (est.). The block is one level, so the whole 3% is
 its own.

@@ -496,6 +496,57 @@ stage was not reached or the figure was not taken.
      - 12,278
      - 79,659
      - `sign-off on run 9 <signoff_7.rst>`_
+   * - place-10
+     - placement, release 1.2 on release 1.1's outline, clean clone of
+       881c2cd
+     - +13.5
+     - 0
+     - -13.7
+     - -
+     - -
+     - 10,432
+     - 61,788
+     - `sign-off on run 10 <signoff_8.rst>`_
+   * - cts-10
+     - clock trees with the macro clock gates, hold repair
+     - -15.6
+     - -51.9
+     - +3.9
+     - -
+     - -
+     - 11,593
+     - 71,648
+     - `clock tree with the macro clock gates <closure_3.rst>`_
+   * - grt-10
+     - global route
+     - -93.2
+     - -169.9
+     - +7.3
+     - 0
+     - -
+     - 11,993
+     - 75,090
+     - `sign-off on run 10 <signoff_8.rst>`_
+   * - eco-10
+     - routed ECO with the core scan gate and the scan run end, GDS
+     - +14.9 (flow, extracted)
+     - 0
+     - +9.4
+     - -
+     - 0
+     - 12,128
+     - 76,807
+     - `sign-off on run 10 <signoff_8.rst>`_
+   * - signoff-8
+     - whole sign-off on run 10: SIGNOFF PASS
+     - +17.4 (sign-off)
+     - 0
+     - +7.4 (sign-off, every mode)
+     - -
+     - 0
+     - 12,159
+     - 77,515
+     - `sign-off on run 10 <signoff_8.rst>`_
    * - xprop-1
      - RTL only: bench in four states, mutants and coverage with the stricter
        register file models
@@ -517,6 +568,9 @@ stage was not reached or the figure was not taken.
      - -
      - -
      - `hand-off views of run 7 <views_1.rst>`_
+
+Power on the workload by group: `release 1.1 <power_1.rst>`_ (signoff-7) and
+`release 1.2 <power_2.rst>`_ (signoff-8).
 
 Simulation of the clock controllers and the ring clock mux on run 7's routed
 netlist, with and without its delays: `clock controllers in simulation
