@@ -84,12 +84,15 @@ EQUIV_LIBS = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib.gz)
 EQUIV_MACROS = fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64
 
-# The proof takes two jobs. The first proves the RTL against a copy of the
+# The proof takes three jobs. The first proves the RTL against a copy of the
 # routed netlist in which each clock gate that the layout's repair cloned is
-# folded back into its original. The second proves that copy against the
-# routed netlist register by register. In one job the clones, which may power
-# up unlike their originals, leave the search without a relation. A second
-# job without an answer (exit 2) stays open while signoff/pending lists
+# folded back into its original. In one job the clones, which may power up
+# unlike their originals, leave the search without a relation. The second
+# proves the folded copy against a copy that keeps the clones but moves each
+# clone's enable pins onto its original's nets, because the tool does not
+# pair a clone whose enable logic the repair built a second time. The third
+# proves that copy against the routed netlist register by register. Exit 2
+# from the second or third job stays open while signoff/pending lists
 # equiv.clones; any other failure, and a listed row that is proven, fail.
 define EQUIV_COMMON
 verilog_design1_top: '$(TOP)'
@@ -124,7 +127,7 @@ endef
 define EQUIV_CLONE_JOB
 input_paths:
   - ['in/folded.v', 'in/ref.v.boxes']
-  - ['in/net.v', 'in/ref.v.boxes']
+  - ['in/shared.v', 'in/ref.v.boxes']
 $(EQUIV_COMMON)
 registers: paired
 # * the repair split the loads of clock gates over copies with the original's enable and clock
@@ -132,7 +135,17 @@ cloned_gates: allow
 report_json: 'clones.json'
 log_file: 'clones.log'
 endef
-export EQUIV_RTL_JOB EQUIV_CLONE_JOB
+
+define EQUIV_ENABLE_JOB
+input_paths:
+  - ['in/shared.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+$(EQUIV_COMMON)
+registers: paired
+report_json: 'enables.json'
+log_file: 'enables.log'
+endef
+export EQUIV_RTL_JOB EQUIV_CLONE_JOB EQUIV_ENABLE_JOB
 
 EQUIV_RUN = rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in && \
   $(SYNTH_EXE) ref --top $(TOP) -G LANES=$(LANES) \
@@ -142,22 +155,22 @@ EQUIV_RUN = rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in && \
     $(RTL_FILES) $(foreach macro,$(EQUIV_MACROS),models/$(macro).v) > $(EQUIV_DIR)/ref.log 2>&1 && \
   python3 tools/equiv_netlist.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v scan_out && \
   python3 tools/equiv_netlist.py --fold-clones $(EQUIV_NETLIST) $(EQUIV_DIR)/in/folded.v scan_out && \
+  python3 tools/equiv_netlist.py --share-enables $(EQUIV_NETLIST) $(EQUIV_DIR)/in/shared.v scan_out && \
   python3 tools/equiv_netlist.py --boxes $(EQUIV_DIR)/in/ref.v.boxes \
     $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages scan_out && \
   printf '%s\n' "$$EQUIV_RTL_JOB" | sed -e 's/,]/]/' > $(EQUIV_DIR)/rtl.yaml && \
   printf '%s\n' "$$EQUIV_CLONE_JOB" | sed -e 's/,]/]/' > $(EQUIV_DIR)/clones.yaml && \
+  printf '%s\n' "$$EQUIV_ENABLE_JOB" | sed -e 's/,]/]/' > $(EQUIV_DIR)/enables.yaml && \
   cd $(EQUIV_DIR) && eqcheck --config rtl.yaml && \
-  { eqcheck --config clones.yaml; status=$$?; \
+  { eqcheck --config clones.yaml; clones=$$?; \
+    eqcheck --config enables.yaml; enables=$$?; \
     listed=$$(grep -c '^equiv.clones ' $(CURDIR)/signoff/pending); \
-    if [ $$status -eq 0 ] && [ $$listed -eq 0 ]; then \
-      echo "PASS  equiv.clones: the routed netlist equals its copy with the clones folded"; \
-    elif [ $$status -eq 0 ]; then \
-      echo "FAIL  equiv.clones: proven, but listed as pending: remove the row"; false; \
-    elif [ $$status -eq 2 ] && [ $$listed -ne 0 ]; then \
-      echo "OPEN  equiv.clones: no answer (exit 2), listed in signoff/pending"; \
-    else \
-      echo "FAIL  equiv.clones: eqcheck exit $$status"; false; \
-    fi; }
+    case $$clones$$enables$$listed in \
+      000) echo "PASS  equiv.clones: the routed netlist equals its copy with the clones folded";; \
+      00*) echo "FAIL  equiv.clones: proven, but listed as pending: remove the row"; false;; \
+      02[1-9]|20[1-9]|22[1-9]) echo "OPEN  equiv.clones: no answer (exit $$clones and $$enables), listed in signoff/pending";; \
+      *) echo "FAIL  equiv.clones: eqcheck exit $$clones and $$enables"; false;; \
+    esac; }
 
 # HAND-OFF VIEWS
 # The abstract and both netlists from the routed database: $(1) database,
