@@ -73,6 +73,13 @@ of leakage in all). runs/power_2.rst gives the split by group. Each macro
 port is clocked only in the cycles that access it, so the macros' power
 follows the traffic.
 
+Four of the eight beat FIFO banks (0, 2, 4 and 6) hold the ``route`` field
+of each slot as it comes from the link layer. They are written and read with
+every beat like the other four, but their read data never reaches
+``out_data``, because the block writes the looked-up route into every head
+and sends empty slots as zeros (Buteo-RTE plan, Memories). Whatever the link
+layer puts in those bits of ``in_data`` is therefore lost.
+
 The SRAM macros are the kit's ``fakeram_256x128``, ``fakeregfile_64x64`` and
 ``fakeregfile_128x64``, whose views carry typical timing only. Timing that
 rests on them is an estimate until characterized views replace them.

@@ -217,6 +217,18 @@ The counts are for four lanes. Route table and health macros scale with
 - Flow state: 256 flows of 32 bits, two flows per word (word flow[7:1], half
   flow[0]), written with the mask.
 
+FIFO banks 0, 2, 4 and 6 hold bits 128k+63 to 128k, the ``route`` field of
+slot k, which the link layer may leave at any value. The field travels with
+the head into each lane's L3 data register, but it enters the bank word only
+behind the write select, which is low for a lookup, and the route macros
+store it only on a table write. The stamp fills ``route`` from the table, and
+a slot without a head leaves as zeros, so no bit read from these banks
+reaches ``out_data``. In run 10's synthesized netlist all 256 read data bits
+drive the FIFO head and skid registers and, from there, the lane input, L2
+and L3 data registers (traced by ``scripts/fanout_cone.py``), so a structural
+path to ``out_data`` exists nine register stages on, but only through that
+write select.
+
 Every macro clock pin has a clock gate of its own in the memory's wrapper.
 The gate takes the port enable that the macro takes on ``ce_in``, ``wen_in``
 or ``ren_in``, so the macro is clocked only in the cycles that access that

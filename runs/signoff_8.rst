@@ -92,11 +92,19 @@ Mutants
 
 The draw changed with the new gate instances. Mutant 12 is new and survives:
 the clock pin of the read gate of FIFO bank 6 held low, so that the bank is
-never read. Every bench run passed with it, although that bank holds beat
-bits 447 to 384 (plan, Memories). The testbench is locked, so no bench run
-was added. The proof ``macro_clock`` in ``make formal`` shows that each
-access gets its macro clock edge, and its check case
-``formal_read_wrong_clock`` fails it on a read gate fed by the wrong clock.
+never read. That bank holds beat bits 447 to 384, the ``route`` field of
+slot 3, and its read data does not reach an output, because every head
+leaves with the looked-up route and every empty slot as zeros (plan,
+Memories). No test at the ports can see this mutant, which is why every bench
+run passed with it. The proof ``macro_clock`` in ``make formal`` catches it,
+since it requires a macro clock edge for every access. We ran the proof on a
+copy of the RTL in which the read gate of the 64x64 wrapper has its clock pin
+tied low. It failed on ``small_read_edge`` in its first step, while the same
+run on the unchanged RTL proved all 10 properties. The proof reads only the
+wrappers, so it catches this fault when it is in the wrapper that every FIFO
+bank uses. It would not catch a bank's read clock cut off in the FIFO itself.
+Its check case ``formal_read_wrong_clock`` also fails the proof on a read
+gate that is fed by the wrong clock.
 The other survivors are those of run 9, and mutant 15 of run 9, which was
 set aside, is no longer drawn.
 
