@@ -7,8 +7,11 @@ unit. The figures below were taken on run 7, drawn the same way. In
 unit, with each lane in its own colour, and the 47 macros are filled by role.
 ``runs/clock_core.png`` shows the routed wires of the clk_core tree from the
 pin down, coloured by level, with the tree's buffers and clock gates in white
-over the placed cells. Both come from the DEF that the routed stage report writes. KLayout's Python module draws them, and ImageMagick turns
-them into palette PNGs.
+over the placed cells. ``runs/route.png``, the README's first picture, shows
+the cells by unit as well, with the macros as outlines and the clk_core trunk
+in white (see Clock trunk below). All three come from the DEF that the routed
+stage report writes. KLayout's Python module draws them, and ImageMagick
+turns them into palette PNGs.
 
 .. code-block:: sh
 
@@ -60,6 +63,37 @@ scan buffers           0        19,162   \-           227, 67
 clock tree buffers     1,073    1,073    226, 65      \-
 ====================== ======== ======== ============ ============
 
+Clock trunk
+-----------
+
+The trunk starts at the net that leaves the clock controller (for clk_core,
+the output of ``u_clock_ctrl_core.u_or``). A designed trunk is found by its
+instance names, ``trunk_core_N`` for trunk buffers and ``tap_core_N`` for tap
+buffers. Its wires are drawn from the controller through these buffers down
+to the first buffers below the taps, and the buffers are marked with boxes,
+white for trunk and red for tap buffers. The trunk must begin at the
+controller output, because a buffer of another name between them ends the
+search.
+
+Run 10 has no such buffers. The picture then draws the top five levels of the
+tree builder's buffers below the controller and notes this in its title. The
+log of run 10 gives:
+
+.. code-block:: text
+
+   picture_units: clk_core trunk of 12 nets, 1201 um of wire, 11 marked buffers (no trunk_core_N or tap_core_N buffers, so the tree's top 5 levels are drawn)
+
+The walk stops at clock gates, and ``--trunk-levels`` sets its depth.
+On a copy of run 10's DEF in which the builder's first two buffers were
+renamed ``trunk_core_0`` and ``trunk_core_1``, and the two below them
+``tap_core_0`` and ``tap_core_1``, the script drew 5 nets (494 um) and marked
+the four buffers. When no clock net leaves the controller, the script exits
+with an error and writes no route picture.
+
+``make pictures`` with the default ``PICTURE_DIR`` writes ``build/route.png``,
+which is also the name of the flow's own picture of the routed stage, so the
+later of the two is kept.
+
 What the pictures show
 ----------------------
 
@@ -87,6 +121,8 @@ What was not checked
   inferred cells agree within 12 um for every unit except the beat FIFO
   (21 um in x) and lane 1 (39 um in x, both inside the lane 1 tile).
 - The pictures show placement and wires only, not timing.
+- The designed trunk has been drawn only on the renamed copy of run 10's
+  DEF, not on a layout that contains one.
 - ``make pictures`` is not part of ``make ci`` or ``make signoff``. The clock
   picture needs a DEF from the clock tree stage or later. On the placed DEF
   of run 7 the target wrote the unit picture and then failed on the clock

@@ -372,9 +372,9 @@ class Picture:
         self.layers = []
         self.scale = units
 
-    def layer(self, fill, frame=None, width=1):
+    def layer(self, fill, frame=None, width=1, hollow=False):
         index = self.layout.layer(len(self.layers) + 1, 0)
-        self.layers.append((index, fill, fill if frame is None else frame, width))
+        self.layers.append((index, fill, fill if frame is None else frame, width, hollow))
         return self.top.shapes(index)
 
     def text(self, shapes, text, x, y, size):
@@ -388,14 +388,14 @@ class Picture:
         view.set_config("grid-visible", "false")
         cellview = view.show_layout(self.layout, False)
         view.max_hier()
-        for index, fill, frame, line_width in self.layers:
+        for index, fill, frame, line_width, hollow in self.layers:
             node = lay.LayerPropertiesNode()
             node.source_layer_index = index
             node.source_cellview = cellview
             node.fill_color = fill
             node.frame_color = frame
             node.width = line_width
-            node.dither_pattern = 0
+            node.dither_pattern = 1 if hollow else 0
             view.insert_layer(view.end_layers(), node)
         # No oversampling, so that the image holds only the legend's colours
         # and a palette PNG keeps every one of them.
@@ -538,12 +538,129 @@ def draw_clock(design, cells, macros, sizes, clock, path, width, title):
     picture.save(path, width, frame.box)
 
 
+# CLOCK TRUNK
+def clock_trunk(clock, nets, cells, levels):
+    """Nets of the trunk below the clock controller's output, and the buffers
+    that drive them. A designed trunk is found by its instance names, and
+    without one the top levels of the tree builder's buffers stand for it."""
+    suffix = clock[4:] if clock.startswith("clk_") else clock
+    controller = "u_clock_ctrl_%s." % suffix
+    designed = re.compile(r"^(trunk|tap)_%s_\d+$" % re.escape(suffix))
+    driven = {}
+    driver = {}
+    for name, (connections, is_clock) in nets.items():
+        if not is_clock:
+            continue
+        for inst, pin in connections:
+            if pin in DRIVER_PINS:
+                driven[inst] = name
+                driver[name] = inst
+    roots = sorted(name for name, inst in driver.items() if inst.startswith(controller)
+                   and any(load != "PIN" and not load.startswith(controller) and pin not in DRIVER_PINS
+                           for load, pin in nets[name][0]))
+    if not roots:
+        sys.exit("picture_units: no clock net leaves the controller %s" % controller.rstrip("."))
+
+    # Designed trunk, from the controller through trunk and tap buffers
+    marked = {}
+    bold = set(roots)
+    queue = collections.deque(roots)
+    while queue:
+        name = queue.popleft()
+        for inst, pin in nets[name][0]:
+            match = designed.match(inst)
+            if match and pin not in DRIVER_PINS and inst in driven and driven[inst] not in bold:
+                marked[inst] = match.group(1)
+                bold.add(driven[inst])
+                queue.append(driven[inst])
+    if marked:
+        taps = sum(1 for kind in marked.values() if kind == "tap")
+        note = "%d trunk and %d tap buffers" % (len(marked) - taps, taps)
+        return bold, marked, note
+
+    # Top levels of the built tree, stopping at clock gates
+    bold = set(roots)
+    frontier = list(roots)
+    for _ in range(levels - 1):
+        following = []
+        for name in frontier:
+            for inst, pin in nets[name][0]:
+                if inst == "PIN" or pin in DRIVER_PINS or inst not in driven or inst not in cells:
+                    continue
+                if not BUFFER_CELL.match(cells[inst]["macro"]) or driven[inst] in bold:
+                    continue
+                marked[inst] = "tree"
+                bold.add(driven[inst])
+                following.append(driven[inst])
+        frontier = following
+    note = "no trunk_%s_N or tap_%s_N buffers, so the tree's top %d levels are drawn" % (suffix, suffix, levels)
+    return bold, marked, note
+
+
+def draw_route(design, cells, macros, sizes, drawn, clock, levels, path, width, title):
+    bold, marked, note = clock_trunk(clock, design["nets"], cells, levels)
+    length = sum(abs(x1 - x0) + abs(y1 - y0) for name in bold
+                 for (x0, y0), (x1, y1) in design["clock_routes"].get(name, []))
+    print("picture_units: %s trunk of %d nets, %.0f um of wire, %d marked buffers (%s)"
+          % (clock, len(bold), length / design["units"], len(marked), note))
+    unrouted = sorted(name for name in bold if not design["clock_routes"].get(name))
+    if unrouted:
+        sys.exit("picture_units: trunk nets without routed wires: %s" % ", ".join(unrouted[:5]))
+
+    units = design["units"]
+    die = db.Box(*design["die"])
+    picture = Picture(units)
+    picture.layer(0x181818, 0x808080).insert(die)
+
+    unit_shapes = {key: picture.layer(colour) for key, _, colour, _ in UNITS}
+    unit_shapes["other"] = picture.layer(0xFF0000)
+    for cell in cells.values():
+        unit_shapes[cell["unit"]].insert(cell["box"])
+    macro_shapes = picture.layer(0x000000, 0xE0E0E0, 2, hollow=True)
+    for component in macros:
+        macro_shapes.insert(cell_box(component, sizes, units))
+
+    # The wires are drawn twice, black and wider below white, so that the
+    # trunk stays visible over cells of any colour.
+    edge_shapes = picture.layer(0x000000)
+    wire_shapes = picture.layer(0xFFFFFF)
+    for shapes, half in ((edge_shapes, int(1.1 * units)), (wire_shapes, int(0.5 * units))):
+        for name in bold:
+            for (x0, y0), (x1, y1) in design["clock_routes"].get(name, []):
+                shapes.insert(db.Box(min(x0, x1) - half, min(y0, y1) - half,
+                                     max(x0, x1) + half, max(y0, y1) + half))
+    box_shapes = {"trunk": picture.layer(0x000000, 0xFFFFFF, 3, hollow=True),
+                  "tap": picture.layer(0x000000, 0xFF3030, 3, hollow=True),
+                  "tree": picture.layer(0x000000, 0xFFFFFF, 3, hollow=True)}
+    grow = int(2.0 * units)
+    for inst, kind in marked.items():
+        box_shapes[kind].insert(cells[inst]["box"].enlarged(grow, grow))
+
+    unit_entries = [(text, unit_shapes[key]) for key, text, _, _ in UNITS if drawn[key]]
+    if drawn["other"]:
+        unit_entries.append(("other", unit_shapes["other"]))
+    trunk_entries = [("%s trunk wires" % clock, wire_shapes)]
+    for kind, text in (("trunk", "trunk buffers"), ("tap", "tap buffers"), ("tree", "top-level tree buffers")):
+        count = sum(1 for value in marked.values() if value == kind)
+        if count:
+            trunk_entries.append(("%s, %d" % (text, count), box_shapes[kind]))
+    trunk_entries.append(("macros", macro_shapes))
+    frame = Frame(die, units, max(len(trunk_entries), -(-len(unit_entries) // 3)))
+    columns = split(unit_entries, frame.rows)
+    columns.append(trunk_entries)
+    legend(picture, frame, columns, "cells by unit, %s trunk in white (%s)%s" % (clock, note, title))
+    picture.save(path, width, frame.box)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--units-image", required=True)
     parser.add_argument("--clock-image")
+    parser.add_argument("--route-image")
+    parser.add_argument("--trunk-levels", type=int, default=5)
+    parser.add_argument("--route-width", type=int, default=1600)
     parser.add_argument("--clock", default="clk_core")
     parser.add_argument("--title", default="")
     parser.add_argument("--width", type=int, default=1000)
@@ -600,6 +717,9 @@ def main():
     draw_units(design, cells, macros, sizes, drawn, args.units_image, args.width, title)
     if args.clock_image:
         draw_clock(design, cells, macros, sizes, args.clock, args.clock_image, args.width, title)
+    if args.route_image:
+        draw_route(design, cells, macros, sizes, drawn, args.clock, args.trunk_levels, args.route_image,
+                   args.route_width, title)
 
 
 if __name__ == "__main__":
