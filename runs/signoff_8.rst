@@ -146,16 +146,19 @@ scan_clk   shift   374.0 ps     43.3 ps
 Equivalence in CI
 -----------------
 
-``make equiv`` runs two jobs of the equivalence tool on the routed netlist.
-On run 10 the first, the RTL against the netlist with each cloned clock gate
-folded into its original, is proven. The second, the netlist against that
-folded copy register by register, ends without an answer: the tool pairs
-none of the 598 cloned gates with its original (unmatched registers), where
-it paired run 9's 537. We ran the second job again under three other
-claims, two with the registers unpaired and one with the clock gates read as
-enables, and got no answer either. A fourth, from the three resets, had
-found none after six minutes and was stopped. The cause is not known;
-tools/README.rst gives the settings tried. The sign-off
-command's own equivalence check passes on run 10, and the open list carries
-``equiv.clones``, whose row ``make equiv`` reads: a second job without an
-answer stays open, and one that is proven while listed fails.
+``make equiv`` runs the equivalence tool on the routed netlist in three
+jobs. The first, the RTL against the netlist with each cloned clock gate
+folded into its original, is proven on run 10. The second at first ended
+without an answer: the tool paired none of the 598 cloned gates, where it
+had paired run 9's 537, and three other claims gave no answer either. The
+cause lies in the netlist. The repair after the clock tree built the enable
+logic of ``gen_lane[2].u_lane.g_event_copy[3].u_gate.u_icg`` a second time
+(``remap18817`` and ``remap18818``), and 13 of the gate's 15 clones take
+their enable from that copy. The tool pairs a clone with its original only
+where both take their enable from the same logic, and this one gate left
+every clone unmatched. With only that gate's clones unfolded the job ended
+the same way, and with the other 583 clones it proved in 4 s. The copy for
+the clone job now has those 13 enable pins on the original's net, and a
+third job proves that copy against the routed netlist register by register.
+On run 10's netlist the three jobs prove in 27, 5 and 4 s (tools/README.rst).
+The open list no longer carries ``equiv.clones``.
