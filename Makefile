@@ -55,7 +55,7 @@ floorplan: synth
 	$(call staged,floorplan,$(PNR_VERSION); $(call config_section,DESIGN); $(call config_section,FLOORPLAN),$(NETLIST) $(FLOW_SDC) $(wildcard constraints/*.tcl) tools/tools.mk flow/rc.tcl flow/dont_use.tcl flow/floorplan.tcl flow/clock_floorplan.tcl flow/channels.tcl flow/ties.tcl flow/scan_swap.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl,$(FLOW_RESULTS)/2_floorplan.odb,$(FLOOR_RUN))
 
 place: floorplan
-	$(call staged,place,$(call config_section,PLACE),$(STAMPS)/floorplan flow/scan_stitch.tcl flow/detail_place.tcl constraints/scan_lockup.tcl flow/report_stage.tcl flow/picture.tcl,$(FLOW_RESULTS)/3_place.odb,$(PLACE_RUN) && $(call STAGE_REPORT,3_place,3_place) && $(PICTURE_RUN))
+	$(call staged,place,$(call config_section,PLACE),$(STAMPS)/floorplan flow/scan_stitch.tcl flow/spares.tcl flow/detail_place.tcl constraints/scan_lockup.tcl flow/report_stage.tcl flow/picture.tcl,$(FLOW_RESULTS)/3_place.odb,$(PLACE_RUN) && $(call STAGE_REPORT,3_place,3_place) && $(PICTURE_RUN))
 
 cts: place
 	$(call staged,cts,$(call config_section,CTS),$(STAMPS)/place flow/cts.tcl flow/cts_repair.tcl flow/scan_reorder.tcl constraints/scan_lockup.tcl,$(FLOW_RESULTS)/4_cts.odb,$(CTS_RUN) && $(call STAGE_REPORT,4_cts,4_cts))

@@ -83,6 +83,16 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_DETAIL_PLACE_TCL = $(FLOW_ROOT)/detail_place.tcl
 
+# Spare cells for metal-only ECOs, one group in each lane tile, one in the
+# spine and one beside each unit below. The stitching hook adds them before
+# it builds the chains, so the spare flops join the chains. A group holds
+# these LVT cells (about 13.6 um2 with its ties).
+export SPARE_CELLS = SDFHx1_ASAP7_75t_L:12 INVx1_ASAP7_75t_L:12 INVx2_ASAP7_75t_L:4 \
+  BUFx2_ASAP7_75t_L:8 NAND2x1_ASAP7_75t_L:12 NOR2x1_ASAP7_75t_L:12 \
+  AOI21x1_ASAP7_75t_L:8 OAI21x1_ASAP7_75t_L:8 AOI22x1_ASAP7_75t_L:8 \
+  OAI22x1_ASAP7_75t_L:8 AO22x1_ASAP7_75t_L:8 XOR2x1_ASAP7_75t_L:2
+export SPARE_UNITS = dispatch egress replay csr
+
 # CTS
 # Timing repair runs in the hook, after the constraints have been read
 # against the built tree.

@@ -1,3 +1,7 @@
+# SPARE CELLS
+# The spare groups come first, so that their flops are stitched too.
+source [file dirname [info script]]/spares.tcl
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
