@@ -22,6 +22,7 @@ ROUTE_MACRO = "fakeram_256x128"
 SMALL_MACRO = "fakeregfile_64x64"
 REPLAY_MACRO = "fakeregfile_128x64"
 ABUT_UM = 0.5
+SPARE_REACH_UM = 20.0
 UPRIGHT = {"R0", "MY", "MX", "R180"}
 TURNED = {"R90", "R270", "MXR90", "MYR90"}
 
@@ -443,6 +444,133 @@ def check_layers(report, block, tech, settings):
                 f"no signal wire or port above {TOP_LAYER}")
 
 
+# SPARES
+def box_of(boxes):
+    return (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+
+
+def lane_tiles(block):
+    """{lane: box} of each lane's route macros, the lane read from the name."""
+    boxes = {}
+    for inst in block.getInsts():
+        if inst.getMaster().getName() != ROUTE_MACRO:
+            continue
+        match = re.search(r"lane[^0-9]*([0-9]+)", inst.getName(), re.I)
+        if not match:
+            raise CheckFailed(f"no lane index in {inst.getName()}")
+        boxes.setdefault(int(match.group(1)), []).append(rect_of(inst.getBBox()))
+    return {lane: box_of(found) for lane, found in boxes.items()}
+
+
+def spare_areas(block, lanes, units):
+    """{group: (box, how)}: a lane's tile, the spine between the middle tiles
+    up to the clock-controller fence, and a square of SPARE_REACH_UM around
+    the median of a unit's own cells."""
+    tiles = lane_tiles(block)
+    if sorted(tiles) != list(range(lanes)):
+        raise CheckFailed(f"lane tiles {sorted(tiles)} at LANES={lanes}")
+    areas = {f"lane{lane}": (tiles[lane], f"tile of lane {lane}") for lane in range(lanes)}
+    if lanes >= 2:
+        west = (lanes + 1) // 2
+        top = core_rect(block)[3]
+        for region in block.getRegions():
+            if region.getName() == "clock_controllers":
+                top = min([top] + [box.yMin() for box in region.getBoundaries()])
+        areas["spine"] = ((tiles[west - 1][2], tiles[west][1], tiles[west][0], top),
+                          f"spine between lanes {west - 1} and {west}")
+    reach = int(SPARE_REACH_UM * block.getDbUnitsPerMicron())
+    points = {unit: [] for unit in units}
+    for inst in block.getInsts():
+        name = inst.getName().replace("\\", "")
+        unit = name.split(".", 1)[0][2:] if name.startswith("u_") and "." in name else None
+        if unit in points:
+            xl, yl, xh, yh = rect_of(inst.getBBox())
+            points[unit].append(((xl + xh) // 2, (yl + yh) // 2))
+    for unit in units:
+        if not points[unit]:
+            raise CheckFailed(f"no cells of u_{unit} to place its spares beside")
+        x = sorted(p[0] for p in points[unit])[len(points[unit]) // 2]
+        y = sorted(p[1] for p in points[unit])[len(points[unit]) // 2]
+        areas[unit] = ((x - reach, y - reach, x + reach, y + reach),
+                       f"within {SPARE_REACH_UM:.0f} um of the median of u_{unit}")
+    return areas
+
+
+def read_spare_mix(settings):
+    mix = {}
+    for entry in literal_setting(settings, "SPARE_CELLS").split():
+        match = re.match(r"^([^:]+):([0-9]+)$", entry)
+        if not match:
+            raise CheckFailed(f"SPARE_CELLS entry {entry} is not MASTER:COUNT")
+        mix[match.group(1)] = mix.get(match.group(1), 0) + int(match.group(2))
+    return mix
+
+
+def check_spares(report, block, lanes, settings, no_spares):
+    try:
+        if settings is None:
+            raise CheckFailed("no flow settings given (--config)")
+        mix = read_spare_mix(settings)
+        units = literal_setting(settings, "SPARE_UNITS").split()
+    except CheckFailed as error:
+        if no_spares:
+            report.skip("spares", f"{error} (--no-spares)")
+        else:
+            report.fail("spares", str(error))
+        return
+    areas = spare_areas(block, lanes, units)
+
+    groups = {group: [] for group in areas}
+    strays = []
+    for inst in block.getInsts():
+        match = re.match(r"^spare_([a-z]+[0-9]*)_", inst.getName())
+        if not match:
+            continue
+        if match.group(1) in groups:
+            groups[match.group(1)].append(inst)
+        else:
+            strays.append(inst.getName())
+    report.item("spares_groups", not strays, f"{len(groups)} groups" + (f", unknown: {show(strays)}" if strays else ""),
+                ", ".join(groups))
+
+    # Spare flops carry no dont_touch, so repair may size them: a flop
+    # counts for any drive of its cell.
+    def kind(name):
+        return re.sub(r"x[0-9p]+_", "x*_", name) if name.startswith(("SDF", "DFF")) else name
+
+    mix = {kind(name): count for name, count in mix.items()}
+    wanted = ", ".join(f"{count} {name}" for name, count in sorted(mix.items()))
+    for group, members in groups.items():
+        found = {}
+        for inst in members:
+            name = kind(inst.getMaster().getName())
+            found[name] = found.get(name, 0) + 1
+        counted = {name: found.get(name, 0) for name in mix}
+        ties = sum(count for name, count in found.items() if name.startswith(("TIELO", "TIEHI")))
+        others = sorted(name for name in found if name not in mix and not name.startswith(("TIELO", "TIEHI")))
+        differ = [f"{counted[name]} {name}" for name in sorted(mix) if counted[name] != mix[name]]
+        report.item(f"spares_count_{group}", not differ and not others and ties >= 2,
+                    f"{sum(counted.values())} cells and {ties} ties" +
+                    (f", differ: {show(differ)}" if differ else "") + (f", other cells: {show(others)}" if others else ""),
+                    wanted + ", at least one TIELO and one TIEHI")
+
+        box, how = areas[group]
+        outside = [inst.getName() for inst in members
+                   if not inst.isPlaced() or not (box[0] <= rect_of(inst.getBBox())[0] and box[1] <= rect_of(inst.getBBox())[1]
+                                                  and rect_of(inst.getBBox())[2] <= box[2] and rect_of(inst.getBBox())[3] <= box[3])]
+        if members:
+            spread = box_of([rect_of(inst.getBBox()) for inst in members])
+            figure = (f"{len(members) - len(outside)} of {len(members)} inside, group at "
+                      f"({microns(block, spread[0]):.1f}, {microns(block, spread[1]):.1f}) to "
+                      f"({microns(block, spread[2]):.1f}, {microns(block, spread[3]):.1f}) um")
+        else:
+            figure = "no cells"
+        report.item(f"spares_place_{group}", members and not outside,
+                    figure + (f", outside: {show(outside)}" if outside else ""),
+                    f"{how}, ({microns(block, box[0]):.1f}, {microns(block, box[1]):.1f}) to "
+                    f"({microns(block, box[2]):.1f}, {microns(block, box[3]):.1f}) um")
+
+
 # SCAN
 def check_scan(report, path, no_scan):
     if not path or not os.path.isfile(path):
@@ -488,6 +616,7 @@ def main(report):
     parser.add_argument("--config", help="flow settings (flow/config.mk)")
     parser.add_argument("--scan-report", help="the stitching report's chain table")
     parser.add_argument("--no-scan", action="store_true", help="show the scan items as skipped while scan is not stitched")
+    parser.add_argument("--no-spares", action="store_true", help="show the spare items as skipped where the settings give no spares")
     parser.add_argument("--netlist", help="netlist whose macro instances must all be in the layout")
     parser.add_argument("--lanes", type=int, default=4)
     parser.add_argument("--macro-spacing", type=float, help="least gap between macros in um; default twice the flow's row halo")
@@ -523,6 +652,7 @@ def main(report):
             lambda: check_pins(report, block),
             lambda: check_pin_order(report, block, args.pin_order),
             lambda: check_layers(report, block, database.getTech(), settings),
+            lambda: check_spares(report, block, args.lanes, settings, args.no_spares),
         ]
         for step in steps:
             try:

@@ -45,7 +45,14 @@ floorplan() {
   shift
   "$scripts/check_floorplan.py" --def "$cases/floorplan/$def" --lef "$cases/floorplan/tiny.lef" \
     --lanes 1 --config "$cases/floorplan/config.mk" --scan-report "$cases/floorplan/chains.txt" \
-    --pin-order "$cases/floorplan/pin_order.csv" "$@"
+    --pin-order "$cases/floorplan/pin_order.csv" --no-spares "$@"
+}
+
+# The same with the spare settings and without --no-spares
+spares() {
+  "$scripts/check_floorplan.py" --def "$cases/floorplan/$1" --lef "$cases/floorplan/tiny.lef" \
+    --lanes 1 --config "$cases/floorplan/${2:-config_spares.mk}" --scan-report "$cases/floorplan/chains.txt" \
+    --pin-order "$cases/floorplan/pin_order.csv"
 }
 
 expect floorplan_good pass floorplan good.def
@@ -57,8 +64,8 @@ expect floorplan_nak_order pins_out_before_nak floorplan bad_nak_order.def
 expect floorplan_orientation macro_orientation floorplan bad_orientation.def
 expect floorplan_spacing macro_spacing floorplan bad_spacing.def
 expect floorplan_macro_count macro_count floorplan bad_macro_count.def
-expect floorplan_pending_stale macro_spacing env CHECK_PENDING="$cases/floorplan/pending_stale" bash -c '"$0" "$@"' "$scripts/check_floorplan.py" --def "$cases/floorplan/good.def" --lef "$cases/floorplan/tiny.lef" --lanes 1 --config "$cases/floorplan/config.mk" --scan-report "$cases/floorplan/chains.txt" --pin-order "$cases/floorplan/pin_order.csv"
-expect floorplan_pending_open pass env CHECK_PENDING="$cases/floorplan/pending_spacing" bash -c '"$0" "$@"' "$scripts/check_floorplan.py" --def "$cases/floorplan/bad_spacing.def" --lef "$cases/floorplan/tiny.lef" --lanes 1 --config "$cases/floorplan/config.mk" --scan-report "$cases/floorplan/chains.txt" --pin-order "$cases/floorplan/pin_order.csv"
+expect floorplan_pending_stale macro_spacing env CHECK_PENDING="$cases/floorplan/pending_stale" bash -c '"$0" "$@"' "$scripts/check_floorplan.py" --def "$cases/floorplan/good.def" --lef "$cases/floorplan/tiny.lef" --lanes 1 --config "$cases/floorplan/config.mk" --scan-report "$cases/floorplan/chains.txt" --pin-order "$cases/floorplan/pin_order.csv" --no-spares
+expect floorplan_pending_open pass env CHECK_PENDING="$cases/floorplan/pending_spacing" bash -c '"$0" "$@"' "$scripts/check_floorplan.py" --def "$cases/floorplan/bad_spacing.def" --lef "$cases/floorplan/tiny.lef" --lanes 1 --config "$cases/floorplan/config.mk" --scan-report "$cases/floorplan/chains.txt" --pin-order "$cases/floorplan/pin_order.csv" --no-spares
 expect floorplan_four_lanes macro_count floorplan good.def --lanes 4
 expect floorplan_layer routing_top_layer floorplan bad_layer.def
 expect floorplan_config_layer flow_max_routing_layer floorplan good.def --config "$cases/floorplan/config_m8.mk"
@@ -72,6 +79,10 @@ expect floorplan_pin_order pin_order_north floorplan bad_pin_order.def
 expect floorplan_pin_order_places pin_order_places floorplan bad_pin_order.def
 expect floorplan_no_pin_order pin_order floorplan good.def --pin-order "$work/missing.csv"
 expect floorplan_missing_def layout floorplan missing.def
+expect floorplan_spares pass spares spares.def
+expect floorplan_spares_moved spares_place_dispatch spares bad_spares_moved.def
+expect floorplan_spares_missing spares_count_lane0 spares bad_spares_missing.def
+expect floorplan_spares_not_set spares spares spares.def config.mk
 
 # UTILIZATION
 utilization() {

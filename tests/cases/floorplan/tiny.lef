@@ -140,6 +140,139 @@ MACRO BUFx2_ASAP7_75t_SL
   END Y
 END BUFx2_ASAP7_75t_SL
 
+MACRO INVx1_ASAP7_75t_L
+  CLASS CORE ;
+  ORIGIN 0 0 ;
+  SIZE 0.4 BY 3.8 ;
+  SITE core ;
+  PIN A
+    DIRECTION INPUT ;
+    PORT
+      LAYER M1 ;
+        RECT 0.05 0.4 0.15 0.6 ;
+    END
+  END A
+  PIN Y
+    DIRECTION OUTPUT ;
+    PORT
+      LAYER M1 ;
+        RECT 0.25 0.4 0.35 0.6 ;
+    END
+  END Y
+END INVx1_ASAP7_75t_L
+
+MACRO SDFHx1_ASAP7_75t_L
+  CLASS CORE ;
+  ORIGIN 0 0 ;
+  SIZE 1.2 BY 3.8 ;
+  SITE core ;
+  PIN CLK
+    DIRECTION INPUT ;
+    PORT
+      LAYER M1 ;
+        RECT 0.05 0.4 0.15 0.6 ;
+    END
+  END CLK
+  PIN D
+    DIRECTION INPUT ;
+    PORT
+      LAYER M1 ;
+        RECT 0.25 0.4 0.35 0.6 ;
+    END
+  END D
+  PIN SE
+    DIRECTION INPUT ;
+    PORT
+      LAYER M1 ;
+        RECT 0.45 0.4 0.55 0.6 ;
+    END
+  END SE
+  PIN SI
+    DIRECTION INPUT ;
+    PORT
+      LAYER M1 ;
+        RECT 0.65 0.4 0.75 0.6 ;
+    END
+  END SI
+  PIN QN
+    DIRECTION OUTPUT ;
+    PORT
+      LAYER M1 ;
+        RECT 0.85 0.4 0.95 0.6 ;
+    END
+  END QN
+END SDFHx1_ASAP7_75t_L
+
+MACRO SDFHx2_ASAP7_75t_L
+  CLASS CORE ;
+  ORIGIN 0 0 ;
+  SIZE 1.4 BY 3.8 ;
+  SITE core ;
+  PIN CLK
+    DIRECTION INPUT ;
+    PORT
+      LAYER M1 ;
+        RECT 0.05 0.4 0.15 0.6 ;
+    END
+  END CLK
+  PIN D
+    DIRECTION INPUT ;
+    PORT
+      LAYER M1 ;
+        RECT 0.25 0.4 0.35 0.6 ;
+    END
+  END D
+  PIN SE
+    DIRECTION INPUT ;
+    PORT
+      LAYER M1 ;
+        RECT 0.45 0.4 0.55 0.6 ;
+    END
+  END SE
+  PIN SI
+    DIRECTION INPUT ;
+    PORT
+      LAYER M1 ;
+        RECT 0.65 0.4 0.75 0.6 ;
+    END
+  END SI
+  PIN QN
+    DIRECTION OUTPUT ;
+    PORT
+      LAYER M1 ;
+        RECT 0.85 0.4 0.95 0.6 ;
+    END
+  END QN
+END SDFHx2_ASAP7_75t_L
+
+MACRO TIELOx1_ASAP7_75t_L
+  CLASS CORE ;
+  ORIGIN 0 0 ;
+  SIZE 0.2 BY 3.8 ;
+  SITE core ;
+  PIN L
+    DIRECTION OUTPUT ;
+    PORT
+      LAYER M1 ;
+        RECT 0.05 0.4 0.15 0.6 ;
+    END
+  END L
+END TIELOx1_ASAP7_75t_L
+
+MACRO TIEHIx1_ASAP7_75t_L
+  CLASS CORE ;
+  ORIGIN 0 0 ;
+  SIZE 0.2 BY 3.8 ;
+  SITE core ;
+  PIN H
+    DIRECTION OUTPUT ;
+    PORT
+      LAYER M1 ;
+        RECT 0.05 0.4 0.15 0.6 ;
+    END
+  END H
+END TIEHIx1_ASAP7_75t_L
+
 MACRO TAPCELL_ASAP7_75t_L
   CLASS CORE WELLTAP ;
   ORIGIN 0 0 ;

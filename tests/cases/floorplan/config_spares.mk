@@ -1,0 +1,5 @@
+export MAX_ROUTING_LAYER = M7
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export SPARE_CELLS = SDFHx1_ASAP7_75t_L:1 INVx1_ASAP7_75t_L:2
+export SPARE_UNITS = dispatch
