@@ -38,7 +38,7 @@ endef
 HASH := \#
 config_section = awk '/^$(HASH) [A-Z]+$$/ { section = $$2 } section == "$(1)"' flow/config.mk
 
-.PHONY: all flow synth floorplan place cts grt route eco final equiv early model signoff own-checks check-floorplan ci clean
+.PHONY: all flow synth floorplan place cts grt route eco final equiv early model signoff own-checks check-floorplan spare-list ci clean
 
 all: flow
 
@@ -102,6 +102,15 @@ early: place
 # The placed design and the flow's settings against the plan.
 check-floorplan: place
 	CHECK_PENDING=signoff/pending ./scripts/check_floorplan.py --def $(REPORT_DIR)/3_place.def --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef --config flow/config.mk --scan-report $(FLOW_REPORTS)/scan_chains.rpt
+
+# SPARE CELLS
+# The spare cells' names and places from the routed DEF, into doc/spares.csv
+# and the table of the integration notes.
+SPARE_LIST_LAYOUT ?= the routed DEF of the flow
+
+spare-list:
+	python3 scripts/spare_list.py --def $(REPORT_DIR)/5_route.def --layout "$(SPARE_LIST_LAYOUT)" \
+	  --csv doc/spares.csv --notes doc/integration.rst
 
 # CONTINUOUS INTEGRATION
 ci:
