@@ -821,6 +821,65 @@ west            ring in     ``ring_in_*``, south end, bit 0 southmost
 east            ring out    ``ring_out_*``, south end, bit 0 southmost
 =============== =========== ========================================== ========
 
+Spare cells
+~~~~~~~~~~~
+
+Nine groups of spare cells are kept for metal-only ECOs, about 1% of the
+standard-cell area. One group stands in the tier channel of each lane tile,
+one in the spine and one beside each of dispatch, egress, replay and the CSR
+logic. Every group holds the same LVT cells, enough for a few gates of
+logic, a mux (AO22 with an inverter on the select) and a register bit:
+
+===================== ===== ==========================================
+Cell                  Count Use
+===================== ===== ==========================================
+``SDFHx1``            12    register bit, on the scan chains
+``INVx1``, ``INVx2``  12, 4 inversion, mux select
+``BUFx2``             8     repair of a long new net
+``NAND2x1``           12    logic
+``NOR2x1``            12    logic
+``AOI21x1``           8     logic
+``OAI21x1``           8     logic
+``AOI22x1``           8     logic
+``OAI22x1``           8     logic
+``AO22x1``            8     mux
+``XOR2x1``            2     compare, parity
+``TIELOx1``           8     ties of the group's inputs, one a row
+``TIEHIx1``           1     unloaded, a constant 1 for the ECO
+===================== ===== ==========================================
+
+A group takes 111 cells and 13.81 um2, so the nine take 999 cells and
+124.3 um2, 1.02% of the 12,159 um2 of cell area of run 10. None of these
+cells is on the flow's dont-use list, and the insertion stops on one that
+is. SLVT is kept for late paths and clock trees.
+
+The places follow the floorplan's objects, never fixed coordinates. A lane
+group is centred in the tier channel of its tile, which is the box of the
+lane's route macros. The spine group is centred in the strip between the two
+middle tiles, from their foot up to the clock-controller fence. A unit group
+stands on the unit cell nearest the median of the unit's cells
+(``u_dispatch.*`` and so on) as global placement has left them. The groups
+are added by the stitching hook after global placement and before the
+chains are built. Detailed placement then legalizes them with the rest.
+
+Every input of a gate is tied low through the row's TIELO, and every output
+is left open. The gates, the ties and the tie nets are dont_touch, so that
+repair neither removes nor resizes them. The flops are not, because the tree
+builder stops at a dont_touch flop. Repair may therefore size a spare flop,
+and the floorplan check counts a flop at any drive strength.
+
+A spare flop is treated as a working scan flop of clk_core. Its clock pin
+hangs on the ungated clk_core root, the output of the core controller's OR,
+so that the tree builder takes it as a sink, its data pin is tied low, and
+the stitching puts it on a chain by its place like every other flop. We
+chose this because a flop with a tied clock is an unclocked register for
+the timer, whose data pin is then an unconstrained endpoint, and a flop off
+the chains would need its own scan ties and an exception in the scan flush.
+On a chain it is shifted and flushed like the rest, and an ECO that uses it
+keeps its clock and its chain place and only takes the data pin off the
+tie. The 108 spare flops add one clk_core sink each, and about 13 flops to
+every chain.
+
 Two and three lanes
 ~~~~~~~~~~~~~~~~~~~
 

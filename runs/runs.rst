@@ -568,6 +568,46 @@ stage was not reached or the figure was not taken.
      - -
      - -
      - `hand-off views of run 7 <views_1.rst>`_
+   * - place-10s
+     - placement of run 10's floorplan with the spare groups, four threads
+     - +5.4
+     - 0
+     - -13.7
+     - -
+     - -
+     - 10,537
+     - 62,635
+     - `spare cells on run 10's floorplan <spares_1.rst>`_
+   * - cts-10s
+     - clock trees with the spare flops as sinks
+     - -32.9
+     - -209.7
+     - +4.1
+     - -
+     - -
+     - 11,872
+     - 73,162
+     - `spare cells on run 10's floorplan <spares_1.rst>`_
+   * - grt-10s
+     - global route
+     - -31.9
+     - -55.3
+     - +8.0
+     - 0
+     - -
+     - 12,105
+     - 75,684
+     - `spare cells on run 10's floorplan <spares_1.rst>`_
+   * - route-10s
+     - detailed route, stopped at the stage report's extraction
+     - -
+     - -
+     - -
+     - -
+     - 9
+     - -
+     - -
+     - `spare cells on run 10's floorplan <spares_1.rst>`_
 
 Power on the workload by group: `release 1.1 <power_1.rst>`_ (signoff-7) and
 `release 1.2 <power_2.rst>`_ (signoff-8).
