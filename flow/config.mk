@@ -113,6 +113,12 @@ export CTS_ARGS = $(CTS_TOOL_ARGS) \
   -root_buf BUFx24_ASAP7_75t_SL -tree_buf BUFx24_ASAP7_75t_SL
 export HOLD_SLACK_MARGIN = 3
 
+# The trials of a designed clk_core trunk (runs/clock_trunk_1.rst) run with
+# CLOCK_TRUNK = fixed, which keeps the trunk nets as drawn, or free, which
+# lets the builder buffer and even them out. Left empty, the builder builds
+# the whole tree.
+export CLOCK_TRUNK ?=
+
 # ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/global_route.tcl
 

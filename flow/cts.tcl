@@ -3,6 +3,13 @@
 # address and data registers to the skew of the tree.
 source [file dirname [info script]]/../constraints/scan_lockup.tcl
 
+# DESIGNED TRUNK
+# Trials only. The release keeps the builder's own tree, since the trunk
+# missed the insertion and skew aims (plan, Designed trunk).
+if {[info exists ::env(CLOCK_TRUNK)] && $::env(CLOCK_TRUNK) ne ""} {
+  source [file dirname [info script]]/clock_trunk.tcl
+}
+
 # The output registers' clock gates take out_ready, unregistered, on their
 # enables. Copies of them next to their registers would spread that enable
 # over some 200 pins, whose buffer tree took 211 ps at SS in the whole
