@@ -728,6 +728,80 @@ tree moves with the signal routes as well: on run 9b, with the same tree,
 changed routes around it took one clk_core net from 160 to 174 um and its
 leaf 15 ps later, and scan_clk to 382.3 ps in shift.
 
+Designed trunk
+^^^^^^^^^^^^^^
+
+For release 1.3 we designed a clk_core trunk from the floorplan and built it
+on run 10's placement, to take the top of the tree out of the builder's hands.
+It did not meet the aims, and the builder's own tree stays (see the last
+paragraph). The design and its budget are kept here, because they show what
+limits the insertion delay.
+
+The trunk starts at the core controller's OR under the clock pins and runs
+down the spine to a centre buffer at the arm height, halfway between the tier
+channel and the south band (y 76 um). From there one arm runs west to the gap
+between lanes 0 and 1 and one east to the gap between lanes 2 and 3, each 117
+um from the centre. Each arm buffer drives four taps, one in the tier channel
+at the middle of each of its two tiles and one in the south band under each
+tile, all 106 um away, so every arm tap is equally far from the centre. A
+spine buffer beside the centre drives taps in the spine at the tier channel,
+the arm height and the south band, one stage from the centre like the arm
+taps. The script finds every place from the route macros, the core and the
+controller fence, puts each buffer (BUFx24, SLVT) on the nearest free site,
+fixes it and gives the trunk nets a rule of double width and spacing on M5
+to M7. Every load of the OR moves to the nearest tap, and the builder builds
+from the taps down. scan_clk reaches the same OR through the scan gate, so
+shift uses the same trunk. clk_link and clk_ring keep their builder trees,
+which stay far inside their limits (278.8 ps and 30.6 ps of skew on clk_link,
+run 10).
+
+The budget below aims at 350 ps from the pin at SS. A BUFx24 takes 28 to 37
+ps at SS and its wire 7 to 20 ps more (trial T3), so the trunk can take three
+stages, and the taps must reach their bank gates in two levels.
+
+========================================== ========= ==================
+Part                                       Budget    Trial T4, routed
+========================================== ========= ==================
+pin to the controller's OR input           34        33.6
+OR and the spine to the centre buffer      40        72.4
+centre buffer and arm                      37        46.4 to 54.2
+arm buffer and tap wire                    37        54.8 to 60.0
+tap and builder levels to the bank gate    90        35 to 214 (63)
+bank gate, its buffers and leaf            110       17 to 175 (122)
+total, equal at every tap by design        348       369.6 to 424.4
+========================================== ========= ==================
+
+The figures of trial T4 are arrivals at SS under the func constraints,
+derates included, with medians in brackets and the total as the latest sink
+of each tap. They read 14.8 ps more than the own
+clock-tree check on run 10 (386.4 against 371.6 ps). Three things broke the
+budget:
+
+- The OR2x6 of the controller drives the 145 um of the spine slowly (72.4
+  ps), and a buffer right under the fence to drive it adds a stage.
+- Each arm buffer drives four taps 106 um away, which see up to 72 ps of
+  slew (T3).
+- The bank gates' registers are spread over whole units. Below a fixed tap
+  the builder copies a gate next to each group of its registers, but every
+  copy stays on that tap, so the egress and spine taps drove 1,652 and 6,126
+  sinks.
+
+The builder also does not even out fixed taps against each other. With the
+trunk nets fixed, skew was 130 to 180 ps. With only the buffers fixed (T5)
+it evened the taps out to 40.4 ps, but every sink then waited for the latest
+tap, 384.3 to 424.7 ps at the tree against 366.1 to 402.9 ps for its own tree
+on the same placement. With 15 taps (T6) the arms drove six taps each and
+the tree came out at 392.5 to 441.6 ps. The builder's own tree reaches its
+fourth level at 175 ps on run 10, against 207 to 220 ps for our arm taps,
+because it puts its first buffer 55 um below the OR and keeps the OR's wire
+short. runs/clock_trunk_1.rst gives the six trials.
+
+Release 1.3 therefore keeps the builder's tree with the outline pinned. A
+trunk that meets 350 ps would need a stronger controller output or a buffer
+inside the fence, arm buffers that drive two taps each, and bank gates
+copied per tap before the tree is built, which changes the netlist that
+equivalence reads.
+
 Hold
 ~~~~
 
