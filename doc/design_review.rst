@@ -4,7 +4,10 @@ Buteo-RTE design review
 Each row is a fault shown by working a concrete case through the design, R1
 to R11 in the architecture before design work began, C1 to C5 in Buteo-RTE
 plan, and P1 to P6 in the macro clock gates of release 1.2, with its fix now
-in the plan or in Buteo-RTE interface.
+in the plan or in Buteo-RTE interface. P7 to P13 are a review of the plan's
+Designed trunk section, read after trials T1 to T6 were run. The release
+keeps the builder's tree, so their fixes stay open until a trunk is built
+again.
 
 .. list-table::
    :header-rows: 1
@@ -228,3 +231,146 @@ in the plan or in Buteo-RTE interface.
      - IR split updated with the measured figures.
      - sign-off IR and power, runs/signoff_8.rst
      - fixed
+   * - P7
+     - The total row of the trunk budget is called equal at every tap by
+       design, but only the stage count is equal. An arm tap sits behind
+       117 um of arm and 106 um of tap wire, while the spine buffer stands
+       beside the centre and its taps lie within about 55 um of it (half
+       the way from the tier channel to the south band). On T4 the spine
+       taps saw their input at 173.0 to 177.0 ps and the arm taps at 207.2
+       to 220.2 ps, 30 to 47 ps apart before any builder level, and the
+       builder does not even out fixed taps. The places also hold only at
+       four lanes. At three lanes the script puts the east arm buffer at
+       the centre of lane 2's tile, about 60 um from the spine against 117
+       um on the west, with its two taps straight above and below it. At
+       two lanes the R90 route macros form three rows and the script stops.
+       The trunk script was run on run 10's placement only.
+     - high
+     - Open. The spine taps need a delay matched to the arm taps (a longer
+       wire or one more stage), or their loads must move to the arm taps.
+       The plan's total row should not claim equal arrival.
+     - T4 tap inputs in the run record Designed clk_core trunk, trials T1
+       to T6, for four lanes. Three and two lanes need the clock tree stage
+       with the trunk at those lane counts, not run.
+     - open
+   * - P8
+     - The budget's stage rows lie below the trial that it cites. It takes
+       a BUFx24 stage as 28 to 37 ps plus 7 to 20 ps of wire (T3) and gives
+       the centre and arm stages 37 ps each, while T3 took 45.5 ps from the
+       centre buffer's input to the arm buffer's and 56.4 ps from there to
+       the tap. T3 reached its tap at 203.5 ps against the 148 ps that the
+       first four rows allow, so with the table's own 90 and 110 ps below
+       the tap it totals 403.5 ps, and the aim was out of reach before T4.
+       The gate and leaf row (110 ps) is also under run 8b's typical path
+       (41 and 74 ps). The T4 column reads 14.8 ps above the own clock-tree
+       check on run 10, so it is not on the aim's basis, and its total
+       starts at 369.6 ps where the run record gives the taps' latest sinks
+       from 327.1 ps.
+     - medium
+     - Open. The stage rows should come from T3 and T4, with the trial
+       figures put on the own check's basis. The plan's stage sentence and
+       total row need correcting.
+     - T3 stage arrivals and T4 tap figures in the run record Designed
+       clk_core trunk, trials T1 to T6. The T4 reports would settle the
+       total, not read for this row.
+     - open
+   * - P9
+     - The last paragraph of Designed trunk names three changes that a 350
+       ps trunk would need, and no budget shows that they reach it. T3
+       already had a spine buffer right after the OR (its input 7.5 ps after
+       the OR output), and the OR input to the centre buffer still took
+       68.8 ps, 3.6 ps less than T4 without that buffer and 28.8 ps over the
+       40 ps row. The first stated cause implies the opposite, that the
+       extra stage costs time. None of the three changes touches the gate
+       and leaf row (median 122 ps on T4 against 110), nor the early spine
+       taps of P7, and the nearest-tap rule that left 6,126 sinks on one
+       spine tap puts no bound on the levels below a tap.
+     - medium
+     - Open. The plan's first cause and last paragraph need correcting. A
+       new trial needs a budget per stage from measured figures, a limit on
+       the sinks of a tap and spine taps matched to the arms.
+     - T3 and T4 in the run record give the OR to centre figures. A trial
+       with the three changes would cover the rest, not built.
+     - open
+   * - P10
+     - The trials read no hold. The chains are stitched by place and then
+       ordered leaf by leaf within each run of one domain, but the taps cut
+       through units (egress registers hang on the spine and east arm taps),
+       so every run that crosses a tap boundary keeps a hop between taps.
+       On T4 the taps' latest sinks spread from 327.1 to 424.4 ps and the
+       routed clk_core skew was 139.3 ps at SS, against 43.2 ps on run 10
+       read the same way. Scan-input hold buffers fell from 18,476 to about
+       1,500 only once hops shared leaves. Functional paths between taps
+       (dispatch into the lanes, lanes into egress) see the same skew, and
+       their hold buffers take setup margin. In shift, the paths between
+       clock domains have a hold check on one clock, and the trunk moves
+       clk_core later (latest 424.4 against 386.4 ps in func) while the
+       clk_link and clk_ring trees stay as they are.
+     - high
+     - Open. The chains should be ordered tap by tap before leaf by leaf,
+       and hold read at FF in every mode, with the hold buffer count
+       against run 10.
+     - Routed hold at FF in func, capture and shift after the routed ECO on
+       a trunk layout, and the scan flush on its netlist. Not run.
+     - not built
+   * - P11
+     - The plan says shift uses the same trunk through the scan gate, but
+       the budget has no shift column and no trial measured shift. The
+       budget's first row (34 ps) is the fast gate's path. scan_clk enters
+       at the test ports west of the clock pins and passes the scan gate,
+       which stays an LVT cell until the routed ECO gives it the fast gate's
+       SLVT cell and a place beside the OR, and no trial went through that
+       ECO. Before that change shift ran 10.9 ps behind func (373.1 against
+       362.2 ps, run 8b), and shift is the latest mode on run 10 as well
+       (374.0 ps). T4's 424.4 ps in func does not bound shift from above.
+     - medium
+     - Open. The budget needs a shift row from the scan_clk pin through the
+       scan gate, and a trunk trial must go through the routed ECO. The
+       plan's sentence on shift needs correcting.
+     - Own clock-tree check in shift at SS and FF on a trunk layout after
+       the routed ECO, not run.
+     - not built
+   * - P12
+     - The trunk script leaves the sixteen output clock gates where
+       placement put them and hangs each whole on its nearest tap. They stay
+       leaf gates, but on taps whose inputs differ by 30 to 47 ps (P7). The
+       port budgets count from the mean clock arrival at the block's
+       registers (Buteo-RTE integration notes, Port budgets), while the
+       plan's Ports section says the port registers. T4 moved that mean
+       17.3 ps later (382.1 against 364.8 ps on run 10 read the same way),
+       which is about the whole +17.4 ps of run 10's worst setup path,
+       ``out_ready`` into ``u_egress.g_out[0]``, unless that gate's clock
+       moved as much. A pin register clocked as late as T4's latest sink
+       (424.4 ps, 42.3 ps after its mean) needs that much hold delay behind
+       its pin, since every input has a minimum delay of 0 ps at the mean.
+       The proposed copies per tap would copy these gates too unless they
+       are excluded, spreading ``out_ready`` over about 200 enable pins
+       clocked about 85 ps before the mean.
+     - high
+     - Open. The plan's last paragraph should exclude the sixteen output
+       gates from the copies, and its Ports sentence should name the mean
+       that the constraints use. A trunk must put every output gate and its
+       register on one tap, and read the mean and the port skew.
+     - Setup at SS in func and capture on ``out_ready``, hold at FF on the
+       clk_core inputs and port skew, on a trunk layout after the routed
+       ECO. Not run.
+     - not built
+   * - P13
+     - Bank gates copied by hand before the tree change the netlist that
+       equivalence reads. The project's proof folds each copy into its
+       original by the repair's instance names and maps the copy's output
+       net onto the original's, without comparing their enables, and the
+       two jobs that relate the copies to the routed netlist give no answer
+       on run 10 (Buteo-RTE integration notes, Sign-off state). A copy named
+       as the repair names its own but wired to another bank's enable is
+       folded away, and the RTL proof still passes. One named otherwise is
+       a clock gate without a partner, and the RTL proof fails. A copy with
+       its test enable tied low passes every job, because equivalence holds
+       ``scan_en`` at 0, and only stops the shift clock of its registers.
+     - medium
+     - Open. The copy step must name copies as the repair does, and a check
+       must compare each copy's clock, enable and test enable nets with its
+       original's, shown to fail once on a copy with a wrong enable.
+     - Equivalence and the scan flush on a netlist with the copies, with
+       the wrong-enable and tied test-enable cases. Not built.
+     - not built
