@@ -751,13 +751,13 @@ controller fence, puts each buffer (BUFx24, SLVT) on the nearest free site,
 fixes it and gives the trunk nets a rule of double width and spacing on M5
 to M7. Every load of the OR moves to the nearest tap, and the builder builds
 from the taps down. scan_clk reaches the same OR through the scan gate, so
-shift uses the same trunk. clk_link and clk_ring keep their builder trees,
+shift uses the same trunk, but no trial measured shift. clk_link and clk_ring keep their builder trees,
 which stay far inside their limits (278.8 ps and 30.6 ps of skew on clk_link,
 run 10).
 
 The budget below aims at 350 ps from the pin at SS. A BUFx24 takes 28 to 37
-ps at SS and its wire 7 to 20 ps more (trial T3), so the trunk can take three
-stages, and the taps must reach their bank gates in two levels.
+ps at SS and its wire 7 to 20 ps more (trial T3). The budget gives each
+trunk stage 37 ps, and the taps must reach their bank gates in two levels.
 
 ========================================== ========= ==================
 Part                                       Budget    Trial T4, routed
@@ -768,17 +768,19 @@ centre buffer and arm                      37        46.4 to 54.2
 arm buffer and tap wire                    37        54.8 to 60.0
 tap and builder levels to the bank gate    90        35 to 214 (63)
 bank gate, its buffers and leaf            110       17 to 175 (122)
-total, equal at every tap by design        348       369.6 to 424.4
+total, same stages at every tap            348       327.1 to 424.4
 ========================================== ========= ==================
 
 The figures of trial T4 are arrivals at SS under the func constraints,
-derates included, with medians in brackets and the total as the latest sink
-of each tap. They read 14.8 ps more than the own
+derates included, with medians in brackets and the total as the range of the
+taps' latest sinks. They read 14.8 ps more than the own
 clock-tree check on run 10 (386.4 against 371.6 ps). Three things broke the
 budget:
 
 - The OR2x6 of the controller drives the 145 um of the spine slowly (72.4
-  ps), and a buffer right under the fence to drive it adds a stage.
+  ps from the OR input to the centre buffer). T3, with a spine buffer right
+  after the OR, took 68.8 ps for the same part, so neither arrangement comes
+  near the 40 ps of the budget.
 - Each arm buffer drives four taps 106 um away, which see up to 72 ps of
   slew (T3).
 - The bank gates' registers are spread over whole units. Below a fixed tap
@@ -797,10 +799,13 @@ because it puts its first buffer 55 um below the OR and keeps the OR's wire
 short. runs/clock_trunk_1.rst gives the six trials.
 
 Release 1.3 therefore keeps the builder's tree with the outline pinned. A
-trunk that meets 350 ps would need a stronger controller output or a buffer
-inside the fence, arm buffers that drive two taps each, and bank gates
-copied per tap before the tree is built, which changes the netlist that
-equivalence reads.
+trunk that meets 350 ps would need at least a path from the OR to the centre
+buffer well under T3's 68.8 ps, arm buffers that drive two taps each, spine
+taps delayed to meet the arm taps, and bank gates copied per tap before the
+tree is built. The sixteen output clock gates must stay out of those copies.
+The copies change the netlist that equivalence reads, and no budget yet
+shows that these changes reach 350 ps. Design review rows P7 to P13 list
+what the trials left open.
 
 Hold
 ~~~~
