@@ -185,3 +185,9 @@ VIEWS_MODEL_RUN = VIEWS_DB=$(1) VIEWS_SPEF=$(2) VIEWS_SDC=$(3) VIEWS_LIBS="$(4)"
   VIEWS_LIBRARY=$(5) VIEWS_TOP=$(TOP) VIEWS_OUT=$(6) \
   $(PNR_EXE) -threads $(VIEWS_THREADS) -exit scripts/views_model.tcl > $(7) 2>&1 \
   || { tail -20 $(7); false; }
+
+# HOLD BUFFER CENSUS
+# $(1) database, $(2) class table, $(3) chain list, $(4) log
+HOLD_CENSUS_RUN = CENSUS_DB=$(1) CENSUS_OUT=$(2) CENSUS_CHAINS=$(3) \
+  $(PNR_EXE) -threads 1 -exit scripts/hold_census.tcl > $(4) 2>&1 \
+  || { tail -20 $(4); false; }
