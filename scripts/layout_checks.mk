@@ -61,3 +61,22 @@ check-vt-share:
 	@$(call judged,$(REPORT_DIR)/vt_share.rpt,./scripts/check_vt_share.py --def $(FINAL_DEF) --lef $(CHECK_LEFS))
 
 OWN_CHECKS += check-floorplan check-clock-tree check-utilization check-vt-share
+
+# HOLD BUFFER CENSUS
+# Hold buffers by class in each saved stage from the tree on, with one line
+# a chain beside each table. A stage whose database is missing fails the
+# target.
+CENSUS_STAGES ?= 4_cts 5_1_grt 5_3_fillcell 5_route
+CENSUS_DIR = $(REPORT_DIR)/hold_census
+
+.PHONY: hold-census
+hold-census:
+	@mkdir -p $(CENSUS_DIR) && rm -f $(REPORT_DIR)/hold_census.rpt
+	@for stage in $(CENSUS_STAGES); do \
+	  db=$(FLOW_RESULTS)/$$stage.odb; \
+	  if [ ! -f $$db ]; then echo "hold-census: $$db is missing"; exit 1; fi; \
+	  $(call HOLD_CENSUS_RUN,$$db,$(CENSUS_DIR)/$$stage.rpt,$(CENSUS_DIR)/$$stage.chains,$(CENSUS_DIR)/$$stage.log) || exit 1; \
+	  cat $(CENSUS_DIR)/$$stage.rpt >> $(REPORT_DIR)/hold_census.rpt; \
+	  echo >> $(REPORT_DIR)/hold_census.rpt; \
+	done
+	@cat $(REPORT_DIR)/hold_census.rpt
