@@ -191,3 +191,11 @@ VIEWS_MODEL_RUN = VIEWS_DB=$(1) VIEWS_SPEF=$(2) VIEWS_SDC=$(3) VIEWS_LIBS="$(4)"
 HOLD_CENSUS_RUN = CENSUS_DB=$(1) CENSUS_OUT=$(2) CENSUS_CHAINS=$(3) \
   $(PNR_EXE) -threads 1 -exit scripts/hold_census.tcl > $(4) 2>&1 \
   || { tail -20 $(4); false; }
+
+# HOLD BUFFER NEED
+# $(1) database, $(2) Liberty files, $(3) SPEF, $(4) constraints, $(5) chain
+# list, $(6) estimates, $(7) log
+HOLD_NEED_RUN = NEED_DB=$(1) NEED_LIBS="$(2)" NEED_SPEF=$(3) NEED_SDC=$(4) \
+  NEED_CHAINS=$(5) NEED_OUT=$(6) \
+  $(PNR_EXE) -threads $(THREADS) -exit scripts/hold_need.tcl > $(7) 2>&1 \
+  || { tail -20 $(7); false; }
