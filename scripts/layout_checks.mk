@@ -80,3 +80,23 @@ hold-census:
 	  echo >> $(REPORT_DIR)/hold_census.rpt; \
 	done
 	@cat $(REPORT_DIR)/hold_census.rpt
+
+# HOLD BUFFER NEED
+# Each chain of the routed database against the hold checks of each
+# sign-off mode at FF, one mode a session, on the sign-off run's FF
+# parasitics. A chain is needed by a mode when its hold slack less its
+# delay falls under NEED_MARGIN.
+NEED_SPEF ?= $(BUILD)/signoff/$(TOP)/parasitics/FF.spef
+NEED_MARGIN ?= 0
+NEED_MODES = func capture shift
+
+.PHONY: hold-need
+hold-need:
+	@for file in $(FLOW_RESULTS)/5_route.odb $(NEED_SPEF) $(CENSUS_DIR)/5_route.chains; do \
+	  if [ ! -f $$file ]; then echo "hold-need: $$file is missing (make hold-census and a sign-off run first)"; exit 1; fi; \
+	done
+	@for mode in $(NEED_MODES); do \
+	  $(call HOLD_NEED_RUN,$(FLOW_RESULTS)/5_route.odb,$(call corner_libs,FF),$(NEED_SPEF),constraints/$$mode.sdc,$(CENSUS_DIR)/5_route.chains,$(CENSUS_DIR)/need_$$mode.tsv,$(CENSUS_DIR)/need_$$mode.log) || exit 1; \
+	  grep 'worst slack' $(CENSUS_DIR)/need_$$mode.log | sed "s/^/$$mode: /"; \
+	done
+	@./scripts/hold_need.py --margin $(NEED_MARGIN) $(foreach mode,$(NEED_MODES),--mode $(mode) $(CENSUS_DIR)/need_$(mode).tsv) | tee $(REPORT_DIR)/hold_need.rpt
