@@ -11,6 +11,7 @@
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 repair_routed_timing -all_gains -more_rounds \
   -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
+  -hold_args [list -hold_missed_only] \
   -extract_args [list -ext_model_file $rules] \
   -route_args [list -droute_end_iter 64]
 drt::check_drc -output_file $::env(ECO_REPORTS)/5_4_eco_drc.rpt

@@ -35,6 +35,10 @@ FLOW_RESULTS = $(FLOW_DIR)/results/asap7/$(TOP)/base
 # that the leaves aim at on register clock pins (45 ps).
 FLOW_MAKE += CTS_TOOL_ARGS="-max_skew 40 -clone_clock_gates -max_slew 45"
 
+# Options of laypnr's timing repair that the flow's repair steps take from
+# this hook, sourced after the tree and before global routing.
+FLOW_MAKE += REPAIR_TOOL_TCL=$(CURDIR)/tools/repair_hook.tcl
+
 # The synthesized netlist enters the flow as its stage 1 result.
 FLOOR_RUN = mkdir -p $(FLOW_RESULTS) && \
   cp $(NETLIST) $(FLOW_RESULTS)/1_2_yosys.v && \
