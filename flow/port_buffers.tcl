@@ -44,9 +44,13 @@ proc buffer_far_inputs {reach_um master_name} {
     set py [expr {([$box yMin] + [$box yMax]) / 2}]
     set loads {}
     set reach 0
+    set kept 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
+      }
+      if {[[$iterm getInst] isDoNotTouch]} {
+        set kept 1
       }
       lappend loads $iterm
       set inst_box [[$iterm getInst] getBBox]
@@ -54,7 +58,9 @@ proc buffer_far_inputs {reach_um master_name} {
       set dy [expr {abs(([$inst_box yMin] + [$inst_box yMax]) / 2 - $py)}]
       set reach [expr {max($reach, $dx + $dy)}]
     }
-    if {$loads eq {} || $reach <= $reach_um * $dbu} {
+    # A port that feeds a cell kept as it is, such as the buffer that the
+    # scan stitch puts on each scan input, cannot be moved behind a new one.
+    if {$loads eq {} || $kept || $reach <= $reach_um * $dbu} {
       continue
     }
     set name "port_buffer_[llength $insts]"
