@@ -58,10 +58,10 @@ place: floorplan
 	$(call staged,place,$(call config_section,PLACE),$(STAMPS)/floorplan flow/scan_stitch.tcl flow/spares.tcl flow/detail_place.tcl constraints/scan_lockup.tcl flow/report_stage.tcl flow/picture.tcl,$(FLOW_RESULTS)/3_place.odb,$(PLACE_RUN) && $(call STAGE_REPORT,3_place,3_place) && $(PICTURE_RUN))
 
 cts: place
-	$(call staged,cts,$(call config_section,CTS),$(STAMPS)/place flow/cts.tcl flow/clock_trunk.tcl flow/cts_repair.tcl flow/scan_reorder.tcl constraints/scan_lockup.tcl,$(FLOW_RESULTS)/4_cts.odb,$(CTS_RUN) && $(call STAGE_REPORT,4_cts,4_cts))
+	$(call staged,cts,$(call config_section,CTS),$(STAMPS)/place flow/cts.tcl flow/clock_trunk.tcl flow/cts_repair.tcl tools/repair_hook.tcl flow/scan_reorder.tcl constraints/scan_lockup.tcl,$(FLOW_RESULTS)/4_cts.odb,$(CTS_RUN) && $(call STAGE_REPORT,4_cts,4_cts))
 
 grt: cts
-	$(call staged,grt,$(call config_section,ROUTE),$(STAMPS)/cts flow/global_route.tcl,$(FLOW_RESULTS)/5_1_grt.odb,$(GRT_RUN) && $(call STAGE_REPORT,5_1_grt,5_1_grt))
+	$(call staged,grt,$(call config_section,ROUTE),$(STAMPS)/cts flow/global_route.tcl tools/repair_hook.tcl,$(FLOW_RESULTS)/5_1_grt.odb,$(GRT_RUN) && $(call STAGE_REPORT,5_1_grt,5_1_grt))
 
 # The routed and filled database is kept as the router left it, and the
 # stage report of it is called 5_2_route.

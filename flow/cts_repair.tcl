@@ -45,6 +45,9 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source [file dirname [info script]]/../constraints/scan_lockup.tcl
 estimate_parasitics -placement
+
+# Repair options of the layout tool
+source $::env(REPAIR_TOOL_TCL)
 repair_timing_helper
 detailed_placement
 check_placement -verbose

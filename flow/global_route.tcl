@@ -15,3 +15,6 @@ set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M6 0.00
 set_global_routing_layer_adjustment M7 0.05
+
+# TIMING REPAIR
+source $::env(REPAIR_TOOL_TCL)
