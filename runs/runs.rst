@@ -547,6 +547,16 @@ stage was not reached or the figure was not taken.
      - 12,159
      - 77,515
      - `sign-off on run 10 <signoff_8.rst>`_
+   * - hold-1
+     - routed ECO, run 10's placement, hold repair of missed ends only
+     - +15.7 (sign-off)
+     - 0
+     - +2.2 (sign-off, every mode)
+     - 1
+     - 0
+     - 11,643
+     - 71,154 (7,645 hold buffers)
+     - `hold buffers of run 10 <hold_1.rst>`_
    * - xprop-1
      - RTL only: bench in four states, mutants and coverage with the stricter
        register file models
