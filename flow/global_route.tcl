@@ -8,8 +8,11 @@
 # free tracks the router reported, and the detailed router finished M6 with
 # no violation. With M6 at its full capacity (run 9a), the same placement
 # and tree routed globally with no overflow, and then in detail with no
-# violation.
-set_global_routing_layer_adjustment M2 0.15
+# violation. M2 gives up 12% rather than 15%, since with hold repair of
+# missed ends only (run hold-1) one M2 edge ended a track over its adjusted
+# capacity with free tracks left. At 12% (run hold-1b) global route ended
+# with no overflow and detailed routing with no violation.
+set_global_routing_layer_adjustment M2 0.12
 set_global_routing_layer_adjustment M3 0.20
 set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.10
