@@ -63,9 +63,7 @@ foreach inst [$block getInsts] {
   $inst setLocation $x [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   lappend moved_ties $inst
 }
-if {[llength $moved_ties] > 0} {
-  detailed_placement
-}
+detailed_placement
 foreach inst $macro_ties {
   $inst setPlacementStatus FIRM
 }
