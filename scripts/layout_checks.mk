@@ -81,6 +81,23 @@ hold-census:
 	done
 	@cat $(REPORT_DIR)/hold_census.rpt
 
+# HOLD BUFFER LIMIT
+# The routed result's hold buffers against the limit of the plan (Hold).
+HOLD_BUFFER_LIMIT = 10000
+
+.PHONY: check-hold-buffers
+check-hold-buffers:
+	@mkdir -p $(CENSUS_DIR) && rm -f $(REPORT_DIR)/hold_buffers.rpt
+	@db=$(FLOW_RESULTS)/5_route.odb; \
+	if [ ! -f $$db ]; then \
+	  { echo "FAIL  inputs: $$db is missing; the routed ECO has not run"; echo "0 passed, 1 failed"; } | tee $(REPORT_DIR)/hold_buffers.rpt; \
+	  exit 1; \
+	fi; \
+	$(call HOLD_CENSUS_RUN,$$db,$(CENSUS_DIR)/5_route.rpt,$(CENSUS_DIR)/5_route.chains,$(CENSUS_DIR)/5_route.log); \
+	$(call judged,$(REPORT_DIR)/hold_buffers.rpt,./scripts/check_hold_buffers.py $(CENSUS_DIR)/5_route.rpt --limit $(HOLD_BUFFER_LIMIT))
+
+OWN_CHECKS += check-hold-buffers
+
 # HOLD BUFFER NEED
 # Each chain of the routed database against the hold checks of each
 # sign-off mode at FF, one mode a session, on the sign-off run's FF

@@ -367,5 +367,11 @@ expect exceptions_lockup_data_pin crossings/capture lockup_check data_pin
 expect exceptions_no_top rtl "$scripts/exceptions.py" --signoff "$cases/exceptions/good" --root "$cases/exceptions" \
   --config signoff.toml --closure-modes capture --top missing
 
+# HOLD BUFFERS
+expect hold_buffers_good pass "$scripts/check_hold_buffers.py" "$cases/hold_buffers/census.rpt" --limit 10000
+expect hold_buffers_over hold_buffers "$scripts/check_hold_buffers.py" "$cases/hold_buffers/over.rpt" --limit 10000
+expect hold_buffers_short census "$scripts/check_hold_buffers.py" "$cases/hold_buffers/short.rpt" --limit 10000
+expect hold_buffers_missing census "$scripts/check_hold_buffers.py" "$cases/hold_buffers/none.rpt" --limit 10000
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
