@@ -821,6 +821,15 @@ domain are taken leaf by leaf, which left 1,533 hops between leaves of 16,777
 1,500. Most of the rest serve short functional paths between leaves and the
 link inputs, whose hold budget is zero at the mean clock arrival.
 
+The routed layout may carry at most 10,000 hold buffers, which the own check
+``check-hold-buffers`` counts by class. Run 10 carried 13,348, and 5,111 of
+them were needed by no hold check of func, capture or shift at FF
+(runs/hold_1.rst). About 930 of those came from the 3 ps margins and at
+most 5 from the free ``test_mode`` and ``scan_en`` of the flow's
+constraints. The other 4,180 came from the repair itself, which also pads
+ends that already meet the margin. Each hold repair of the flow now mends
+only the ends under the margin, and the margin stays at 3 ps.
+
 IR drop
 ~~~~~~~
 
