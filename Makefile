@@ -66,7 +66,7 @@ grt: cts
 # The routed and filled database is kept as the router left it, and the
 # stage report of it is called 5_2_route.
 route: grt
-	$(call staged,route,$(call config_section,ROUTE),$(STAMPS)/grt,$(FLOW_RESULTS)/5_3_fillcell.odb,$(ROUTE_RUN) && $(call STAGE_REPORT,5_3_fillcell,5_route,5_2_route))
+	$(call staged,route,$(call config_section,ROUTE),$(STAMPS)/grt flow/route_repair.tcl,$(FLOW_RESULTS)/5_3_fillcell.odb,$(ROUTE_RUN) && $(call STAGE_REPORT,5_3_fillcell,5_route,5_2_route))
 
 # The routed ECO repairs timing on extracted wires and writes the flow's
 # routed result, 5_route.odb, which the final stage reads.

@@ -121,6 +121,7 @@ export CLOCK_TRUNK ?=
 
 # ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/route_repair.tcl
 
 # ECO
 # The routed ECO aims at 10 ps of setup slack on extracted wires, since the

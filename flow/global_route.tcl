@@ -13,7 +13,7 @@
 # capacity with free tracks left. At 12% (run hold-1b) global route ended
 # with no overflow and detailed routing with no violation.
 set_global_routing_layer_adjustment M2 0.12
-set_global_routing_layer_adjustment M3 0.20
+set_global_routing_layer_adjustment M3 0.18
 set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M6 0.00
