@@ -21,3 +21,15 @@ set_global_routing_layer_adjustment M7 0.05
 
 # TIMING REPAIR
 source $::env(REPAIR_TOOL_TCL)
+
+# HOLD AT GLOBAL ROUTE
+# Hold is left to the routed ECO, which repairs it on extracted wires. On run
+# 11 the repair at global route added 2,046 hold buffers on estimated wires,
+# 1,629 of them on flop to flop paths, and took the layout to 10,338 against
+# the limit of 10,000. The ECO sources this file too but has no such helper.
+if {[info commands repair_timing_helper] ne "" && [info commands route_repair_timing_helper] eq ""} {
+  rename repair_timing_helper route_repair_timing_helper
+  proc repair_timing_helper {args} {
+    route_repair_timing_helper -setup {*}$args
+  }
+}
