@@ -621,6 +621,23 @@ routing gives M6 its full capacity, since the last edge over its adjusted
 capacity on run 8b lay on M6 with free tracks (run record "Global-route
 overflow, port buffers and the clock aims").
 
+Three steps keep release 1.3's layout routable and under its hold buffer
+limit (runs/closure_4.rst):
+
+- Ties that drive only macro pins are fixed where detailed placement leaves
+  them, and one that stands beyond the far edge of its macro first moves to
+  the pin edge. With the spare cells in, the tie of the east replay macro's
+  ``wmask_in[0]`` came to stand east of the macro after the tree, and its
+  route round to the west pin edge shorted the macro's M4 supply stripe.
+- Nets that the detailed router leaves with violations lose their wires and
+  are routed again with another seed of the router. The pin ends of the east
+  replay macro still take a short now and then, on whichever net reaches
+  them.
+- Timing repair at global route mends setup only. Hold is left to the routed
+  ECO, which repairs it on extracted wires and only at ends under the margin.
+  Global route takes 12% of M2 and 18% of M3 for the detailed router, since
+  the first runs of release 1.3 left one edge of each a track over.
+
 Ports
 ~~~~~
 
