@@ -130,8 +130,12 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/route_repair.tcl
 # at 3 ps here and in the stages before. On run 7 the flow's routed hold and
 # the sign-off's differed by 0.4 ps (+6.7 against +6.3 ps), and the 5 ps
 # taken until then padded every end that met hold by less.
+# With hold repaired only at the ends under the margin, the whole sign-off
+# run on run 11 read five egress ends up to 1.6 ps under 0 at FF where the
+# flow's extraction had left them at 3 ps or more (4.1 ps worst), so the ECO
+# aims at 8 ps of hold.
 export ECO_SETUP_MARGIN = 10
-export ECO_HOLD_MARGIN = 3
+export ECO_HOLD_MARGIN = 8
 
 # FINAL
 
