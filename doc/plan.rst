@@ -726,7 +726,14 @@ keep it there: the die stays at release 1.1's outline, since the die sized
 from the new cell area gave a tree one level deeper, and the routed ECO gives
 the core controller's scan gate the fast gate's SLVT cell and a place beside
 the OR. The insertion aim is missed by these figures and the skew aim is met,
-while the limits of 380 and 60 ps are met. The own clock-tree check reports each aim
+while the limits of 380 and 60 ps are met. Release 1.3 (run 11) adds the
+spare cells and cuts the hold buffers, and its placement put the output
+registers of some output gates, such as ``u_egress.g_out[3]`` and
+``g_out[7]``, 130 to 200 um (along x and y) from their gate, which stands
+with the other output gates beside ``out_ready``. With those gates as SLVT cells
+it measures 376.4 ps and 51.0 ps in func and capture, 377.9 ps and 51.0 ps
+in shift, and 51.0 ps of skew on clk_link, so the skew aim is missed again
+by 1 ps (runs/closure_4.rst). The own clock-tree check reports each aim
 at SS beside its limit, and the open list carries the misses. Every clock buffer is SLVT, about 1% of the cells,
 inside the 25% SLVT limit, and the flops are LVT. The same tree serves func
 and capture, since the controller is in the functional path.
