@@ -126,28 +126,33 @@ inside the block is at most 380 ps from pin to flop in func and capture, to
 match the crossbar's clk_core tree, and skew at most 60 ps in each domain. The
 Liberty models carry the measured insertion. The chip balances its trees
 against the mean arrival at the block's registers, which the own clock-tree
-check gives for run 10 (from the clock pin, late arrivals, with the block's
-5% derates):
+check gives for run 11, release 1.3 (from the clock pin, late arrivals, with
+the block's 5% derates):
 
 ========== ========= ============ ============ ============ ============
 Clock      Mode      Mean at SS   Max at SS    Mean at FF   Max at FF
 ========== ========= ============ ============ ============ ============
-clk_core   func,     350.0 ps     371.6 ps     239.8 ps     257.4 ps
+clk_core   func,     355.4 ps     376.4 ps     245.1 ps     265.4 ps
            capture
-clk_link   func,     272.3 ps     278.8 ps     186.5 ps     193.1 ps
+clk_link   func,     263.9 ps     292.9 ps     181.5 ps     197.6 ps
            capture
-clk_ring   func,     189.9 ps     203.4 ps     128.9 ps     136.2 ps
+clk_ring   func,     186.3 ps     204.8 ps     126.5 ps     137.1 ps
            capture
-scan_clk   shift     352.4 ps     374.0 ps     241.1 ps     258.8 ps
+scan_clk   shift     356.6 ps     377.9 ps     245.6 ps     266.3 ps
 ========== ========= ============ ============ ============ ============
 
-Skew at SS is 43.3 ps on clk_core, 30.6 ps on clk_link and 19.8 ps on
-clk_ring in func and capture, and 43.3 ps on scan_clk in shift. Against
-release 1.1 the mean clk_core arrival is 10.3 ps later (350.0 against
-339.7 ps at SS), and a chip tree balanced to release 1.1 must move by that
-much. Every SRAM clock pin sits behind a clock gate of its own, which the
-tree balances with the registers. The port budgets below count from the
-mean arrival, so the chip's own insertion does not enter them.
+Skew at SS is 51.0 ps on clk_core, 51.0 ps on clk_link and 34.7 ps on
+clk_ring in func and capture, and 51.0 ps on scan_clk in shift. Against
+release 1.2 the mean clk_core arrival is 5.4 ps later (355.4 against 350.0
+ps at SS), and a chip tree balanced to release 1.2 must move by that much.
+The latest clk_core registers of release 1.3 are egress output registers,
+which stand up to 200 um from their output clock gate beside ``out_ready``.
+The top of the tree is the builder's own, and it moves with the placement:
+on a die one row taller the same flow gave a tree 29 ps later, so a change
+of the outline needs the tree measured again (plan, Designed trunk). Every
+SRAM clock pin sits behind a clock gate of its own, which the tree balances
+with the registers. The port budgets below count from the mean arrival, so
+the chip's own insertion does not enter them.
 
 Port budgets
 ------------
@@ -309,26 +314,26 @@ the chains to 16,885 flops, 2,110 or 2,111 a chain.
 Sign-off state
 --------------
 
-Run 10 is the hand-off layout of release 1.2. The whole sign-off run on it
+Run 11 is the hand-off layout of release 1.3. The whole sign-off run on it
 ends in SIGNOFF PASS in func, shift and capture at SS, TT and FF
-(runs/signoff_8.rst), and the project's own checks pass on it apart from
+(runs/signoff_9.rst), and the project's own checks pass on it apart from
 these items, each in signoff/pending with its figure:
 
 - the Liberty models' setup and hold arcs at the ring inputs, which differ
-  from flat timing by up to 11.9 ps of setup and 14.7 ps of hold at SS and
-  5.0 ps of each at FF, all on the pessimistic side (the model gives less
-  slack); on the optimistic side the models stay within 0.8 ps of flat
-  timing,
-- the clock aim of 350 ps of insertion, which the limit of 380 ps does not
-  require,
-- the team's equivalence run on the cloned clock gates, for which the tool
-  gives no answer on run 10, while the RTL against the routed netlist with
-  the clones folded is proven and the sign-off command's equivalence check
-  passes.
+  from flat timing on the pessimistic side (the model gives less slack),
+  by up to 12.3 ps of setup and of hold at SS and 5.2 ps at FF; on the
+  optimistic side the models stay within 0.6 ps of flat timing,
+- the clock aims of 350 ps of insertion and 50 ps of skew, which the limits
+  of 380 and 60 ps do not require.
+
+Hold at FF is met by 1.3 ps in every mode on run 11, against 7.4 ps on run
+10, since the hold repair no longer pads ends that meet its margin. A top
+that reads hold at the block's registers 1.3 ps worse than the block's own
+sign-off must repair it at the top.
 
 The outline and the pins of release 1.1 stand: the die is the same
 446.04 x 223.02 um, and the pin order is unchanged. The timing views are
-written anew from run 10.
+written anew from run 11.
 
 SRAM timing rests on the kit's typical-only views, so every path through a
 macro is an estimate until characterized views replace them.

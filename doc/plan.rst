@@ -831,6 +831,14 @@ The copies change the netlist that equivalence reads, and no budget yet
 shows that these changes reach 350 ps. Design review rows P7 to P13 list
 what the trials left open.
 
+Since no trunk was kept, the second placement, the die that the floorplan
+script sizes from the cell area (one row taller and 0.5 um wider, run 11f),
+went through the tree and global routing with the builder's own tree. It
+reached 439.1 ps at global route against 409.9 ps on the pinned outline,
+both in the flow's own report. A tree that does not move by more than 10 ps
+between the two placements is still to be built, and until then the
+outline stays pinned.
+
 Hold
 ~~~~
 

@@ -6,12 +6,12 @@ at eight threads (run 11f at four). They take release 1.2's flow to a layout
 with spare cells and at most 10,000 hold buffers on the same outline. Run 11
 repeats run 11c from a clean checkout (runs/signoff_9.rst).
 
-========= ========================================================== ===========================
+========= ========================================================== ============================
 Run       Change against the run before                              Result
-========= ========================================================== ===========================
-11a       spare cells (runs/spares_1.rst) on release 1.2's flow       9 router violations at the
+========= ========================================================== ============================
+11a       spare cells (runs/spares_1.rst) on release 1.2's flow      9 router violations at the
                                                                      east replay macro's M4 pins
-11b       every tie of a macro pin moved onto the pin edge and        routed clean; clk_core
+11b       every tie of a macro pin moved onto the pin edge and       routed clean; clk_core
           fixed (640 ties)                                           439.6 ps, skew 99.2 ps
 11c       ties fixed where placement leaves them, nets with router   routed clean, flow check
           violations routed again with another seed, M2 and M3 at    passes; 8,670 hold buffers
@@ -23,7 +23,7 @@ Run       Change against the run before                              Result
           middle of their registers                                  -90.5 ps at ``out_ready``
 11f       11c on the die sized from the cell area (446.58 x 223.29   clk_core 439.1 ps at global
           um), through global route                                  route against 409.9 ps
-========= ========================================================== ===========================
+========= ========================================================== ============================
 
 The clock figures are the flow's own stage reports (both corners in one
 session, the latest arrival at SS), which read 14.9 ps above the own

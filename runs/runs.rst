@@ -557,6 +557,27 @@ stage was not reached or the figure was not taken.
      - 11,643
      - 71,154 (7,645 hold buffers)
      - `hold buffers of run 10 <hold_1.rst>`_
+   * - route-11
+     - routed ECO of release 1.3 (spares, fixed macro pin ties, router repair,
+       hold repair of missed ends only, SLVT output gates)
+     - +17.8
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 11,928
+     - 74,439 (9,649 hold buffers)
+     - `release 1.3 layout <closure_4.rst>`_
+   * - signoff-9
+     - whole sign-off on run 11: SIGNOFF PASS
+     - +22.1 (sign-off)
+     - 0
+     - +1.3 (sign-off, every mode)
+     - -
+     - 0
+     - 11,966
+     - 74,439
+     - `sign-off on run 11 <signoff_9.rst>`_
    * - xprop-1
      - RTL only: bench in four states, mutants and coverage with the stricter
        register file models
@@ -618,6 +639,10 @@ stage was not reached or the figure was not taken.
      - -
      - -
      - `spare cells on run 10's floorplan <spares_1.rst>`_
+
+Runs 11a to 11f, the steps to release 1.3's layout: `release 1.3 layout
+<closure_4.rst>`_. Trials T1 to T6 of a designed clk_core trunk on run 10's
+placement: `designed trunk <clock_trunk_1.rst>`_.
 
 Power on the workload by group: `release 1.1 <power_1.rst>`_ (signoff-7) and
 `release 1.2 <power_2.rst>`_ (signoff-8).
