@@ -237,6 +237,15 @@ Registers
 Registers are 16 bits. Writes to read-only bits and to unused addresses are
 ignored, and reads of them return 0. Every register is reset by ``rst_core_n``.
 
+The block exists in two metal revisions, which the ``ID`` register tells
+apart: revision 0 (release 1.3) and revision 1 (release 1.4, a change in the
+metal layers only). Revision 1 adds bit 9 of ``STATUS``, ``replay_high``, and
+makes it the one bit of ``STATUS`` that a write can change: a write to
+``STATUS`` with bit 9 at 1 clears ``replay_high``. Every other bit of
+``STATUS`` stays read-only, and a write to ``STATUS`` with bit 9 at 0 changes
+nothing. On revision 0 bit 9 reads 0 and every write to ``STATUS`` is
+ignored.
+
 ========= =============== ====== ============================================
 Address   Name            Access Fields
 ========= =============== ====== ============================================
@@ -245,13 +254,19 @@ Address   Name            Access Fields
 0x01      ``STATUS``      RO     bit 0 ``ready``: health clear after reset
                                  finished; bit 1 ``busy``: table access open;
                                  bits 6:4 pending events; bit 8 ``link_up``:
-                                 FIFO flush finished
+                                 FIFO flush finished; revision 1 only:
+                                 bit 9 ``replay_high``, the replay queue has
+                                 held 96 entries or more since the last
+                                 clear (see below), cleared by a write with
+                                 bit 9 at 1 (write one to clear)
 0x02      ``ROUTE_DEST``  RW     bits 9:0 destination; bit 15 ``upper``:
                                  ranks 2 and 3 when 1, ranks 0 and 1 when 0
 0x03      ``ROUTE_CMD``   WO     bit 0 write the holding register to every
                                  lane's table; bit 1 read lane 0's table into
                                  the holding register
-0x04      ``ID``          RO     0xB700 + LANES
+0x04      ``ID``          RO     revision 0: 0xB700 + LANES; revision 1:
+                                 0xB710 + LANES. Bits 7:4 carry the metal
+                                 revision, bits 3:0 LANES
 0x08-0x0F ``ROUTE_DATA``  RW     holding register, 16 bits each; 0x08 holds
                                  bits 15:0; the lower rank's stack is bits
                                  63:0
@@ -262,6 +277,26 @@ Address   Name            Access Fields
 ========= =============== ====== ============================================
 
 The counters wrap at 2^16.
+
+``replay_high`` (revision 1) records that dispatch was held back by a full
+replay queue, after the queue has drained. The queue counts as high in a
+cycle when it holds 96 entries or more, which is the condition that stops
+dispatch from taking new beats (see NAK return and replay). If the queue is
+high in cycle n, ``replay_high`` is 1 from cycle n+1 on. It stays 1 until a
+core reset or a clearing write, whichever comes first:
+
+- A write to ``STATUS`` with bit 9 at 1, performed in cycle n, makes the bit
+  0 from cycle n+1 on, unless the queue is high in cycle n too. A set and a
+  clear in the same cycle leave the bit at 1, so no high-water period is
+  lost.
+- A core reset clears it; it is 0 in the first cycle after the reset, and is
+  set again only by a queue that is high after the reset.
+- A ring reset does not touch it.
+
+A read of ``STATUS`` returns the bit as it stands in the cycle in which the
+block performs the read. A read in cycle n, when the queue becomes high for
+the first time in cycle n, returns 0; the bit is 1 from cycle n+1, and the
+next read returns 1.
 
 After a core reset, ``enable`` is 0 and the block clears every health bit in
 every lane's copy, which takes 64 cycles. ``ready`` is then set. The manager
@@ -307,6 +342,13 @@ two events with the same prefix                 both pending, each retires on it
 ring access during a core reset                 answered with ``done`` at 0
 ring access during a ring reset                 not taken; no response
 ring request while one is open                  answered at once with ``done`` at 0
+``replay_high`` set and ``STATUS`` clear in     revision 1: the set wins; the bit is 1 in cycle
+one cycle n                                     n+1
+``STATUS`` read performed in cycle n, queue     revision 1: the read returns the bit as it stands
+first high in cycle n                           in cycle n (0 if it was clear); the bit is 1 from
+                                                cycle n+1 and the next read returns 1
+``STATUS`` read performed in cycle n+1, queue   revision 1: the read returns 1
+first high in cycle n
 beat offered during a link or core reset        not accepted; ``in_ready`` is low until both
                                                 FIFO sides are out of reset and the flush is done
 event or NAK offered during a core reset        not accepted; ``evt_ready`` and ``nak_ready`` low
@@ -333,9 +375,11 @@ rst_link_n   flushes the beat FIFO on both sides by handshake; beats in the
 rst_core_n   flushes the FIFO; discards pending events, the replay queue, the
              egress buffer and all heads in the lanes; keeps the route tables;
              clears every health bit after the reset; answers an open ring
-             access with ``done`` at 0; resets the registers
+             access with ``done`` at 0; resets the registers, ``replay_high``
+             of revision 1 to 0
 rst_ring_n   drops an open ring access without a response; does not reach
-             the core registers
+             the core registers, so ``replay_high`` of revision 1 keeps its
+             value
 ============ ==================================================================
 
 A reset pin is synchronized before it acts, so a reset takes effect a few
