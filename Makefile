@@ -76,6 +76,8 @@ eco: route
 final: eco
 	$(call staged,final,$(call config_section,FINAL),$(STAMPS)/eco,$(FLOW_RESULTS)/6_final.gds,$(FINAL_RUN))
 
+include eco/layout.mk
+
 # PICTURES
 # OpenROAD draws the DEF that the stage report writes.
 picture = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) \
