@@ -235,7 +235,8 @@ Registers
 ---------
 
 Registers are 16 bits. Writes to read-only bits and to unused addresses are
-ignored, and reads of them return 0. Every register is reset by ``rst_core_n``.
+ignored. Reads of unused addresses and of unused bits return 0. Every register
+is reset by ``rst_core_n``.
 
 The block exists in two metal revisions, which the ``ID`` register tells
 apart: revision 0 (release 1.3) and revision 1 (release 1.4, a change in the
@@ -251,14 +252,15 @@ Address   Name            Access Fields
 ========= =============== ====== ============================================
 0x00      ``CTRL``        RW     bit 0 ``enable``: dispatch takes beats from
                                  the FIFO
-0x01      ``STATUS``      RO     bit 0 ``ready``: health clear after reset
+0x01      ``STATUS``      RO/W1C bit 0 ``ready``: health clear after reset
                                  finished; bit 1 ``busy``: table access open;
                                  bits 6:4 pending events; bit 8 ``link_up``:
                                  FIFO flush finished; revision 1 only:
                                  bit 9 ``replay_high``, the replay queue has
-                                 held 96 entries or more since the last
-                                 clear (see below), cleared by a write with
-                                 bit 9 at 1 (write one to clear)
+                                 been high since the last clear (see
+                                 below), cleared by a write with bit 9 at 1
+                                 (write one to clear); every other bit is
+                                 read-only
 0x02      ``ROUTE_DEST``  RW     bits 9:0 destination; bit 15 ``upper``:
                                  ranks 2 and 3 when 1, ranks 0 and 1 when 0
 0x03      ``ROUTE_CMD``   WO     bit 0 write the holding register to every
@@ -278,33 +280,46 @@ Address   Name            Access Fields
 
 The counters wrap at 2^16.
 
-``replay_high`` (revision 1) records that dispatch was held back by a full
-replay queue, after the queue has drained. The queue counts as high in a
-cycle when it holds 96 entries or more, which is the condition that stops
-dispatch from taking new beats (see NAK return and replay). If the queue is
-high in cycle n, ``replay_high`` is 1 from cycle n+1 on. It stays 1 until a
-core reset or a clearing write, whichever comes first:
+``replay_high`` (revision 1) records that the replay queue has been high, so
+that a manager can see it after the queue has drained. The queue is high in a
+cycle when it holds 96 entries or more. This is the threshold at which
+dispatch takes no new beats (see NAK return and replay), and the bit is set
+whether or not beats were waiting. The full queue of 128 entries, at which
+``nak_ready`` falls, is a different condition.
 
-- A write to ``STATUS`` with bit 9 at 1, performed in cycle n, makes the bit
-  0 from cycle n+1 on, unless the queue is high in cycle n too. A set and a
-  clear in the same cycle leave the bit at 1, so no high-water period is
-  lost.
-- A core reset clears it; it is 0 in the first cycle after the reset, and is
-  set again only by a queue that is high after the reset.
-- A ring reset does not touch it.
+An access is performed in one ``clk_core`` cycle: a write takes effect at the
+edge that ends that cycle, and a read takes its data in that cycle. The
+cycle follows the request frame after the toggle handshake, whose length
+depends on the phase of the two clocks, so a ring master cannot place it
+exactly. If the queue is high in cycle n, ``replay_high`` is 1 from cycle
+n+1 on. It then stays 1 until one of these:
+
+- A write to ``STATUS`` with bit 9 at 1, performed in a cycle in which the
+  queue is not high, makes the bit 0 from the next cycle on. A clearing
+  write performed in a cycle in which the queue is high has no effect,
+  although it is answered with ``done`` at 1. The bit can therefore be
+  cleared only once the queue holds fewer than 96 entries.
+- A core reset clears it. The bit is 0 from the first cycle in which the
+  synchronized core reset is released, and is set again only by a queue that
+  is high after that.
+
+A ring reset does not touch the bit.
 
 A read of ``STATUS`` returns the bit as it stands in the cycle in which the
-block performs the read. A read in cycle n, when the queue becomes high for
-the first time in cycle n, returns 0; the bit is 1 from cycle n+1, and the
-next read returns 1.
+read is performed. If the queue is high for the first time since the last
+clear or reset in cycle n, a read performed in cycle n returns 0, and a read
+performed in cycle n+1 or later returns 1 until the bit is cleared.
 
-After a core reset, ``enable`` is 0 and the block clears every health bit in
-every lane's copy, which takes 64 cycles. ``ready`` is then set. The manager
-writes the routes it wants, each write setting the health bits of stacks that
-match no pending event, and then sets ``enable``. Heads are accepted into the
-FIFO while ``enable`` is 0, but none is dispatched. This rule keeps stale health
-bits from surviving a reset that discarded the events which would have
-cleared them.
+A queue that is high in the cycle of a clear keeps the bit at 1, but the set
+wins only in that cycle. A high period that begins and ends between a read
+of ``STATUS`` and the clearing write that follows it is cleared with the
+bit and is not reported. The write's response carries data 0, like every
+write. A manager that needs every period must read ``STATUS`` and clear it
+only when it has acted on a 1.
+
+A request dropped by a ring reset may or may not have been performed, so a
+manager reads ``STATUS`` again before it repeats a clearing write. A clearing
+write that meets a core reset leaves the bit at 0 either way.
 
 Route writes and reads
 ----------------------
@@ -342,11 +357,11 @@ two events with the same prefix                 both pending, each retires on it
 ring access during a core reset                 answered with ``done`` at 0
 ring access during a ring reset                 not taken; no response
 ring request while one is open                  answered at once with ``done`` at 0
-``replay_high`` set and ``STATUS`` clear in     revision 1: the set wins; the bit is 1 in cycle
-one cycle n                                     n+1
-``STATUS`` read performed in cycle n, queue     revision 1: the read returns the bit as it stands
-first high in cycle n                           in cycle n (0 if it was clear); the bit is 1 from
-                                                cycle n+1 and the next read returns 1
+queue high in cycle n, ``STATUS`` clear         revision 1: the set wins; the bit is 1 in cycle
+performed in cycle n                            n+1
+``STATUS`` clear while the queue stays high     revision 1: no effect; answered with ``done`` at 1
+``STATUS`` read performed in cycle n, queue     revision 1: the read returns the bit as it stood
+first high since the last clear in cycle n      before, 0; the bit is 1 from cycle n+1 on
 ``STATUS`` read performed in cycle n+1, queue   revision 1: the read returns 1
 first high in cycle n
 beat offered during a link or core reset        not accepted; ``in_ready`` is low until both
