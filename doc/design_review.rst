@@ -7,7 +7,10 @@ plan, and P1 to P6 in the macro clock gates of release 1.2, with its fix now
 in the plan or in Buteo-RTE interface. P7 to P13 are a review of the plan's
 Designed trunk section, read after trials T1 to T6 were run. The release
 keeps the builder's tree, so their fixes stay open until a trunk is built
-again.
+again. E1 to E11 are a review of metal revision 1, read from the first
+text of its interface rules and the plan as it stood before its Metal
+revision 1 section was written. The text was corrected from them before the
+testbench patch was written.
 
 .. list-table::
    :header-rows: 1
@@ -374,3 +377,106 @@ again.
      - Equivalence and the scan flush on a netlist with the copies, with
        the wrong-enable and tied test-enable cases. Not built.
      - not built
+   * - E1
+     - "Performed in cycle n" was not tied to anything at the pins. The
+       toggle handshake takes a number of core cycles that depends on the
+       clock phase, so a model that predicts one exact value of bit 9 for
+       a read near a set fails at random.
+     - medium
+     - The interface defines the cycle in which an access is performed (the
+       write takes effect at the edge that ends it, the read takes its data
+       in it) and says that a ring master cannot place it exactly.
+     - ring, replay (bench patch of metal revision 1)
+     - fixed in text
+   * - E2
+     - "The queue holds 96 entries" has two readings, the entries written
+       and those claimed by accepted NAKs, and "full" elsewhere means 128.
+       Models could differ by a cycle on the set, or read the bit as
+       ``nak_ready`` having fallen.
+     - medium
+     - The bit follows exactly the threshold at which dispatch takes no new
+       beats, set whether or not beats waited, and the full queue of 128 is
+       named as a different condition.
+     - replay (95 and 96 entries)
+     - fixed in text
+   * - E3
+     - "A set and a clear in the same cycle leave the bit at 1, so no
+       high-water period is lost" overstates the rule. A whole high period
+       can begin and end between a read and the clear that follows it, and
+       is then cleared unseen.
+     - medium
+     - The text narrows the rule to the cycle of the clear, states that such
+       a period is not reported, and says that a write answers with data 0.
+       A read-and-clear in one access would change the function and was not
+       taken.
+     - replay (set and clear in one cycle)
+     - fixed in text
+   * - E4
+     - The table row "set and clear in one cycle n" can be read with the
+       bit rising in n, which gives the opposite outcome to the prose.
+     - low
+     - The row names the queue high in cycle n and the clear performed in
+       cycle n.
+     - replay (set and clear in one cycle)
+     - fixed in text
+   * - E5
+     - A clearing write while the queue stays high is answered with
+       ``done`` at 1 and has no effect, which the lead sentence contradicted
+       and no row covered. A manager believes the bit is 0.
+     - medium
+     - A sentence and a row of "Where requests meet" state it, and the bit
+       can be cleared only once the queue holds fewer than 96 entries.
+     - replay (clear while high)
+     - fixed in text
+   * - E6
+     - A clearing write dropped by a ring reset may already have been
+       performed. A master that repeats it can erase a later high period.
+     - low
+     - The text says that such a request may or may not have been performed
+       and that the manager reads ``STATUS`` again before repeating it.
+     - reset_ring (bit kept through a ring reset)
+     - fixed in text
+   * - E7
+     - A clearing write that meets a core reset is answered with ``done`` at
+       0 although it may have been performed.
+     - low
+     - The text states that the bit ends at 0 either way, since the core
+       reset clears it.
+     - reset_core
+     - fixed in text
+   * - E8
+     - ``STATUS`` was listed as RO with a writable bit, and "reads of them
+       return 0" could be read as every read-only bit reading 0.
+     - low
+     - Access RO/W1C, every other bit read-only, and reads of unused
+       addresses and bits return 0.
+     - ring
+     - fixed in text
+   * - E9
+     - The worked example "a read in cycle n, when the queue becomes high
+       for the first time in cycle n, returns 0" is wrong when an earlier
+       period has not been cleared.
+     - low
+     - The example counts from the last clear or reset.
+     - replay (read in the cycle of a set)
+     - fixed in text
+   * - E10
+     - "0 in the first cycle after the reset" did not say whether the pin
+       or the synchronized reset is meant.
+     - low
+     - The bit is 0 from the first cycle in which the synchronized core
+       reset is released.
+     - reset_core (read in the first cycle after it)
+     - fixed in text
+   * - E11
+     - The plan had no section for the change: no ECO netlist, no sign-off
+       scope and no run for the bit, while the interface gave a revision 1
+       ID at every LANES value.
+     - medium
+     - Plan, Metal revision 1: the patch logic with its spare cells and
+       nets, the routing with every other net held, the changed layers, and
+       the bench patch. The ECO is made for the four-lane layout of release
+       1.3, and the ID of revision 1 at two and three lanes holds for the
+       patched RTL only.
+     - bench patch of metal revision 1; sign-off of the ECO configuration
+     - fixed in plan

@@ -1153,6 +1153,102 @@ utilization, outline and Vt mix. A CI script holds the placed design to the
 floorplan and scan targets (utilization, keep-outs, pin sides, macro
 orientation, chains and routing layers).
 
+Metal revision 1
+----------------
+
+Metal revision 1 (release 1.4) adds the sticky ``replay_high`` bit to
+``STATUS`` and the revision field to ``ID`` (Buteo-RTE interface, Registers).
+It is a change of the metal layers only. The base layers of release 1.3
+stay exactly as they are, so no cell is added, removed, moved or resized,
+and the new logic is built from the spare cells (Spare cells).
+
+The RTL, reference model and testbench changes stand as patches in
+``eco/``, and the frozen files of release 1.3 stay as they are, so that
+``make`` still rebuilds release 1.3's routed database exactly. ``make rev1``
+then applies the ECO to that database, and the patched copy of the sources
+is synthesized as the equivalence reference of the result.
+
+Patch logic
+~~~~~~~~~~~
+
+In the RTL, the CSR block takes ``queue_high`` from the replay unit, holds
+``replay_high`` in a register with a synchronous core reset, and reads it in
+bit 9 of ``STATUS``. ``ID_VALUE`` takes the metal revision in bits 7:4. In
+the netlist both reads enter the ``result`` register, which synthesis stores
+inverted: its D pin carries the inverse of the read data. Each changed bit
+therefore keeps its old cone and is ANDed with the inverse of the new term,
+which leaves every other address as it was.
+
+Every flop of the kit has only QN, and synthesis keeps the inverse of each
+register in the flop, so QN carries the register's value. The flag register
+is a spare flop of the CSR group. It keeps its clock pin on the clk_core
+root, its scan enable and its place on its chain, and only its data pin is
+taken off the tie. Its QN still feeds the next flop's scan input and also
+drives the two gates below.
+
+================= ================================= =================================
+Function          Spare cells                       Nets
+================= ================================= =================================
+address decode    NOR2 x5, NAND2 x2, INV x2 (CSR)   cmd_addr[6:0], cmd_write,
+                                                    eco1_addr*, eco1_high_n,
+                                                    eco1_read_low, eco1_a3
+ID bit 4          NAND2, INV, OAI21, INV (CSR)      result[4] D cone, eco1_read4_n,
+                                                    eco1_id_bit_n, eco1_result4_d
+STATUS bit 9      NAND2 x2, OAI21, INV (CSR)        result[9] D cone, eco1_read1_n,
+                                                    eco1_flag_read_n,
+                                                    eco1_status_bit_n, eco1_result9_d
+clear decode      NOR2 x3, NAND2 x4 (CSR)           state[2:0], cmd_data[9],
+                                                    eco1_state12_zero, eco1_exec_n,
+                                                    eco1_write9_n, eco1_exec_write9,
+                                                    eco1_status_addr, eco1_clear_n
+flag next state   NAND2 x3 (CSR), INVx2 (replay)    queue_high, core reset,
+                                                    eco1_keep_n, eco1_set_or_keep,
+                                                    eco1_queue_high_n,
+                                                    eco1_replay_high_d
+flag register     SDFHx1 (CSR)                      its QN net, on the scan chain
+================= ================================= =================================
+
+The ECO script finds every object by query: the registers by name, the
+spares by group and by their inputs on the group's tie nets, and each
+source by the buffer and inverter tree around its register pin. A source is
+taken from the net of that tree nearest the CSR group whose wires lie on
+M1 to M4, because a tapped net is routed again in full. On run 12 this took
+``cmd_addr[2]`` from a buffered copy, ``cmd_addr[3]`` from an inverted copy
+(its own net has an M5 segment) through one more spare inverter, and the
+core reset from a hold buffer's net of the reset tree. The register's own
+D net of ``core_reset`` has M5 and M6 wires. The long net from the replay
+unit is driven by the INVx2 of the replay group nearest to ``queue_high``.
+``eco/metal_eco.tcl`` writes the spare cells, sources and nets that it used
+to ``build/rev1/eco/patch.tsv``.
+
+Routing and layers
+~~~~~~~~~~~~~~~~~~
+
+The ECO changes the pins of 49 nets: 26 new nets, 15 existing nets that take
+or lose a pin, and 8 tie nets of the spare rows. That count is the bound of
+``nets_rerouted`` in the sign-off configuration. These nets lose their
+wires and are routed again on M2 to M4. Every other net is held, because
+the router otherwise moves neighbours and clock wires, and a moved clock
+wire can cost the shift-mode insertion margin of 2.1 ps. The routing runs
+on a scratch copy read from the patched DEF, in which every other net is
+made special with its wires as special wires. Only the changed nets'
+wiring is then spliced into the patched DEF, so nothing else is written
+again. The layers that change are M1 to M4 and V1 to V3. M1 carries only
+pin access.
+
+Hold and slew on the new nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only spare cells are available, so the new paths must meet hold and slew
+with the logic that they carry. Each new path has two to five gates behind a
+flop of clk_core in the same region, and the flag register sits on the
+ungated root, near the CSR registers that feed it. The one long net, from
+``queue_high`` in the replay unit to the CSR group, is driven by an INVx2 of
+the replay group, and its wire adds hold margin. The taps add load to the
+existing nets, and the largest (the hold buffer of the core reset) drives
+one more gate input. The sign-off run of run 12 gives the slacks of the new
+paths (runs/eco_1.rst).
+
 RTL freeze
 ----------
 
