@@ -187,7 +187,7 @@ proc run_job {job} {
     }
     dict for {name latency} $latencies {
       if {[info exists domain($name)]} {
-        lappend domain($name) [list $latency [get_full_name $pin]]
+        lappend domain($name) [list $latency [get_full_name $pin] $pin]
       }
     }
   }
@@ -237,6 +237,17 @@ proc run_job {job} {
       item [expr {$skew <= $skew_aim_ps}] "$tag $name skew_aim" \
         [format "%.1f ps, %.1f at %s to %.1f at %s" $skew $earliest $earliest_pin $latest $latest_pin] \
         [format "aim %.0f ps" $skew_aim_ps]
+    }
+
+    # Earliest and latest sink
+    # Arrivals go to 0.01 ps here, because skews that round to the same
+    # 0.1 ps in the lines above can come from different pairs of sinks.
+    foreach {label entry} [list earliest [lindex $ranked end] latest [lindex $ranked 0]] {
+      lassign $entry arrival sink_name sink
+      note [format "$tag %s %s_sink: %.2f ps at %s (%s %s)%s" $name $label $arrival $sink_name \
+        [expr {[get_property $sink is_register_clock] ? "register" : "macro"}] \
+        [get_property [get_cells -of_objects $sink] ref_name] \
+        [expr {$label eq "latest" ? [format ", %.2f ps after the earliest" [expr {$latest - $earliest}]] : ""}]]
     }
   }
 
