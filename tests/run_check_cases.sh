@@ -117,6 +117,29 @@ clock_tree_listed() {
   CHECK_PENDING="$cases/clock_tree/pending_aims" clock_tree "$@"
 }
 
+# clock_tree_sinks SPEF EARLIEST LATEST: the tree's run, then its ss/func
+# sink lines against the pins given
+clock_tree_sinks() {
+  clock_tree "$1" > "$work/sinks.rpt"
+  local status=$? passed=0 failed=0 label pin line
+  cat "$work/sinks.rpt"
+  for label in earliest latest; do
+    pin=$2
+    [ $label = latest ] && pin=$3
+    line=$(grep "^      ss/func clk_core ${label}_sink: " "$work/sinks.rpt")
+    if [[ $line == *" ps at $pin ("* ]]; then
+      echo "PASS  ss/func clk_core ${label}_sink: $pin"
+      passed=$((passed + 1))
+    else
+      [ -n "$line" ] && line=${line#*: } || line="no such line"
+      echo "FAIL  ss/func clk_core ${label}_sink: expected $pin, found $line"
+      failed=$((failed + 1))
+    fi
+  done
+  echo "$passed passed, $failed failed"
+  [ $status -eq 0 ] && [ $failed -eq 0 ]
+}
+
 if [ -d "$platform/lib/NLDM" ]; then
   expect clock_tree_good pass clock_tree good.spef
   expect clock_tree_insertion "ss/func clk_core insertion" clock_tree slow_branch.spef
@@ -285,6 +308,10 @@ if [ -d "$platform/lib/NLDM" ]; then
   expect clock_tree_aim "ss/func clk_core insertion_aim" clock_tree aim_tree.spef asap7sc7p5t_INVBUF_LVT driven.sdc
   expect clock_tree_aim_open pass clock_tree_listed aim_tree.spef asap7sc7p5t_INVBUF_LVT driven.sdc
   expect clock_tree_aim_stale aims clock_tree_listed far_tree.spef asap7sc7p5t_INVBUF_LVT driven.sdc
+  # The sink lines name the tree's own extremes. swapped.spef hangs ff_0 on
+  # the far branch, which makes it the latest sink.
+  expect clock_tree_sinks pass clock_tree_sinks good.spef ff_0/CLK ff_1/CLK
+  expect clock_tree_sinks_swapped "ss/func clk_core earliest_sink" clock_tree_sinks swapped.spef ff_0/CLK ff_1/CLK
 fi
 
 # HAND-OFF VIEWS
