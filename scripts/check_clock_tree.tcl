@@ -240,13 +240,14 @@ proc run_job {job} {
     }
 
     # Earliest and latest sink
-    # Arrivals go to 0.01 ps here, because skews that round to the same
-    # 0.1 ps in the lines above can come from different pairs of sinks.
+    # Arrivals go to 0.01 ps, because skews that read the same at 0.1 ps can
+    # come from different pairs. OpenSTA takes an SRAM clock pin for a
+    # register clock, so the LEF class tells a macro.
     foreach {label entry} [list earliest [lindex $ranked end] latest [lindex $ranked 0]] {
       lassign $entry arrival sink_name sink
+      set master [[sta::sta_to_db_inst [get_cells -of_objects $sink]] getMaster]
       note [format "$tag %s %s_sink: %.2f ps at %s (%s %s)%s" $name $label $arrival $sink_name \
-        [expr {[get_property $sink is_register_clock] ? "register" : "macro"}] \
-        [get_property [get_cells -of_objects $sink] ref_name] \
+        [expr {[$master isBlock] ? "macro" : "register"}] [$master getName] \
         [expr {$label eq "latest" ? [format ", %.2f ps after the earliest" [expr {$latest - $earliest}]] : ""}]]
     }
   }
