@@ -187,7 +187,7 @@ proc run_job {job} {
     }
     dict for {name latency} $latencies {
       if {[info exists domain($name)]} {
-        lappend domain($name) [list $latency [get_full_name $pin]]
+        lappend domain($name) [list $latency [get_full_name $pin] $pin]
       }
     }
   }
@@ -237,6 +237,18 @@ proc run_job {job} {
       item [expr {$skew <= $skew_aim_ps}] "$tag $name skew_aim" \
         [format "%.1f ps, %.1f at %s to %.1f at %s" $skew $earliest $earliest_pin $latest $latest_pin] \
         [format "aim %.0f ps" $skew_aim_ps]
+    }
+
+    # Earliest and latest sink
+    # Arrivals go to 0.01 ps, because skews that read the same at 0.1 ps can
+    # come from different pairs. OpenSTA takes an SRAM clock pin for a
+    # register clock, so the LEF class tells a macro.
+    foreach {label entry} [list earliest [lindex $ranked end] latest [lindex $ranked 0]] {
+      lassign $entry arrival sink_name sink
+      set master [[sta::sta_to_db_inst [get_cells -of_objects $sink]] getMaster]
+      note [format "$tag %s %s_sink: %.2f ps at %s (%s %s)%s" $name $label $arrival $sink_name \
+        [expr {[$master isBlock] ? "macro" : "register"}] [$master getName] \
+        [expr {$label eq "latest" ? [format ", %.2f ps after the earliest" [expr {$latest - $earliest}]] : ""}]]
     }
   }
 
