@@ -639,6 +639,17 @@ stage was not reached or the figure was not taken.
      - -
      - -
      - `spare cells on run 10's floorplan <spares_1.rst>`_
+   * - parasitics-1
+     - run 11 timed on the flow's and the sign-off command's extraction, and
+       the ECO's timing session on the latter, one corner a session
+     - +20.9 (sign-off extraction)
+     - 0
+     - +1.3 (sign-off extraction), +9.2 (flow extraction)
+     - -
+     - -
+     - -
+     - -
+     - `flow and sign-off extraction on release 1.3 <parasitics_1.rst>`_
 
 Runs 11a to 11f, the steps to release 1.3's layout: `release 1.3 layout
 <closure_4.rst>`_. Trials T1 to T6 of a designed clk_core trunk on run 10's
