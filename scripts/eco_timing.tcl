@@ -4,6 +4,7 @@ foreach name {TIMING_DB TIMING_CORNER TIMING_LIBS TIMING_SPEF TIMING_SDC TIMING_
     error "eco_timing: $name is not set"
   }
 }
+file delete -force $::env(TIMING_OUT)
 set corner $::env(TIMING_CORNER)
 if {$corner ni {SS TT FF}} {
   error "eco_timing: TIMING_CORNER is $corner, not SS, TT or FF"
