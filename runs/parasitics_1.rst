@@ -69,15 +69,17 @@ g_out[7].data_q[4]   +11.45   +4.54    +4.50    -5.83    -1.42   -0.73  +1.07
 
 The shared clock ends with the net where launch and capture part. On
 ``data_q[24]`` the net ``clknet_0__021918_`` alone is -7.73 ps. It is 170 um
-of M6 and M7 with one load. Both extractions give it much the same totals
-(27.6 against 29.4 fF, 2.29 against 2.30 kohm), but its Elmore delay to the
-leaf buffer is 32.9 ps in the flow's SPEF and 41.9 ps in the sign-off's. The
-sign-off extraction joins the wire into resistors of up to 869 ohm and hangs
-the ground and coupling capacitance at their ends, which puts more of it
-behind the resistance. The flow's extraction writes sections of about 50
-ohm. The two long single-load nets of ``g_out[7]``'s tree gain 22 and 25% of
-Elmore delay in the same way. The data nets of ``data_q[24]`` go the other
-way, with 14 to 26% less capacitance in the sign-off SPEF.
+of M6 and M7 with one load, and its Elmore delay to the leaf buffer is 32.9
+ps in the flow's SPEF and 41.9 ps in the sign-off's. The ground capacitance
+is close in both (13.1 against 12.7 fF), and so is its part of that delay.
+The coupling capacitance, which the timer takes to ground, is 14.5 against
+16.7 fF. The sign-off extraction joins the wire into resistors of up to 869
+ohm and hangs the couplings at their far nodes, so their centroid lies at
+73% of the resistance to the leaf buffer, against 56% in the flow's sections
+of about 50 ohm. The couplings' part of the Elmore delay goes from 18.5 to
+28.1 ps. The two long single-load nets of ``g_out[7]``'s tree gain 22 and
+25% of Elmore delay in the same way. The data nets of ``data_q[24]`` go the
+other way, with 14 to 26% less capacitance in the sign-off SPEF.
 
 Over the design the sign-off SPEF holds 5.4% less capacitance (224.2 against
 236.9 pF, median net 0.87 of the flow's), 59% of it coupling against 43%,
