@@ -436,6 +436,24 @@ dict for {name why} $changed {
 }
 close $file
 
+# The ends of the new paths: the patched data pins and every register or
+# macro input on a changed net, for the timing comparison with sign-off.
+set ends [dict create]
+foreach pin [list [$flag findITerm D] [[dict get $result_d result4_n] findITerm D] [[dict get $result_d result9_n] findITerm D]] {
+  dict set ends "[string map {"\\" ""} [[$pin getInst] getName]]/[[$pin getMTerm] getName]" 1
+}
+dict for {name why} $changed {
+  foreach iterm [[$block findNet $name] getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ([$master isSequential] || [$master getType] eq "BLOCK")} {
+      dict set ends "[string map {"\\" ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]" 1
+    }
+  }
+}
+set file [open $out/new_ends.txt w]
+puts $file [join [lsort [dict keys $ends]] "\n"]
+close $file
+
 set file [open $out/registers.map w]
 puts $file "[$flag getName] u_csr.replay_high"
 close $file
