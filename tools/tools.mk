@@ -12,13 +12,15 @@ PNR_VERSION = $(PNR_EXE) --version
 include tools/sim.mk
 
 # SYNTHESIS
-# Settings reach tools/synth.tcl through the environment.
-SYNTH_RUN = mkdir -p $(SYNTH_DIR) && \
-  SYNTH_TOP=$(TOP) SYNTH_PARAMS="LANES=$(LANES)" SYNTH_FILES="$(RTL_FILES)" \
-  SYNTH_SDC=$(SYNTH_SDC) SYNTH_SDC_DIRS="$(SYNTH_SDC_DIRS)" FLOW_SDC=$(FLOW_SDC) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) \
+# Settings reach tools/synth.tcl through the environment. $(1) RTL files,
+# $(2) output folder
+synth_run = mkdir -p $(2) && \
+  SYNTH_TOP=$(TOP) SYNTH_PARAMS="LANES=$(LANES)" SYNTH_FILES="$(1)" \
+  SYNTH_SDC=$(SYNTH_SDC) SYNTH_SDC_DIRS="$(SYNTH_SDC_DIRS)" FLOW_SDC=$(FLOW_SDC) SYNTH_OUT=$(2) SYNTH_THREADS=$(THREADS) \
   PLATFORM_DIR=$(PLATFORM_DIR) \
-  $(SYNTH_EXE) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
-  || { tail -30 $(SYNTH_DIR)/synth.log; false; }
+  $(SYNTH_EXE) tools/synth.tcl > $(2)/synth.log 2>&1 \
+  || { tail -30 $(2)/synth.log; false; }
+SYNTH_RUN = $(call synth_run,$(RTL_FILES),$(SYNTH_DIR))
 
 # LAYOUT
 # The flow's own make runs each stage unconditionally (do- targets), since
