@@ -134,6 +134,7 @@ include scripts/pictures.mk
 include scripts/capture.mk
 include scripts/views.mk
 include scripts/formal.mk
+include scripts/rev1.mk
 
 signoff: final
 	signoff run signoff/$(TOP).toml -j $(THREADS) --record --out $(BUILD)/signoff/$(TOP); \

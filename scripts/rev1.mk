@@ -1,0 +1,22 @@
+# METAL REVISION 1
+# Release 1.4 is release 1.3 with a functional change made in the metal
+# layers. Its RTL, reference model and bench are release 1.3's with the
+# patches of eco/ applied, in a copy under build/rev1/src. Release 1.3's
+# files and stages are left as they are.
+REV1 := $(BUILD)/rev1
+REV1_SRC := $(REV1)/src
+REV1_COPIED := rtl model tb models design.json
+
+# The RTL patch goes first, then any other patch in name order.
+REV1_PATCH_DIR ?= eco
+REV1_PATCHES = $(REV1_PATCH_DIR)/rtl.patch \
+  $(filter-out $(REV1_PATCH_DIR)/rtl.patch,$(sort $(wildcard $(REV1_PATCH_DIR)/*.patch)))
+
+.PHONY: rev1-src rev1-synth rev1-equiv
+
+# PATCHED COPY
+REV1_SRC_INPUTS = $(sort $(shell find $(REV1_COPIED) -type f)) $(REV1_PATCHES) scripts/rev1_src.py
+REV1_SRC_RUN = python3 scripts/rev1_src.py --out $(REV1_SRC) $(addprefix --patch ,$(REV1_PATCHES)) $(REV1_COPIED)
+
+rev1-src:
+	$(call staged,rev1-src,echo $(REV1_COPIED) $(REV1_PATCHES),$(REV1_SRC_INPUTS),$(REV1_SRC)/design.json,$(REV1_SRC_RUN))
