@@ -169,6 +169,64 @@ def share_enables(text, name):
     return text
 
 
+# A spare flop that a metal-only ECO turns into an RTL register keeps its
+# spare name in the layout. Each such flop takes the name that synthesis
+# gives the register, as the ladder of the synthesis stages lists it, so
+# that the stages' hints pair it; without a ladder it takes the RTL name.
+def read_register_map(path, ladder_path):
+    try:
+        lines = path.read_text().splitlines()
+    except OSError as error:
+        sys.exit(f"{path}: {error}")
+    entries = []
+    for number, line in enumerate(lines, 1):
+        if not line.strip():
+            continue
+        fields = line.split()
+        if len(fields) != 2:
+            sys.exit(f"{path}:{number}: expected 'NETLIST_INSTANCE RTL_REGISTER', got {line.strip()!r}")
+        entries.append(fields)
+    if not entries:
+        sys.exit(f"{path}: names no register")
+    if not ladder_path:
+        return entries
+
+    kept = {}
+    for line in read(ladder_path).splitlines():
+        fields = line.split("\t")
+        if line.startswith("#") or len(fields) < 3:
+            continue
+        if fields[1] == "kept":
+            kept[fields[0]] = fields[2]
+    renames = []
+    for instance, register in entries:
+        if register not in kept:
+            sys.exit(f"{ladder_path}: synthesis keeps no register {register}")
+        renames.append((instance, kept[register]))
+    return renames
+
+
+def netlist_name(name):
+    name = name.lstrip("\\")
+    return name if re.fullmatch(r"[A-Za-z_]\w*", name) else "\\" + name + " "
+
+
+def rename_registers(text, renames, name):
+    for old, new in renames:
+        declaration = re.compile(r"^([ \t]*)(\w+)(\s+)" + re.escape(netlist_name(old)) + r"(?=\s*\()", re.M)
+        found = declaration.findall(text)
+        if len(found) != 1:
+            sys.exit(f"{name}: {len(found)} instances named {old}")
+        if not found[0][1].startswith(("DFF", "SDF")):
+            sys.exit(f"{name}: {old} is not a flop ({found[0][1]})")
+        taken = re.compile(r"^[ \t]*\w+\s+" + re.escape(netlist_name(new)) + r"\s*\(", re.M)
+        if taken.search(text):
+            sys.exit(f"{name}: the netlist already has an instance named {new}")
+        text = declaration.sub(lambda match: match.group(1) + match.group(2) + match.group(3) + netlist_name(new), text)
+    print(f"{name}: {len(renames)} spare flops renamed after the RTL registers they hold")
+    return text
+
+
 def read(path):
     if path.suffix == ".gz":
         with gzip.open(path, "rt") as handle:
@@ -184,8 +242,10 @@ def write(path, text):
         path.write_text(text)
 
 
-def copy_netlist(path, target, ports, boxes, fold, share):
+def copy_netlist(path, target, ports, boxes, fold, share, renames):
     text = strip_ports(read(path), ports, path)
+    if renames:
+        text = rename_registers(text, renames, path)
     if fold:
         text = fold_clones(text, path)
     if share:
@@ -203,22 +263,29 @@ def main():
     parser.add_argument("--boxes", type=pathlib.Path)
     parser.add_argument("--fold-clones", action="store_true")
     parser.add_argument("--share-enables", action="store_true")
+    parser.add_argument("--rename-registers", type=pathlib.Path, metavar="MAP")
+    parser.add_argument("--ladder", type=pathlib.Path)
     parser.add_argument("source", type=pathlib.Path)
     parser.add_argument("target", type=pathlib.Path)
     parser.add_argument("ports", nargs="*")
     args = parser.parse_args()
     boxes = args.boxes.read_text() if args.boxes else ""
+    if args.ladder and not args.rename_registers:
+        parser.error("--ladder goes with --rename-registers")
+    renames = read_register_map(args.rename_registers, args.ladder) if args.rename_registers else []
 
     if not args.source.is_dir():
-        copy_netlist(args.source, args.target, args.ports, boxes, args.fold_clones, args.share_enables)
+        copy_netlist(args.source, args.target, args.ports, boxes, args.fold_clones, args.share_enables, renames)
         return
+    if renames:
+        parser.error("--rename-registers takes a netlist, not a stage folder")
 
     # Stage folder
     args.target.mkdir(parents=True, exist_ok=True)
     stages = 0
     for path in sorted(args.source.iterdir()):
         if path.name.endswith((".v", ".v.gz")):
-            copy_netlist(path, args.target / path.name, args.ports, boxes, args.fold_clones, args.share_enables)
+            copy_netlist(path, args.target / path.name, args.ports, boxes, args.fold_clones, args.share_enables, [])
             stages += 1
         elif path.is_dir():
             shutil.copytree(path, args.target / path.name)

@@ -153,21 +153,24 @@ log_file: 'enables.log'
 endef
 export EQUIV_RTL_JOB EQUIV_CLONE_JOB EQUIV_ENABLE_JOB
 
-EQUIV_RUN = rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in && \
+# $(1) RTL files, $(2) folder of the macros' models, $(3) netlist, $(4)
+# synthesis stages of the RTL, $(5) folder of the run, $(6) map of the spare
+# flops that hold RTL registers, if any
+equiv_run = rm -rf $(5) && mkdir -p $(5)/in && \
   $(SYNTH_EXE) ref --top $(TOP) -G LANES=$(LANES) \
     $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
     $(foreach macro,$(EQUIV_MACROS),--blackbox $(macro)) \
-    --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v \
-    $(RTL_FILES) $(foreach macro,$(EQUIV_MACROS),models/$(macro).v) > $(EQUIV_DIR)/ref.log 2>&1 && \
-  python3 tools/equiv_netlist.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v scan_out && \
-  python3 tools/equiv_netlist.py --fold-clones $(EQUIV_NETLIST) $(EQUIV_DIR)/in/folded.v scan_out && \
-  python3 tools/equiv_netlist.py --share-enables $(EQUIV_NETLIST) $(EQUIV_DIR)/in/shared.v scan_out && \
-  python3 tools/equiv_netlist.py --boxes $(EQUIV_DIR)/in/ref.v.boxes \
-    $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages scan_out && \
-  printf '%s\n' "$$EQUIV_RTL_JOB" | sed -e 's/,]/]/' > $(EQUIV_DIR)/rtl.yaml && \
-  printf '%s\n' "$$EQUIV_CLONE_JOB" | sed -e 's/,]/]/' > $(EQUIV_DIR)/clones.yaml && \
-  printf '%s\n' "$$EQUIV_ENABLE_JOB" | sed -e 's/,]/]/' > $(EQUIV_DIR)/enables.yaml && \
-  cd $(EQUIV_DIR) && eqcheck --config rtl.yaml && \
+    --remove-port scan_out -o $(5)/in/ref.v \
+    $(1) $(foreach macro,$(EQUIV_MACROS),$(2)/$(macro).v) > $(5)/ref.log 2>&1 && \
+  python3 tools/equiv_netlist.py $(call equiv_renames,$(4),$(6)) $(3) $(5)/in/net.v scan_out && \
+  python3 tools/equiv_netlist.py $(call equiv_renames,$(4),$(6)) --fold-clones $(3) $(5)/in/folded.v scan_out && \
+  python3 tools/equiv_netlist.py $(call equiv_renames,$(4),$(6)) --share-enables $(3) $(5)/in/shared.v scan_out && \
+  python3 tools/equiv_netlist.py --boxes $(5)/in/ref.v.boxes \
+    $(4) $(5)/in/stages scan_out && \
+  printf '%s\n' "$$EQUIV_RTL_JOB" | sed -e 's/,]/]/' > $(5)/rtl.yaml && \
+  printf '%s\n' "$$EQUIV_CLONE_JOB" | sed -e 's/,]/]/' > $(5)/clones.yaml && \
+  printf '%s\n' "$$EQUIV_ENABLE_JOB" | sed -e 's/,]/]/' > $(5)/enables.yaml && \
+  cd $(5) && eqcheck --config rtl.yaml && \
   { eqcheck --config clones.yaml; clones=$$?; \
     eqcheck --config enables.yaml; enables=$$?; \
     listed=$$(grep -c '^equiv.clones ' $(CURDIR)/signoff/pending); \
@@ -177,6 +180,9 @@ EQUIV_RUN = rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in && \
       02[1-9]|20[1-9]|22[1-9]) echo "OPEN  equiv.clones: no answer (exit $$clones and $$enables), listed in signoff/pending";; \
       *) echo "FAIL  equiv.clones: eqcheck exit $$clones and $$enables"; false;; \
     esac; }
+equiv_renames = $(if $(2),--rename-registers $(2) --ladder $(1)/ladder.txt)
+
+EQUIV_RUN = $(call equiv_run,$(RTL_FILES),models,$(EQUIV_NETLIST),$(SYNTH_DIR)/stages,$(EQUIV_DIR))
 
 # HAND-OFF VIEWS
 # The abstract and both netlists from the routed database: $(1) database,
