@@ -20,3 +20,15 @@ REV1_SRC_RUN = python3 scripts/rev1_src.py --out $(REV1_SRC) $(addprefix --patch
 
 rev1-src:
 	$(call staged,rev1-src,echo $(REV1_COPIED) $(REV1_PATCHES),$(REV1_SRC_INPUTS),$(REV1_SRC)/design.json,$(REV1_SRC_RUN))
+
+# SYNTHESIS
+# Release 1.3's script, settings and constraints on the patched RTL. The
+# file list is taken when the recipe runs, after the copy is made.
+REV1_SYNTH_DIR := $(REV1)/synth
+REV1_NETLIST := $(REV1_SYNTH_DIR)/$(TOP).v
+REV1_RTL_FILES = $(REV1_SRC)/rtl/buteo_pkg.sv \
+  $(filter-out $(REV1_SRC)/rtl/buteo_pkg.sv,$(sort $(shell find $(REV1_SRC)/rtl -name '*.sv' 2>/dev/null)))
+
+rev1-synth: rev1-src
+	$(call staged,rev1-synth,echo $(TOP) LANES=$(LANES); $(SYNTH_VERSION),$(REV1_RTL_FILES) tools/synth.tcl $(SYNTH_SDC),$(REV1_NETLIST),$(call synth_run,$(REV1_RTL_FILES),$(REV1_SYNTH_DIR)))
+
