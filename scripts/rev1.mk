@@ -32,3 +32,17 @@ REV1_RTL_FILES = $(REV1_SRC)/rtl/buteo_pkg.sv \
 rev1-synth: rev1-src
 	$(call staged,rev1-synth,echo $(TOP) LANES=$(LANES); $(SYNTH_VERSION),$(REV1_RTL_FILES) tools/synth.tcl $(SYNTH_SDC),$(REV1_NETLIST),$(call synth_run,$(REV1_RTL_FILES),$(REV1_SYNTH_DIR)))
 
+# EQUIVALENCE
+# The ECO netlist against the patched RTL, in the three jobs of release
+# 1.3's check. The flop that holds u_csr.replay_high is a spare flop, which
+# the layout keeps under its spare name. The copies given to the
+# equivalence tool take the register's name from the ECO's map of such
+# flops.
+REV1_EQUIV_DIR ?= $(REV1)/equiv
+REV1_EQUIV_NETLIST ?= $(FLOW_DIR)/results/asap7/$(TOP)/rev1/6_final.v
+REV1_REGISTER_MAP ?= $(REV1)/eco/registers.map
+
+rev1-equiv: rev1-synth
+	@test -s $(REV1_EQUIV_NETLIST) || { echo "rev1-equiv: $(REV1_EQUIV_NETLIST) is missing; run make rev1 first"; false; }
+	@test -s $(REV1_REGISTER_MAP) || { echo "rev1-equiv: $(REV1_REGISTER_MAP) is missing or empty; run make rev1 first"; false; }
+	$(call equiv_run,$(REV1_RTL_FILES),$(REV1_SRC)/models,$(REV1_EQUIV_NETLIST),$(REV1_SYNTH_DIR)/stages,$(REV1_EQUIV_DIR),$(REV1_REGISTER_MAP))
