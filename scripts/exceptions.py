@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import copy
 import glob
 import json
 import os
@@ -125,6 +126,34 @@ def read_paths(path):
                 groups.setdefault(current["group"], []).append(current)
                 current = None
     return groups
+
+
+# CONFIGURATION
+# Included files come first and add up as in the sign-off command: tables
+# merge and arrays of tables are joined. The limits are what the included
+# limits files hold.
+def merge(into, other):
+    for key, value in other.items():
+        if isinstance(value, dict) and isinstance(into.get(key), dict):
+            merge(into[key], value)
+        elif isinstance(value, list) and isinstance(into.get(key), list):
+            into[key] = into[key] + value
+        else:
+            into[key] = value
+    return into
+
+
+def read_config(root, path, limits):
+    with open(os.path.join(root, path), "rb") as handle:
+        config = tomllib.load(handle)
+    included = config.pop("include", [])
+    whole = {}
+    for other in [included] if isinstance(included, str) else included:
+        part = read_config(root, other, limits)
+        if other.endswith("limits.toml"):
+            merge(limits, copy.deepcopy(part))
+        merge(whole, part)
+    return merge(whole, config)
 
 
 # CONSTRAINTS
@@ -398,11 +427,10 @@ def main(report):
 
     try:
         config_path = os.path.join(args.root, args.config)
-        with open(config_path, "rb") as handle:
-            config = tomllib.load(handle)
-        limits_path = os.path.join(args.root, config["include"])
-        with open(limits_path, "rb") as handle:
-            limits = tomllib.load(handle)
+        limits = {}
+        config = read_config(args.root, args.config, limits)
+        if not limits:
+            raise CheckFailed(f"{config_path} includes no limits file")
         modes = [mode["name"] for mode in config.get("mode", [])]
         if not modes:
             raise CheckFailed(f"{config_path} names no mode")

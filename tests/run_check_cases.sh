@@ -367,6 +367,15 @@ expect exceptions_lockup_data_pin crossings/capture lockup_check data_pin
 expect exceptions_no_top rtl "$scripts/exceptions.py" --signoff "$cases/exceptions/good" --root "$cases/exceptions" \
   --config signoff.toml --closure-modes capture --top missing
 
+# A configuration whose modes and scan entries come from a second included file
+split_config() {
+  "$scripts/exceptions.py" --signoff "$cases/exceptions/good" --root "$cases/exceptions" --config "$1" --closure-modes capture
+}
+
+expect exceptions_split_config pass split_config split.toml
+expect exceptions_split_missing inputs split_config split_missing.toml
+expect exceptions_split_no_limits inputs split_config split_no_limits.toml
+
 # HOLD BUFFERS
 expect hold_buffers_good pass "$scripts/check_hold_buffers.py" "$cases/hold_buffers/census.rpt" --limit 10000
 expect hold_buffers_over hold_buffers "$scripts/check_hold_buffers.py" "$cases/hold_buffers/over.rpt" --limit 10000
