@@ -26,6 +26,14 @@ step() {
 # SIGN-OFF FUNCTION CHECKS
 step function signoff run signoff/buteo_rte.toml --only lock,design,bench,mutants,coverage -j "$THREADS" --out build/signoff/ci_function
 
+# BENCH ON THE PATCHED COPY OF METAL REVISION 1
+rev1_bench() {
+  make rev1-src &&
+    signoff run signoff/buteo_rte_rev1.toml --only lock,design,bench -j "$THREADS" --out build/signoff/ci_rev1_bench
+}
+
+step rev1_bench rev1_bench
+
 # OWN CHECKS ON BAD INPUTS
 step check_cases bash tests/run_check_cases.sh
 
@@ -39,6 +47,10 @@ step floorplan make check-floorplan THREADS="$THREADS"
 
 # EQUIVALENCE OF THE ROUTED NETLIST TO THE RTL
 step equiv make equiv THREADS="$THREADS"
+
+# METAL REVISION 1 AND ITS EQUIVALENCE TO THE PATCHED RTL
+step rev1 make rev1 THREADS="$THREADS"
+step rev1_equiv make rev1-equiv THREADS="$THREADS"
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
