@@ -31,3 +31,4 @@ REV1_RUN = rm -rf $(REV1_ECO) $(REV1_RESULTS) && mkdir -p $(REV1_ECO) $(REV1_RES
 .PHONY: rev1
 rev1: final
 	$(call staged,rev1,$(PNR_VERSION); echo $(REV1_LAYERS),$(STAMPS)/final tools/eco.mk eco/layout.mk eco/metal_eco.tcl eco/metal_route.tcl eco/metal_route_check.py eco/metal_splice.py eco/metal_load.tcl,$(REV1_RESULTS)/6_final.gds,$(REV1_RUN))
+

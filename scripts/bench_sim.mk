@@ -5,12 +5,13 @@
 comma := ,
 BENCH_RUN = $(SIM_DIR)/bench
 BENCH_RTL_FILES ?= $(RTL_FILES)
-BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_DESIGN ?= design.json
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("$(BENCH_DESIGN)"))["bench"]["top"])')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["files"]))')
 BENCH_POWER_UP ?= tb/route_power_up.sv
 
 # Each run is its plusargs joined by commas, as the sign-off command names it.
-BENCH_RUNS ?= $(shell python3 -c 'import json; [print(",".join(p.split())) for p in json.load(open("design.json"))["bench"]["plusargs"]]')
+BENCH_RUNS ?= $(shell python3 -c 'import json; [print(",".join(p.split())) for p in json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]]')
 bench_name = $(subst =,_,$(subst $(comma),_,$(subst +,,$(1))))
 
 .PHONY: check-bench-xprop

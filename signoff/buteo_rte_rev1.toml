@@ -33,3 +33,9 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# Only the nets whose pins the ECO changes are routed again: 49 on this
+# patch (plan, Metal revision 1).
+[[goal]]
+figure = "nets_rerouted"
+max = 49

@@ -409,5 +409,16 @@ expect hold_buffers_over hold_buffers "$scripts/check_hold_buffers.py" "$cases/h
 expect hold_buffers_short census "$scripts/check_hold_buffers.py" "$cases/hold_buffers/short.rpt" --limit 10000
 expect hold_buffers_missing census "$scripts/check_hold_buffers.py" "$cases/hold_buffers/none.rpt" --limit 10000
 
+# ECO TIMING AGAINST SIGN-OFF
+eco_timing() {
+  "$root/eco/timing_compare.py" --ends "$cases/eco_timing/ends.txt" --sessions "$cases/eco_timing/$1" \
+    --signoff "$cases/eco_timing/signoff" --mode func --corner SS
+}
+
+expect eco_timing_good pass eco_timing good
+expect eco_timing_drift func/SS eco_timing drift
+expect eco_timing_negative func/SS eco_timing negative
+expect eco_timing_missing inputs eco_timing none
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
