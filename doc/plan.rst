@@ -1174,14 +1174,14 @@ Patch logic
 In the RTL, the CSR block takes ``queue_high`` from the replay unit, holds
 ``replay_high`` in a register with a synchronous core reset, and reads it in
 bit 9 of ``STATUS``. ``ID_VALUE`` takes the metal revision in bits 7:4. In
-the netlist both reads enter the ``result`` register, which synthesis stores
-inverted: its D pin carries the inverse of the read data. Each changed bit
-therefore keeps its old cone and is ANDed with the inverse of the new term,
-which leaves every other address as it was.
+the netlist both reads enter the ``result`` register, whose D pin carries
+the read data. Each changed bit keeps its old cone and ORs the new term into
+it, which leaves every other address as it was.
 
-Every flop of the kit has only QN, and synthesis keeps the inverse of each
-register in the flop, so QN carries the register's value. The flag register
-is a spare flop of the CSR group. It keeps its clock pin on the clk_core
+Every flop of the kit has only QN, so a register's D pin carries its next
+value and its QN the inverse of its value. The decode is therefore built
+on the inverted address, command and state bits. The flag register is a
+spare flop of the CSR group. It keeps its clock pin on the clk_core
 root, its scan enable and its place on its chain, and only its data pin is
 taken off the tie. Its QN still feeds the next flop's scan input and also
 drives the two gates below.
@@ -1189,21 +1189,24 @@ drives the two gates below.
 ================= ================================= =================================
 Function          Spare cells                       Nets
 ================= ================================= =================================
-address decode    NOR2 x5, NAND2 x2, INV x2 (CSR)   cmd_addr[6:0], cmd_write,
-                                                    eco1_addr*, eco1_high_n,
-                                                    eco1_read_low, eco1_a3
-ID bit 4          NAND2, INV, OAI21, INV (CSR)      result[4] D cone, eco1_read4_n,
-                                                    eco1_id_bit_n, eco1_result4_d
-STATUS bit 9      NAND2 x2, OAI21, INV (CSR)        result[9] D cone, eco1_read1_n,
-                                                    eco1_flag_read_n,
-                                                    eco1_status_bit_n, eco1_result9_d
-clear decode      NOR2 x3, NAND2 x4 (CSR)           state[2:0], cmd_data[9],
-                                                    eco1_state12_zero, eco1_exec_n,
-                                                    eco1_write9_n, eco1_exec_write9,
-                                                    eco1_status_addr, eco1_clear_n
-flag next state   NAND2 x3 (CSR), INVx2 (replay)    queue_high, core reset,
-                                                    eco1_keep_n, eco1_set_or_keep,
-                                                    eco1_queue_high_n,
+address decode    NAND2 x5, NOR2, INV x2 (CSR)      cmd_addr[6:0] QN, cmd_write QN,
+                                                    eco1_addr65_n, eco1_addr43_n,
+                                                    eco1_high_zero, eco1_read_low_n,
+                                                    eco1_addr10_n, eco1_addr10_zero,
+                                                    eco1_addr21_n, eco1_a3_n
+ID bit 4          NOR2, AOI21, INV (CSR)            result[4] D cone, eco1_read4,
+                                                    eco1_result4_n, eco1_result4_d
+STATUS bit 9      NOR2 x2, AOI21, INV (CSR)         result[9] D cone, eco1_read1,
+                                                    eco1_flag_addr21,
+                                                    eco1_result9_n, eco1_result9_d
+clear decode      NAND2 x3, NOR2 x4 (CSR)           state[2:0] QN, cmd_data[9] QN,
+                                                    eco1_state12_n, eco1_exec,
+                                                    eco1_write9, eco1_addr1_low,
+                                                    eco1_exec_write9_n,
+                                                    eco1_status_addr_n, eco1_clear
+flag next state   NOR2 x3 (CSR), INVx2 (replay)     queue_high QN, core reset,
+                                                    eco1_keep, eco1_queue_high,
+                                                    eco1_set_or_keep_n,
                                                     eco1_replay_high_d
 flag register     SDFHx1 (CSR)                      its QN net, on the scan chain
 ================= ================================= =================================
@@ -1215,8 +1218,13 @@ taken from the net of that tree nearest the CSR group whose wires lie on
 M1 to M4, because a tapped net is routed again in full. On run 12 this took
 ``cmd_addr[2]`` from a buffered copy, ``cmd_addr[3]`` from an inverted copy
 (its own net has an M5 segment) through one more spare inverter, and the
-core reset from a hold buffer's net of the reset tree. The register's own
-D net of ``core_reset`` has M5 and M6 wires. The long net from the replay
+core reset from a hold buffer's net of the reset tree, because the D net of
+``u_csr.core_reset``, which carries the reset, has M5 and M6 wires. A source
+is found by its polarity as well as its name. The first trial of the ECO
+took QN for the register's value and was refused by the equivalence proof,
+which then ran to its time limit. The reset tree shows the polarity plainly,
+since the test-mode mux of the reset synchronizer joins the pin's path and
+the synchronizer's QN in one polarity. The long net from the replay
 unit is driven by the INVx2 of the replay group nearest to ``queue_high``.
 ``eco/metal_eco.tcl`` writes the spare cells, sources and nets that it used
 to ``build/rev1/eco/patch.tsv``.
@@ -1224,8 +1232,8 @@ to ``build/rev1/eco/patch.tsv``.
 Routing and layers
 ~~~~~~~~~~~~~~~~~~
 
-The ECO changes the pins of 49 nets: 26 new nets, 15 existing nets that take
-or lose a pin, and 8 tie nets of the spare rows. That count is the bound of
+The ECO changes the pins of 48 nets: 26 new nets, 17 existing nets that take
+or lose a pin, and 5 tie nets of the spare rows. That count is the bound of
 ``nets_rerouted`` in the sign-off configuration. These nets lose their
 wires and are routed again on M2 to M4. Every other net is held, because
 the router otherwise moves neighbours and clock wires, and a moved clock

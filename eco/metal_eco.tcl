@@ -225,61 +225,60 @@ proc take_spare {block group master near} {
 
 # SOURCES OF THE PATCH
 # Each is a register pin of release 1.3 and the polarity of its net against
-# the RTL signal. A flop of the kit has only QN, and synthesis stores the
-# inverse of each register, so QN carries the register's value and D the
-# inverse of its next value.
+# the signal named here. A flop of the kit has only QN, so QN carries the
+# inverse of the register's value, and D its next value.
 set sources {
-  a0 u_csr.cmd_addr[0] QN 0
-  a1 u_csr.cmd_addr[1] QN 0
-  a2 u_csr.cmd_addr[2] QN 0
-  a3 u_csr.cmd_addr[3] QN 0
-  a4 u_csr.cmd_addr[4] QN 0
-  a5 u_csr.cmd_addr[5] QN 0
-  a6 u_csr.cmd_addr[6] QN 0
-  write u_csr.cmd_write QN 0
-  data9 u_csr.cmd_data[9] QN 0
-  s0 u_csr.state[0] QN 0
-  s1 u_csr.state[1] QN 0
-  s2 u_csr.state[2] QN 0
-  rst_n u_csr.core_reset D 0
-  queue_high u_replay.queue_high QN 0
+  a0_n u_csr.cmd_addr[0] QN 0
+  a1_n u_csr.cmd_addr[1] QN 0
+  a2_n u_csr.cmd_addr[2] QN 0
+  a3_n u_csr.cmd_addr[3] QN 0
+  a4_n u_csr.cmd_addr[4] QN 0
+  a5_n u_csr.cmd_addr[5] QN 0
+  a6_n u_csr.cmd_addr[6] QN 0
+  write_n u_csr.cmd_write QN 0
+  data9_n u_csr.cmd_data[9] QN 0
+  s0_n u_csr.state[0] QN 0
+  s1_n u_csr.state[1] QN 0
+  s2_n u_csr.state[2] QN 0
+  rst u_csr.core_reset D 0
+  queue_high_n u_replay.queue_high QN 0
 }
 
-# The result register takes the inverse of the read data at D, so each
-# changed bit keeps its old cone and is ANDed with the new term.
+# Each changed bit of the result register keeps its old cone at D, ORed
+# with the new term.
 set result_bits {
-  result4_n u_csr.result[4]
-  result9_n u_csr.result[9]
+  result4_old u_csr.result[4]
+  result9_old u_csr.result[9]
 }
 
 # PATCH NETLIST
 # name, spare group, master, inputs as PIN SIGNAL, output signal
 set gates {
-  addr65_n   csr    NOR2x1  {A a6 B a5}                 addr65_zero
-  addr43_n   csr    NOR2x1  {A a4 B a3}                 addr43_zero
-  addr_high  csr    NAND2x1 {A addr65_zero B addr43_zero} high_n
-  read_low   csr    NOR2x1  {A write B high_n}          read_low
-  addr10     csr    NOR2x1  {A a1 B a0}                 addr10_zero
-  addr21     csr    NOR2x1  {A a2 B a1}                 addr21_zero
-  read4      csr    NAND2x1 {A read_low B a2}           read4_n
-  addr10_inv csr    INVx1   {A addr10_zero}             addr10_set
-  id_bit     csr    OAI21x1 {A1 read4_n A2 addr10_set B result4_n} id_bit_n
-  id_out     csr    INVx1   {A id_bit_n}                result4_d
-  read1      csr    NAND2x1 {A read_low B a0}           read1_n
-  flag_read  csr    NAND2x1 {A addr21_zero B replay_high} flag_read_n
-  status_bit csr    OAI21x1 {A1 read1_n A2 flag_read_n B result9_n} status_bit_n
-  status_out csr    INVx1   {A status_bit_n}            result9_d
-  state12    csr    NOR2x1  {A s1 B s2}                 state12_zero
-  exec       csr    NAND2x1 {A s0 B state12_zero}       exec_n
-  write9     csr    NAND2x1 {A write B data9}           write9_n
-  exec_write csr    NOR2x1  {A exec_n B write9_n}       exec_write9
-  addr1_low  csr    NAND2x1 {A a0 B addr21_zero}        addr1_low_n
-  addr1      csr    NOR2x1  {A addr1_low_n B high_n}    status_addr
-  clear      csr    NAND2x1 {A exec_write9 B status_addr} clear_n
-  keep       csr    NAND2x1 {A replay_high B clear_n}   keep_n
-  queue_inv  replay INVx2   {A queue_high}              queue_high_n
-  set_keep   csr    NAND2x1 {A queue_high_n B keep_n}   set_or_keep
-  next       csr    NAND2x1 {A set_or_keep B rst_n}     replay_high_d
+  addr65     csr    NAND2x1 {A a6_n B a5_n}               addr65_n
+  addr43     csr    NAND2x1 {A a4_n B a3_n}               addr43_n
+  addr_high  csr    NOR2x1  {A addr65_n B addr43_n}       high_zero
+  read_low   csr    NAND2x1 {A write_n B high_zero}       read_low_n
+  addr10     csr    NAND2x1 {A a1_n B a0_n}               addr10_n
+  addr10_inv csr    INVx1   {A addr10_n}                  addr10_zero
+  read4      csr    NOR2x1  {A read_low_n B a2_n}         read4
+  id_bit     csr    AOI21x1 {A1 read4 A2 addr10_zero B result4_old} result4_n
+  id_out     csr    INVx1   {A result4_n}                 result4_d
+  addr21     csr    NAND2x1 {A a1_n B a2_n}               addr21_n
+  read1      csr    NOR2x1  {A read_low_n B a0_n}         read1
+  flag_read  csr    NOR2x1  {A addr21_n B replay_high_n}  flag_addr21
+  status_bit csr    AOI21x1 {A1 read1 A2 flag_addr21 B result9_old} result9_n
+  status_out csr    INVx1   {A result9_n}                 result9_d
+  state12    csr    NAND2x1 {A s1_n B s2_n}               state12_n
+  exec       csr    NOR2x1  {A s0_n B state12_n}          exec
+  write9     csr    NOR2x1  {A write_n B data9_n}         write9
+  addr1_low  csr    NOR2x1  {A a0_n B addr21_n}           addr1_low
+  exec_write csr    NAND2x1 {A exec B write9}             exec_write9_n
+  addr1      csr    NAND2x1 {A addr1_low B high_zero}     status_addr_n
+  clear      csr    NOR2x1  {A exec_write9_n B status_addr_n} clear
+  keep       csr    NOR2x1  {A replay_high_n B clear}     keep
+  queue_inv  replay INVx2   {A queue_high_n}              queue_high
+  set_keep   csr    NOR2x1  {A queue_high B keep}         set_or_keep_n
+  next       csr    NOR2x1  {A rst B set_or_keep_n}       replay_high_d
 }
 
 # SIGNAL NETS
@@ -299,7 +298,7 @@ set fixes {}
 foreach {signal register pin inverted} $sources {
   set inst [find_register $block $register]
   set net [pin_net $inst $pin]
-  set near [expr {$signal eq "queue_high" ? $replay_center : $csr_center}]
+  set near [expr {$signal eq "queue_high_n" ? $replay_center : $csr_center}]
   set best ""
   dict for {candidate flip} [buffer_tree $net] {
     if {![net_allowed $candidate]} {
@@ -318,7 +317,7 @@ foreach {signal register pin inverted} $sources {
   }
   if {$best_flip} {
     dict set signal_net ${signal}_inverse $best
-    set group [expr {$signal eq "queue_high" ? "replay" : "csr"}]
+    set group [expr {$signal eq "queue_high_n" ? "replay" : "csr"}]
     lappend fixes ${signal}_fix $group INVx1 [list A ${signal}_inverse] $signal
     dict set signal_note $signal "[$best getName] (inverse of $register/$pin)"
   } else {
@@ -339,8 +338,8 @@ foreach {signal register} $result_bits {
 # A spare flop of the CSR group holds replay_high. It keeps its clock, scan
 # enable and chain place, so its QN feeds the next flop's SI as before.
 set flag [take_spare $block csr SDFHx1_ASAP7_75t_L $csr_center]
-dict set signal_net replay_high [pin_net $flag QN]
-dict set signal_note replay_high "[[pin_net $flag QN] getName] ([$flag getName]/QN)"
+dict set signal_net replay_high_n [pin_net $flag QN]
+dict set signal_note replay_high_n "[[pin_net $flag QN] getName] ([$flag getName]/QN)"
 
 # GATES
 proc signal_location {signal} {
@@ -403,8 +402,8 @@ foreach {name group master inputs output} $gates {
 }
 
 move_pin [$flag findITerm D] [dict get $signal_net replay_high_d]
-move_pin [[dict get $result_d result4_n] findITerm D] [dict get $signal_net result4_d]
-move_pin [[dict get $result_d result9_n] findITerm D] [dict get $signal_net result9_d]
+move_pin [[dict get $result_d result4_old] findITerm D] [dict get $signal_net result4_d]
+move_pin [[dict get $result_d result9_old] findITerm D] [dict get $signal_net result9_d]
 
 foreach net [$block getNets] {
   if {[string match "spare_*_low_*" [$net getName]]} {
@@ -439,7 +438,7 @@ close $file
 # The ends of the new paths: the patched data pins and every register or
 # macro input on a changed net, for the timing comparison with sign-off.
 set ends [dict create]
-foreach pin [list [$flag findITerm D] [[dict get $result_d result4_n] findITerm D] [[dict get $result_d result9_n] findITerm D]] {
+foreach pin [list [$flag findITerm D] [[dict get $result_d result4_old] findITerm D] [[dict get $result_d result9_old] findITerm D]] {
   dict set ends "[string map {"\\" ""} [[$pin getInst] getName]]/[[$pin getMTerm] getName]" 1
 }
 dict for {name why} $changed {

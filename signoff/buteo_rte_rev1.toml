@@ -34,8 +34,8 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# Only the nets whose pins the ECO changes are routed again: 49 on this
+# Only the nets whose pins the ECO changes are routed again: 48 on this
 # patch (plan, Metal revision 1).
 [[goal]]
 figure = "nets_rerouted"
-max = 49
+max = 48
