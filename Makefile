@@ -109,9 +109,10 @@ check-floorplan: place
 # The spare cells' names and places from the routed DEF, into doc/spares.csv
 # and the table of the integration notes.
 SPARE_LIST_LAYOUT ?= the routed DEF of the flow
+SPARE_LIST_DEF ?= $(REPORT_DIR)/5_route.def
 
 spare-list:
-	python3 scripts/spare_list.py --def $(REPORT_DIR)/5_route.def --layout "$(SPARE_LIST_LAYOUT)" \
+	python3 scripts/spare_list.py --def $(SPARE_LIST_DEF) --layout "$(SPARE_LIST_LAYOUT)" \
 	  --csv doc/spares.csv --notes doc/integration.rst
 
 # CONTINUOUS INTEGRATION
