@@ -23,16 +23,17 @@ step() {
   fi
 }
 
-# SIGN-OFF FUNCTION CHECKS
-step function signoff run signoff/buteo_rte.toml --only lock,design,bench,mutants,coverage -j "$THREADS" --out build/signoff/ci_function
-
-# BENCH ON THE PATCHED COPY OF METAL REVISION 1
-rev1_bench() {
+# SIGN-OFF FUNCTION CHECKS OF RELEASE 1.4
+# The patched copy's bench, mutants and coverage, and the locked bench on
+# release 1.3's RTL, which it must keep passing.
+rev1_function() {
   make rev1-src &&
-    signoff run signoff/buteo_rte_rev1.toml --only lock,design,bench -j "$THREADS" --out build/signoff/ci_rev1_bench
+    signoff run signoff/buteo_rte_rev1.toml --only lock,design,bench,mutants,coverage -j "$THREADS" \
+      --out build/signoff/ci_rev1_function
 }
 
-step rev1_bench rev1_bench
+step rev1_function rev1_function
+step base_bench signoff run signoff/buteo_rte.toml --only design,bench -j "$THREADS" --out build/signoff/ci_base_bench
 
 # OWN CHECKS ON BAD INPUTS
 step check_cases bash tests/run_check_cases.sh
