@@ -154,7 +154,7 @@ signoff: rev1 rev1-synth
 signoff-base: final
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP); \
 	status=$$?; \
-	$(MAKE) --no-print-directory -k $(filter-out rev1-equiv check-eco-timing,$(OWN_CHECKS)) || status=1; \
+	$(MAKE) --no-print-directory -k $(filter-out rev1-equiv rev1-formal check-eco-timing,$(OWN_CHECKS)) || status=1; \
 	exit $$status
 
 # Every own check runs, also after one fails.

@@ -28,7 +28,7 @@ REV1_TIMING_CORNERS = SS FF
 REV1_TIMING_LIMIT ?= 2.0
 
 .PHONY: check-eco-timing
-OWN_CHECKS += rev1-equiv check-eco-timing
+OWN_CHECKS += rev1-equiv rev1-formal check-eco-timing
 
 check-eco-timing:
 	@rm -rf $(REV1_TIMING) && mkdir -p $(REV1_TIMING) $(REPORT_DIR)

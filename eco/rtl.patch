@@ -44,7 +44,7 @@ diff -ru a/rtl/csr.sv b/rtl/csr.sv
  
    // CROSSINGS
    sync_2ff #(.WIDTH(2)) u_sync_ring (
-@@ -322,12 +327,28 @@
+@@ -322,12 +327,57 @@
      end
    end
  
@@ -63,6 +63,35 @@ diff -ru a/rtl/csr.sv b/rtl/csr.sv
 +      replay_high <= 1'b0;
 +    end
 +  end
++
++`ifdef FORMAL
++  // FLAG RULES
++  // Proven by formal/replay_flag.sby. The bench cannot see the cycle in
++  // which a ring access is performed, so these hold the set against a clear
++  // in one cycle and the set in the cycle after a high queue.
++  logic past_valid = 1'b0;
++
++  always_ff @(posedge clk) begin
++    past_valid <= 1'b1;
++    if (past_valid) begin
++      if ($past(rst)) begin
++        flag_reset: assert (!replay_high);
++      end else if ($past(queue_high)) begin
++        flag_set: assert (replay_high);
++      end else if ($past(status_clear)) begin
++        flag_clear: assert (!replay_high);
++      end else begin
++        flag_held: assert (replay_high == $past(replay_high));
++      end
++      if ($past(state == EXEC && !cmd_write && cmd_addr == ADDR_STATUS)) begin
++        flag_read: assert (result[9] == $past(replay_high));
++      end
++      if ($past(state == EXEC && !cmd_write && cmd_addr == ADDR_ID)) begin
++        id_read: assert (result == 16'hB710 + 16'(LANES));
++      end
++    end
++  end
++`endif
 +
    // READ DATA
    always_comb begin

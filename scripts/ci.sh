@@ -40,6 +40,7 @@ step check_cases bash tests/run_check_cases.sh
 
 # PROOFS OF THE INVARIANTS
 step formal make formal
+step rev1_formal make rev1-formal
 
 # FLOW THROUGH DETAILED ROUTING
 step flow make flow THREADS="$THREADS"

@@ -23,3 +23,6 @@ formal:
 	done; \
 	python3 scripts/formal_judge.py $(foreach proof,$(FORMAL_PROOFS),$(foreach run,$(formal_runs_$(proof)), \
 	  --run $(run)=$(abspath $(FORMAL_DIR))/$(run)))
+
+# The replay_high rules of metal revision 1, on the patched copy's CSR block
+formal_runs_replay_flag = replay_flag

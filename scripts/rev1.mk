@@ -46,3 +46,11 @@ rev1-equiv: rev1-synth
 	@test -s $(REV1_EQUIV_NETLIST) || { echo "rev1-equiv: $(REV1_EQUIV_NETLIST) is missing; run make rev1 first"; false; }
 	@test -s $(REV1_REGISTER_MAP) || { echo "rev1-equiv: $(REV1_REGISTER_MAP) is missing or empty; run make rev1 first"; false; }
 	$(call equiv_run,$(REV1_RTL_FILES),$(REV1_SRC)/models,$(REV1_EQUIV_NETLIST),$(REV1_SYNTH_DIR)/stages,$(REV1_EQUIV_DIR),$(REV1_REGISTER_MAP))
+
+# FLAG PROOF
+# The set and clear rules of replay_high, which the bench cannot place to
+# the cycle, proven on the patched CSR block.
+.PHONY: rev1-formal
+
+rev1-formal: rev1-src
+	$(MAKE) --no-print-directory formal FORMAL_PROOFS=replay_flag FORMAL_DIR=$(REV1)/formal
