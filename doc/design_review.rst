@@ -386,7 +386,8 @@ testbench patch was written.
      - The interface defines the cycle in which an access is performed (the
        write takes effect at the edge that ends it, the read takes its data
        in it) and says that a ring master cannot place it exactly.
-     - ring, replay (bench patch of metal revision 1)
+     - every STATUS read of the patched bench, bounded by its access
+       window; ``make rev1-formal``
      - fixed in text
    * - E2
      - "The queue holds 96 entries" has two readings, the entries written
@@ -397,7 +398,7 @@ testbench patch was written.
      - The bit follows exactly the threshold at which dispatch takes no new
        beats, set whether or not beats waited, and the full queue of 128 is
        named as a different condition.
-     - replay (95 and 96 entries)
+     - backtoback (95 and 96 entries)
      - fixed in text
    * - E3
      - "A set and a clear in the same cycle leave the bit at 1, so no
@@ -409,7 +410,7 @@ testbench patch was written.
        a period is not reported, and says that a write answers with data 0.
        A read-and-clear in one access would change the function and was not
        taken.
-     - replay (set and clear in one cycle)
+     - backtoback (clear while high); ``make rev1-formal`` (flag_set)
      - fixed in text
    * - E4
      - The table row "set and clear in one cycle n" can be read with the
@@ -417,7 +418,7 @@ testbench patch was written.
      - low
      - The row names the queue high in cycle n and the clear performed in
        cycle n.
-     - replay (set and clear in one cycle)
+     - ``make rev1-formal`` (flag_set, which fails on a clear that wins)
      - fixed in text
    * - E5
      - A clearing write while the queue stays high is answered with
@@ -426,7 +427,7 @@ testbench patch was written.
      - medium
      - A sentence and a row of "Where requests meet" state it, and the bit
        can be cleared only once the queue holds fewer than 96 entries.
-     - replay (clear while high)
+     - backtoback (clear performed while the queue is high)
      - fixed in text
    * - E6
      - A clearing write dropped by a ring reset may already have been
@@ -434,7 +435,7 @@ testbench patch was written.
      - low
      - The text says that such a request may or may not have been performed
        and that the manager reads ``STATUS`` again before repeating it.
-     - reset_ring (bit kept through a ring reset)
+     - reset_ring (bit kept through each ring reset)
      - fixed in text
    * - E7
      - A clearing write that meets a core reset is answered with ``done`` at
@@ -442,7 +443,7 @@ testbench patch was written.
      - low
      - The text states that the bit ends at 0 either way, since the core
        reset clears it.
-     - reset_core
+     - reset_core (first read after the release)
      - fixed in text
    * - E8
      - ``STATUS`` was listed as RO with a writable bit, and "reads of them
@@ -450,7 +451,7 @@ testbench patch was written.
      - low
      - Access RO/W1C, every other bit read-only, and reads of unused
        addresses and bits return 0.
-     - ring
+     - backtoback (writes of 0xFDFF and 0xFFFF, other bits read-only)
      - fixed in text
    * - E9
      - The worked example "a read in cycle n, when the queue becomes high
@@ -458,7 +459,7 @@ testbench patch was written.
        period has not been cleared.
      - low
      - The example counts from the last clear or reset.
-     - replay (read in the cycle of a set)
+     - ``make rev1-formal`` (flag_read, flag_set)
      - fixed in text
    * - E10
      - "0 in the first cycle after the reset" did not say whether the pin

@@ -1221,10 +1221,11 @@ M1 to M4, because a tapped net is routed again in full. On run 12 this took
 core reset from a hold buffer's net of the reset tree, because the D net of
 ``u_csr.core_reset``, which carries the reset, has M5 and M6 wires. A source
 is found by its polarity as well as its name. The first trial of the ECO
-took QN for the register's value and was refused by the equivalence proof,
-which then ran to its time limit. The reset tree shows the polarity plainly,
-since the test-mode mux of the reset synchronizer joins the pin's path and
-the synchronizer's QN in one polarity. The long net from the replay
+took QN for the register's value. Its equivalence proof was still searching
+after five minutes, against 16 s for release 1.3, and was stopped once the
+reset tree had shown the polarity: the test-mode mux of the reset
+synchronizer joins the pin's path and the synchronizer's QN in one
+polarity (runs/eco_1.rst). The long net from the replay
 unit is driven by the INVx2 of the replay group nearest to ``queue_high``.
 ``eco/metal_eco.tcl`` writes the spare cells, sources and nets that it used
 to ``build/rev1/eco/patch.tsv``.
@@ -1256,6 +1257,39 @@ the replay group, and its wire adds hold margin. The taps add load to the
 existing nets, and the largest (the hold buffer of the core reset) drives
 one more gate input. The sign-off run of run 12 gives the slacks of the new
 paths (runs/eco_1.rst).
+
+Verification of the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench patch keeps the 11 runs and checks the new behaviour inside
+them. The reference model reads ID as 0xB710 + LANES and bounds bit 9 of
+every ``STATUS`` read from the NAKs taken and the resends sent, the periods
+in which the queue is surely high, the windows of clearing writes and the
+core resets. ``backtoback`` checks the bit clear at 95 entries and set at
+96, a clear performed while the queue is high leaving it set, the bit held
+after the queue drains, a write with bit 9 at 0 changing nothing and a write
+with bit 9 at 1 clearing it. ``reset_ring`` checks the bit after each ring
+reset with the queue filled first, and ``reset_core`` the first read
+performed after a core reset in mid-traffic. The locked bench keeps
+passing on release 1.3 and fails on metal revision 1 at the ID check, as
+it must.
+
+A ring access is performed in a core cycle that the ports do not show, so
+the bench bounds bit 9 by windows and cannot tell a set that wins from a
+clear that wins in the queue's last high cycle, or a set one cycle late.
+Those rules are assertions in the RTL patch under ``FORMAL``, proven on the
+patched CSR block by ``make rev1-formal``: reset, set in the cycle after a
+high queue and over a clear, clear, hold, the ``STATUS`` read of the flag
+and the new ID. The proof fails on both mutants.
+
+The ECO netlist is proven against the patched RTL by the sign-off command's
+``equiv`` and ``rtl`` checks and by the project's three equivalence jobs
+(``make rev1-equiv``), with the flag flop renamed after its register. The
+own checks run on the ECO's layout and netlist: the scan flush, the
+four-state runs with the patched bench, the clock tree, utilization, Vt mix,
+the views, and ``check-eco-timing``, which times the ends of the new paths
+on the sign-off run's own parasitics and holds each within 2 ps of the
+sign-off run's slack.
 
 RTL freeze
 ----------
