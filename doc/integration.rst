@@ -13,7 +13,9 @@ Views
 
 ``make views`` writes every view into ``build/views`` from the final stage
 of the flow: the final database, its DEF, GDS and SPEF. ``make
-check-views`` then holds the views to one another and to flat timing.
+check-views`` then holds the views to one another and to flat timing. The
+views of metal revision 1 come from the ECO's layout (the flow variant
+``rev1``), and ``make signoff`` writes them afresh in its run.
 
 =========== ===================================== =====================================
 View        File                                  Content
@@ -310,6 +312,34 @@ denominator of the SLVT share. The flow's stage reports count only cells
 of the plain core class, so there the 918 spare gates and flops are
 counted and the 81 tie cells are not. On run 11 the spare flops lengthen
 the chains to 16,885 flops, 2,110 or 2,111 a chain.
+
+Metal revision 1
+----------------
+
+Release 1.4 is metal revision 1 of release 1.3: the base layers are
+release 1.3's, and only metal and via masks differ. It adds the sticky
+``replay_high`` bit (bit 9) to ``STATUS`` and the revision field to ``ID``
+(Buteo-RTE interface, Registers). Software tells the revisions apart by
+``ID``:
+
+======== ========= ================= ======================================
+Revision Release   ``ID`` (4 lanes)  ``STATUS`` bit 9
+======== ========= ================= ======================================
+0        1.3       0xB704            reads 0, writes to STATUS ignored
+1        1.4       0xB714            ``replay_high``, write one to clear
+======== ========= ================= ======================================
+
+Against release 1.3 the masks of M1, V1, M2, V2, M3, V3 and M4 change,
+and only in the wires of the 48 nets whose pins the ECO changes. V4 to M7,
+the pins, the outline, the placement, every cell and the clock trees are
+release 1.3's (Buteo-RTE plan, Metal revision 1). The die, the pin order
+and the port budgets are unchanged.
+
+The ECO uses 27 spare cells: 25 gates and the flop that holds
+``replay_high`` in the CSR group, and one INVx2 in the replay group. The
+spare table below counts the used cells of each group, and doc/spares.csv
+gives the state of every spare (used, free or tie). The flag flop keeps its
+place on its scan chain, so the chains and their lengths are as before.
 
 Sign-off state
 --------------
