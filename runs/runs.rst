@@ -650,6 +650,28 @@ stage was not reached or the figure was not taken.
      - -
      - -
      - `flow and sign-off extraction on release 1.3 <parasitics_1.rst>`_
+   * - eco-12a
+     - metal revision 1 on run 11's database, first trial (inverted sources),
+       trial sign-off of the layout checks
+     - +17.8
+     - 0
+     - +9.4
+     - -
+     - 0
+     - 11,928
+     - 74,439
+     - `metal revision 1 <eco_1.rst>`_
+   * - eco-12
+     - metal revision 1 on run 11's database: 27 spare cells wired, 48 nets
+       routed again on M2 to M4 with every other net held
+     - +17.8
+     - 0
+     - +9.4
+     - -
+     - 0
+     - 11,928
+     - 74,439
+     - `metal revision 1 <eco_1.rst>`_
 
 Runs 11a to 11f, the steps to release 1.3's layout: `release 1.3 layout
 <closure_4.rst>`_. Trials T1 to T6 of a designed clk_core trunk on run 10's
