@@ -347,26 +347,30 @@ place on its scan chain, so the chains and their lengths are as before.
 Sign-off state
 --------------
 
-Run 11 is the hand-off layout of release 1.3. The whole sign-off run on it
-ends in SIGNOFF PASS in func, shift and capture at SS, TT and FF
-(runs/signoff_9.rst), and the project's own checks pass on it apart from
-these items, each in signoff/pending with its figure:
+Run 12 is the hand-off layout of release 1.4, metal revision 1. The whole
+sign-off run of the ECO's configuration on it ends in SIGNOFF PASS in func,
+shift and capture at SS, TT and FF, with its frozen check against release
+1.3's layout (runs/signoff_10.rst). The project's own checks pass on it
+apart from these items, each in signoff/pending with its figure:
 
 - the Liberty models' setup and hold arcs at the ring inputs, which differ
   from flat timing on the pessimistic side (the model gives less slack),
-  by up to 12.3 ps of setup and of hold at SS and 5.2 ps at FF; on the
-  optimistic side the models stay within 0.6 ps of flat timing,
+  by up to 12.4 ps at SS and 5.2 ps at FF; on the optimistic side the
+  models stay within 0.6 ps of flat timing,
 - the clock aims of 350 ps of insertion and 50 ps of skew, which the limits
   of 380 and 60 ps do not require.
 
-Hold at FF is met by 1.3 ps in every mode on run 11, against 7.4 ps on run
+Run 11, release 1.3, passed the same way (runs/signoff_9.rst). The views of
+release 1.4 are written from run 12 in its own sign-off run.
+
+Hold at FF is met by 1.3 ps in every mode on runs 11 and 12, against 7.4 ps on run
 10, since the hold repair no longer pads ends that meet its margin. A top
 that reads hold at the block's registers 1.3 ps worse than the block's own
 sign-off must repair it at the top.
 
 The outline and the pins of release 1.1 stand: the die is the same
 446.04 x 223.02 um, and the pin order is unchanged. The timing views are
-written anew from run 11.
+written anew from run 12.
 
 SRAM timing rests on the kit's typical-only views, so every path through a
 macro is an estimate until characterized views replace them.
