@@ -672,6 +672,17 @@ stage was not reached or the figure was not taken.
      - 11,928
      - 74,439
      - `metal revision 1 <eco_1.rst>`_
+   * - signoff-10
+     - whole sign-off of the ECO's configuration on run 12: SIGNOFF PASS,
+       frozen against release 1.3
+     - +20.9 (sign-off)
+     - 0
+     - +1.3 (sign-off, every mode)
+     - -
+     - 0
+     - 11,966
+     - 74,439
+     - `sign-off on run 12 <signoff_10.rst>`_
 
 Runs 11a to 11f, the steps to release 1.3's layout: `release 1.3 layout
 <closure_4.rst>`_. Trials T1 to T6 of a designed clk_core trunk on run 10's
