@@ -9,8 +9,8 @@ Designed trunk section, read after trials T1 to T6 were run. The release
 keeps the builder's tree, so their fixes stay open until a trunk is built
 again. E1 to E11 are a review of metal revision 1, read from the first
 text of its interface rules and the plan as it stood before its Metal
-revision 1 section was written. The text was corrected from them before the
-testbench patch was written.
+revision 1 section was written. The text was corrected from them, while
+the testbench patch, begun from the first text, was being written.
 
 .. list-table::
    :header-rows: 1

@@ -77,3 +77,46 @@ ID read::
   BENCH FAIL
 
 On release 1.3's RTL it passes in CI (step ``base_bench``).
+
+Own checks
+----------
+
+``make signoff`` ran the project's own checks after the command on run 12,
+with the ECO's layout, netlist and sign-off run, the patched sources, and
+the views written again in the same run:
+
+====================== =====================================================
+Check                  Result
+====================== =====================================================
+scan flush             43 of 43, every chain through the ECO netlist, chain
+                       lengths as on run 11 (2,110 and 2,111 flops)
+four-state             14 of 14, the patched RTL and the ECO netlist
+clock controllers      24, 27 and 21 items, RTL, netlist and with delays
+bench in four states   11 of 11, the patched bench on the patched RTL
+floorplan              45 of 45, release 1.3's placement
+clock tree             58 passed, 8 open: the insertion aim of 350 ps and
+                       the skew aim of 50 ps, as on run 11
+utilization            63.35%, outline 2:1
+SLVT share             14.47%
+hold buffers           9,649, release 1.3's (limit 10,000)
+reset pins             4 of 4
+====================== =====================================================
+
+Clock insertion and skew at SS from the clock-tree check are run 11's to
+0.01 ps, since no clock wire moved. Each domain's earliest and latest sink:
+
+======== ===== ========================================================== ========================================== ========
+Clock    Mode  Earliest sink                                              Latest sink                                Skew
+======== ===== ========================================================== ========================================== ========
+clk_core func  325.44 ps, gen_lane[1].u_lane.g_event_copy[2].prefix_q[19] 376.40 ps, u_egress.g_out[7].data_q[21]    50.96 ps
+clk_link func  241.94 ps, scan_lockup_1                                   292.93 ps, u_clock_ctrl_link.count[0]      50.99 ps
+clk_ring func  170.11 ps, scan_lockup_0                                   204.78 ps, u_clock_mux_ring.ring_open_hold 34.67 ps
+scan_clk shift 326.93 ps, as clk_core's earliest                          377.89 ps, as clk_core's latest            50.96 ps
+======== ===== ========================================================== ========================================== ========
+
+clk_core and clk_link both round to 51.0 ps, but from different pairs of
+sinks. clk_link's spread is set by one lockup latch, ``scan_lockup_1``,
+12.1 ps ahead of the next clk_link sink, against the link controller's
+counter at the end of the builder's chain of buffers. scan_clk in shift
+times the same tree as clk_core through the core controller's OR, so its
+pair is clk_core's, about 1.5 ps later at both ends.
