@@ -87,5 +87,7 @@ the ECO's timing is judged on the sign-off run's own parasitics:
 ``check-eco-timing`` times the 23 ends of the new paths in one session a
 mode and corner with ``scripts/eco_timing.tcl`` and holds each to the
 sign-off run's slack within 2 ps. On run 12a's trial sign-off all 276
-comparisons were within 1.87 ps. The figures of run 12 are in the record of
-the release run.
+comparisons were within 1.87 ps. On run 12, in the release run
+(runs/signoff_10.rst), all 276 are within 0.85 ps, and the worst new-path
+slacks on the sign-off command's parasitics are +37.6 ps of setup at SS
+(``u_csr.result[4]``) and +22.9 ps of hold at FF.

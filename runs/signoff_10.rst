@@ -100,7 +100,32 @@ utilization            63.35%, outline 2:1
 SLVT share             14.47%
 hold buffers           9,649, release 1.3's (limit 10,000)
 reset pins             4 of 4
+views                  11 passed, 4 open: the models' setup and hold arcs
+                       at the ring inputs, pessimistic by up to 12.4 ps at
+                       SS and 5.2 ps at FF, written from run 12 in this run
+ECO equivalence        three jobs proven against the patched RTL (``make
+                       rev1-equiv``)
+flag proof             6 properties proven (``make rev1-formal``)
+ECO timing             276 of 276: the 23 ends of the new paths in func,
+                       shift and capture at SS and FF on the sign-off run's
+                       parasitics, each within 0.85 ps of the sign-off
+                       run's slack
 ====================== =====================================================
+
+Every own check ran and none failed; ``make signoff`` exited 0. The open
+list's rows were described anew with run 12's figures after the run,
+without a change of their names.
+
+The ECO's timing session and the sign-off run agree on the new paths to
+0.85 ps, the most at the ID bit's setup::
+
+  PASS  func/SS u_csr.result[4]$_DFF_P_/D setup: 37.61 ps, sign-off 38.46 ps (-0.85)
+        func/SS worst new-path slack 37.61 ps
+        func/FF worst new-path slack 22.88 ps
+
+Not run on run 12: ``make hold-need``, the macro gate enable slack and
+``signoff run --release``. The hold buffers are release 1.3's, counted on
+its routed database, which the ECO keeps.
 
 Clock insertion and skew at SS from the clock-tree check are run 11's to
 0.01 ps, since no clock wire moved. Each domain's earliest and latest sink:
