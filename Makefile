@@ -38,7 +38,7 @@ endef
 HASH := \#
 config_section = awk '/^$(HASH) [A-Z]+$$/ { section = $$2 } section == "$(1)"' flow/config.mk
 
-.PHONY: all flow synth floorplan place cts grt route eco final equiv early model signoff own-checks signoff-base check-floorplan spare-list ci clean
+.PHONY: all flow synth floorplan place cts grt route eco final equiv early model signoff own-checks check-floorplan spare-list ci clean
 
 all: flow
 
@@ -125,13 +125,11 @@ model:
 	$(MAKE) -f model/murphi/model.mk
 
 # SIGN-OFF
-# Release 1.4 is signed off in one run: release 1.3's layout is rebuilt, the
-# metal ECO applied and the patched copy synthesized. The command runs first
-# on the ECO's configuration and writes its figures to runs/signoff.csv,
-# which its record check holds later runs to. The project's own checks
-# follow on the ECO's layout, each a target that the includes add to
-# OWN_CHECKS, and every one of them runs even when an earlier one fails.
-# The hand-off views are built again in the same run.
+# The command runs first and writes its figures to runs/signoff.csv, which
+# its record check holds later runs to. The project's own checks follow, each
+# a target that the includes add to OWN_CHECKS, and every one of them runs
+# even when an earlier one fails. The hand-off views are built again in the
+# same run.
 OWN_CHECKS =
 include scripts/sim_checks.mk
 include scripts/bench_sim.mk
@@ -140,26 +138,19 @@ include scripts/pictures.mk
 include scripts/capture.mk
 include scripts/views.mk
 include scripts/formal.mk
-include scripts/rev1.mk
 include eco/checks.mk
+OWN_CHECKS += formal equiv
 
-signoff: rev1 rev1-synth
+signoff: final
 	rm -rf $(VIEWS_DIR)
-	signoff run signoff/$(TOP)_rev1.toml -j $(THREADS) --record --out $(REV1_SIGNOFF); \
+	signoff run signoff/$(TOP).toml -j $(THREADS) --record --out $(BUILD)/signoff/$(TOP); \
 	status=$$?; \
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) $(REV1_CHECK_VARS) || status=1; \
-	exit $$status
-
-# Release 1.3 as it was signed off, without the ECO
-signoff-base: final
-	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP); \
-	status=$$?; \
-	$(MAKE) --no-print-directory -k $(filter-out rev1-equiv rev1-formal check-eco-timing,$(OWN_CHECKS)) || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) EQUIV_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
 	exit $$status
 
 # Every own check runs, also after one fails.
 own-checks:
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) $(REV1_CHECK_VARS)
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(REPORT_DIR) $(STAMPS) $(BUILD)/place.png $(BUILD)/route.png $(BUILD)/equiv

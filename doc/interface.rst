@@ -238,9 +238,11 @@ Registers are 16 bits. Writes to read-only bits and to unused addresses are
 ignored. Reads of unused addresses and of unused bits return 0. Every register
 is reset by ``rst_core_n``.
 
-The block exists in two metal revisions, which the ``ID`` register tells
-apart: revision 0 (release 1.3) and revision 1 (release 1.4, a change in the
-metal layers only). Revision 1 adds bit 9 of ``STATUS``, ``replay_high``, and
+The register map has two revisions, which bits 7:4 of the ``ID`` register
+give. Revision 0 is that of release 1.3. Revision 1 came with release 1.4, a
+change in the metal layers only, and release 2.0 keeps it, since that
+all-layer revision changes no function. A new layout that changes no register
+keeps the number. Revision 1 adds bit 9 of ``STATUS``, ``replay_high``, and
 makes it the one bit of ``STATUS`` that a write can change: a write to
 ``STATUS`` with bit 9 at 1 clears ``replay_high``. Every other bit of
 ``STATUS`` stays read-only, and a write to ``STATUS`` with bit 9 at 0 changes
@@ -267,8 +269,8 @@ Address   Name            Access Fields
                                  lane's table; bit 1 read lane 0's table into
                                  the holding register
 0x04      ``ID``          RO     revision 0: 0xB700 + LANES; revision 1:
-                                 0xB710 + LANES. Bits 7:4 carry the metal
-                                 revision, bits 3:0 LANES
+                                 0xB710 + LANES. Bits 7:4 carry the register
+                                 map's revision, bits 3:0 LANES
 0x08-0x0F ``ROUTE_DATA``  RW     holding register, 16 bits each; 0x08 holds
                                  bits 15:0; the lower rank's stack is bits
                                  63:0

@@ -12,7 +12,7 @@ prep -top csr
 select -assert-count 6 t:$check
 
 [files]
-build/rev1/src/rtl/clock_gate.sv
-build/rev1/src/rtl/sync_2ff.sv
+rtl/clock_gate.sv
+rtl/sync_2ff.sv
 formal/cells.sv
-build/rev1/src/rtl/csr.sv
+rtl/csr.sv

@@ -33,12 +33,14 @@ package buteo_model;
 
   localparam logic [15:0] CMD_WRITE = 16'h0001;
   localparam logic [15:0] CMD_READ = 16'h0002;
-  localparam logic [15:0] ID_BASE = 16'hB700;
+  localparam int METAL_REVISION = 1;           // release 1.4
+  localparam logic [15:0] ID_BASE = 16'hB700 | 16'(METAL_REVISION << 4);
 
   localparam logic [15:0] STATUS_READY = 16'h0001;
   localparam logic [15:0] STATUS_BUSY = 16'h0002;
   localparam logic [15:0] STATUS_PENDING = 16'h0070;
   localparam logic [15:0] STATUS_LINK_UP = 16'h0100;
+  localparam logic [15:0] STATUS_REPLAY_HIGH = 16'h0200;   // write one to clear
 
   // RING FRAME
   typedef struct packed {
@@ -61,7 +63,7 @@ package buteo_model;
 
   // Bits a read can return non-zero, per address
   function automatic logic [15:0] readable_bits(logic [6:0] address);
-    if (address == REG_STATUS) return STATUS_READY | STATUS_BUSY | STATUS_PENDING | STATUS_LINK_UP;
+    if (address == REG_STATUS) return STATUS_READY | STATUS_BUSY | STATUS_PENDING | STATUS_LINK_UP | STATUS_REPLAY_HIGH;
     if (address == REG_ID) return 16'hFFFF;
     if (address >= REG_DROP_NEW && address <= REG_EVENTS) return 16'hFFFF;
     return writable_bits(address);
@@ -140,6 +142,72 @@ package buteo_model;
 
     function bit chance(int percent);
       return int'(next32() % 100) < percent;
+    endfunction
+  endclass
+
+  // STATUS REPLAY_HIGH
+  // The bench knows the cycle of a ring access only as a window and the fill of the replay
+  // queue only as bounds, so the model keeps the first cycle from which the bit must read 1
+  // and the first from which it may.
+  class replay_high_model;
+    longint must_from = NEVER;
+    longint may_from = NEVER;
+    longint may_high_last = LONG_AGO;   // last cycle the queue may have been high
+    longint high_first = NEVER;         // queue surely high from here ...
+    longint high_last = LONG_AGO;       // ... to here
+    int     peak = 0;                   // most entries the queue may have held since the last clear
+
+    // Upper bound on the queue's entries in cycle now
+    function void fill_bound(longint now, int entries);
+      if (entries > peak) peak = entries;
+      if (entries < REPLAY_RESEND_ONLY) return;
+      if (may_from == NEVER) may_from = now;
+      may_high_last = now;
+    endfunction
+
+    // The queue surely holds 96 entries or more from cycle first until high_until
+    function void high_from(longint first);
+      high_first = first;
+      high_last = NEVER;
+      if (first + 1 < must_from) must_from = first + 1;
+      if (first < may_from) may_from = first;
+      may_high_last = first;
+    endfunction
+
+    function void high_until(longint last);
+      high_last = last;
+      if (last > may_high_last) may_high_last = last;
+    endfunction
+
+    // A STATUS write with bit 9 at 1, performed in some cycle of [first, last]. Where the
+    // queue is surely high over the whole window the set wins whatever the cycle was.
+    function void clear(longint first, longint last);
+      bit set_wins = high_first <= first && high_last >= last;
+      if (!set_wins) must_from = high_first <= last && high_last >= last ? last + 1 : NEVER;
+      if (may_high_last < first) begin
+        may_from = NEVER;
+        peak = 0;
+      end
+    endfunction
+
+    // The bit is 0 after a core reset, and the queue is empty
+    function void core_reset();
+      must_from = NEVER;
+      may_from = NEVER;
+      may_high_last = LONG_AGO;
+      high_first = NEVER;
+      high_last = LONG_AGO;
+      peak = 0;
+    endfunction
+
+    // Values a read performed in some cycle of [first, last] may return: bit 0 for 0, bit 1 for 1
+    function bit [1:0] allowed(longint first, longint last);
+      return {may_from <= last, must_from > first};
+    endfunction
+
+    // A read that returned 1 leaves the bit set until the next clear
+    function void read(longint last, bit value);
+      if (value && last < must_from) must_from = last;
     endfunction
   endclass
 

@@ -379,7 +379,8 @@ module buteo_rte
     .drop_new     (lane_drop_new),
     .drop_resend  (lane_drop_resend),
     .nak_accepted (nak_accepted),
-    .event_retired(event_retired)
+    .event_retired(event_retired),
+    .queue_high   (queue_high)
   );
 
 endmodule

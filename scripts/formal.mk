@@ -1,11 +1,11 @@
 # FORMAL PROOFS
-# The named assertions of the scanner, dispatch and lanes, proven on each
-# module alone with SymbiYosys. A run that fails, stops undecided or runs out
-# of time fails the target. FORMAL_SOURCE is the tree that holds rtl/ and
+# The named assertions of the scanner, dispatch, lanes, macro clock gates and
+# replay flag, proven on each module alone with SymbiYosys. A run that fails,
+# stops undecided or runs out of time fails the target. FORMAL_SOURCE is the tree that holds rtl/ and
 # formal/.
 FORMAL_DIR ?= $(BUILD)/formal
 FORMAL_SOURCE ?= $(CURDIR)
-FORMAL_PROOFS ?= scanner dispatch lane macro_clock
+FORMAL_PROOFS ?= scanner dispatch lane macro_clock replay_flag
 FORMAL_TIMEOUT ?= 300
 
 formal_runs_scanner = scanner
@@ -23,6 +23,4 @@ formal:
 	done; \
 	python3 scripts/formal_judge.py $(foreach proof,$(FORMAL_PROOFS),$(foreach run,$(formal_runs_$(proof)), \
 	  --run $(run)=$(abspath $(FORMAL_DIR))/$(run)))
-
-# The replay_high rules of metal revision 1, on the patched copy's CSR block
 formal_runs_replay_flag = replay_flag
