@@ -4,8 +4,8 @@ set core [at_mean_arrival clk_core]
 set_output_delay {*}$core -max 355 [get_ports {out_valid out_data*}]
 set_output_delay {*}$core -min 0 [get_ports {out_valid out_data*}]
 
-# out_ready is not registered at the pin, it drives the output register's
-# clock gate enables directly.
+# out_ready is not registered at the pin. It selects the output register's
+# data and moves the buffer read pointer.
 set_input_delay {*}$core -max 355 [get_ports out_ready]
 set_input_delay {*}$core -min 0 [get_ports out_ready]
 

@@ -10,7 +10,10 @@ keeps the builder's tree, so their fixes stay open until a trunk is built
 again. E1 to E11 are a review of metal revision 1, read from the first
 text of its interface rules and the plan as it stood before its Metal
 revision 1 section was written. The text was corrected from them, while
-the testbench patch, begun from the first text, was being written.
+the testbench patch, begun from the first text, was being written. O1 to
+O12 are a review of the output stage of release 2.0, read from the first
+text of its Egress section and the interface while the RTL change was
+being written.
 
 .. list-table::
    :header-rows: 1
@@ -480,4 +483,109 @@ the testbench patch, begun from the first text, was being written.
        1.3, and the ID of revision 1 at two and three lanes holds for the
        patched RTL only.
      - bench patch of metal revision 1; sign-off of the ECO configuration
+     - fixed in plan
+   * - O1
+     - The plan returned a credit only when the crossbar takes a beat. An empty
+       beat (all heads dropped) is skipped, never taken, so its credit would
+       be lost, and after nine such beats dispatch would stop for good. A
+       transfer and a skip can also fall on the same edge.
+     - high
+     - The credit count already takes one back for a skip, and two at one edge
+       for a transfer and a skip. Egress and Egress buffer depth now say so.
+     - ``saturate`` (resends dropped at rank 3); ``make formal``
+       (egress_output: credit count equal to release 1.4's in every cycle)
+     - fixed in text
+   * - O2
+     - ``head_go`` was called "a buffered beat that has a head". Read as any
+       buffered beat, an empty beat at the read pointer with a good one
+       behind it would be sent.
+     - medium
+     - ``head_go`` and ``skip`` are defined on the same entry, the read
+       pointer's or L7's when the buffer is empty (Egress table).
+     - ``random``, ``saturate``; ``make formal`` (egress_output)
+     - fixed in text
+   * - O3
+     - The plan gave no next-state equations, and ``load`` was no longer
+       defined. A read pointer moved on the gate enable would skip a waiting
+       beat in every stall cycle.
+     - medium
+     - Egress gives ``take``, ``load``, the gate enable, the data select,
+       ``out_valid``, the read pointer and the credit as a table.
+     - ``make formal`` (egress_output, from reset with ``out_ready`` free);
+       ``random``
+     - fixed in text
+   * - O4
+     - The test enable of the bank gates was not stated, so the capture
+       response and the claim of unchanged behaviour were open.
+     - medium
+     - Egress states it: ``scan_en``, so in capture the gates follow
+       ``head_go`` and the flops capture ``load ? head : Q``, as in release
+       1.4.
+     - scan flush through every chain (own checks); four-state simulation
+     - fixed in text
+   * - O5
+     - In capture ``out_ready`` reaches the output flops' data, and an X on it
+       would reach up to 512 flops.
+     - medium
+     - As before the change, where it reached the gate enables of the same
+       flops: ``out_ready`` is held by the tester in shift and capture, like
+       every functional input (Egress; ``held_inputs`` in the scan
+       constraints).
+     - not run: no capture simulation with X on ``out_ready``
+     - open
+   * - O6
+     - The 333 ps of ``out_ready`` were given only as a total, with 512
+       selects up to about 200 um from the pin, and the read-select row left
+       out the new multiplexer.
+     - medium
+     - Egress gives a budget by stage (210 ps of 333), and the row of the
+       timing budget takes the multiplexer.
+     - sign-off timing at SS (setup at the output ports) and FF (hold);
+       ``check-hold-buffers``
+     - fixed in plan
+   * - O7
+     - The power cost named only the stall cycles with a head waiting, with no
+       figure, and left out the buffer tree of ``out_ready`` and the
+       multiplexers' leakage.
+     - low
+     - Egress names all three, and the cost is measured on the workload.
+     - ``workload`` power, runs/power_3.rst
+     - fixed in text
+   * - O8
+     - Designed trunk still said that the output gates must stay out of the
+       copies, against Egress.
+     - low
+     - The sentence is removed.
+     - own clock-tree check
+     - fixed in text
+   * - O9
+     - Whether the 512 data flops are reset was not stated.
+     - low
+     - Egress: only ``out_valid``, the pointers, the empty marks and the credits
+       are reset, and the data while ``out_valid`` is low is not defined.
+     - ``make formal`` (egress_output compares ``out_data`` only while
+       ``out_valid`` is high); ``reset_core``
+     - fixed in text
+   * - O10
+     - "``out_valid`` falls in the first cycle of the reset" does not say
+       whether the pin or the synchronized reset is meant.
+     - low
+     - Not changed by the redesign and left as it stands.
+     - ``reset_core``
+     - open
+   * - O11
+     - The interface sentence on ``out_ready`` described the inner structure
+       and held only when a beat was waiting.
+     - low
+     - Buteo-RTE interface, Ports: stated as port rules (no input reaches an
+       output without a register; a waiting beat is on ``out_data`` in the
+       cycle after the transfer).
+     - ``backtoback``, ``random``
+     - fixed in text
+   * - O12
+     - The redesign adds cells and changes ``rtl/``, so it cannot be a metal
+       revision, and the plan named no release or reason.
+     - low
+     - RTL freeze: release 2.0, its reason and its reruns.
+     - the sign-off run of release 2.0
      - fixed in plan

@@ -53,9 +53,10 @@ Port                         Dir   Clock     Function
 ``scan_out[7:0]``            out   scan_clk  scan chain outputs
 ============================ ===== ========= ====================================================
 
-Every output is driven from a register. ``out_ready`` is not registered at
-the pin: it drives the enables of the output register, so that the next beat
-is loaded at the edge that takes the current one.
+Every output is driven from a register, and no input reaches an output
+without a register between them. ``out_ready`` is not registered at the pin,
+so that a waiting beat is on ``out_data`` in the cycle after the transfer of
+the current one.
 
 In functional mode ``test_mode`` and ``scan_en`` must be 0. ``scan_in`` is then
 ignored and ``scan_out`` is 0 until scan chains are stitched into the layout.

@@ -178,11 +178,58 @@ Egress
 
 L7 writes into the output buffer, which feeds the output register behind
 ``out_data``. Dispatch issues a beat only against a free credit, so the buffer
-never overflows and no lane waits. ``out_ready`` is not registered at the pin.
-It drives the clock-gate enables of the output register and the buffer read
-pointer directly, because a registered ready cannot tell whether the beat on
-``out_data`` was taken, and the link would then run at half rate. Only the
-credit returned to dispatch is registered.
+never overflows and no lane waits. ``out_ready`` is not registered at the pin,
+because a registered ready cannot tell whether the beat on ``out_data`` was
+taken, and the link would then run at half rate. Only the credit returned to
+dispatch is registered.
+
+The output register is 512 flops behind sixteen clock gates of 32 bits each.
+The head of the buffer is the entry at the read pointer, or the beat in L7
+when the buffer is empty. Each beat carries a mark that is set when all its
+heads were dropped. The output stage works from these signals:
+
+=============== ==========================================================
+Signal          Meaning
+=============== ==========================================================
+``head_go``     the head holds a beat that is not marked empty
+``skip``        the head holds a beat that is marked empty
+``take``        ``!out_valid || out_ready``: the register is free or its
+                beat is being taken
+``load``        ``head_go && take``: the head moves into the register
+gate enable     ``head_go``, from registers only
+data flop D     ``take ? head : Q``
+``out_valid``   next value ``load || (out_valid && !out_ready)``
+read pointer    advances on ``load`` or ``skip``
+credit          one comes back for a transfer (``out_valid && out_ready``)
+                and one for a skip, so two can come back at one edge
+=============== ==========================================================
+
+A gate is therefore open in every cycle with a head to send, and the flops
+take their own output again while the beat on ``out_data`` waits. The
+register loads at exactly the edges at which ``load`` opened the gates in
+release 1.4, so the ports behave the same in every cycle. ``out_ready``
+reaches the selects of the 512 data multiplexers, the read pointer,
+``out_valid`` and the credit count, but no clock-gate enable, and the tree
+builder can copy each output gate next to its registers like any other bank
+gate. The bank gates' test enable is ``scan_en``, so in capture the gates
+follow ``head_go`` and the flops capture ``load ? head : Q`` as before. Like
+every functional input, ``out_ready`` is held by the tester in shift and
+capture. Only ``out_valid``, the pointers, the empty marks and the credits
+are reset. The data flops are not, and their value while ``out_valid`` is low
+is not defined at the ports.
+
+The redesign costs power in the cycles where the crossbar stalls with a head
+waiting, since the register is then clocked and holds its value through the
+multiplexer, and in the buffer tree of ``out_ready``. The 512 multiplexers
+add area and leakage. Power is measured on the workload (runs/power_3.rst).
+
+The path from ``out_ready`` has 333 ps at SS (Ports). About 200 um of the
+south edge lie between the pin and the farthest output flop, and the
+multiplexer selects take three buffer levels. We budget 35 ps for the pin
+buffer, 3 x 40 ps for the tree and its wires, 30 ps for the multiplexer and
+25 ps for setup, 210 ps in all, which leaves the skew of the port registers
+and about 70 ps of margin. The ``-min`` input delay of 0 puts the hold
+checks of those paths at the mean clock arrival, as for the other inputs.
 
 Every ready that the block drives (``in_ready``, ``evt_ready``, ``nak_ready``)
 is computed from the free entries less the transfers already accepted into pin
@@ -453,7 +500,8 @@ Egress buffer depth
 ~~~~~~~~~~~~~~~~~~~
 
 Dispatch takes a credit for each output beat and gets it back when the
-crossbar has taken that beat. The loop counts every cycle that a credit is
+crossbar has taken that beat, or when the beat leaves the buffer head
+unsent because all its heads were dropped (Egress). The loop counts every cycle that a credit is
 held, from the decision in cycle 0:
 
 - cycles 1 to 7: L1 to L7,
@@ -585,18 +633,12 @@ L3 to L4     prefix reduction for four events, health mask     460 est.
 L4 to L5     stamp into the head                               250 est.
 L5 to L6     up to 350 um of buffered wire across the macros   450 est.
 L6 to L7     slot placement into the egress register           250 est.
-L7 to output buffer write and nine-way read select of 512 bits 350 est.
+L7 to output buffer write, nine-way read select of 512 bits    380 est.
+             and the output register's multiplexer
 ============ ================================================= ==========
 
 Closing on the routed layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``out_ready`` reaches the enables of the sixteen output clock gates
-unregistered. The tree builder may copy a clock gate next to its registers
-elsewhere, but not these: copies would spread the enable over about 200 pins
-behind a long buffer tree, and the copies are clocked about 85 ps before the
-mean register arrival that sets the port budget (run record "Routed ECO and
-whole output clock gates").
 
 The flow's repairs run on estimated wires. A last stage repairs setup and
 hold on the extracted wires of the routed database and routes its changes,
@@ -657,8 +699,9 @@ Ports                 Clock      External  Budget inside the block        ps
 ``nak_valid``,        clk_core   320 in    709 - 320 - 21, registered at  368
 ``nak_data``                               the pin
 ``nak_ready``         clk_core   355 out   709 - 355 - 21                 333
-``out_ready``         clk_core   355 in    709 - 355 - 21, to the clock   333
-                                           gate enables and read pointer
+``out_ready``         clk_core   355 in    709 - 355 - 21, to the output  333
+                                           data selects, read pointer,
+                                           valid and credits
 ``out_valid``,        clk_core   355 out   709 - 355 - 21, from the       333
 ``out_data``                               output register
 ``ring_in_*``,        clk_ring   1600      4000 - 1600 - 120              2280
@@ -667,10 +710,6 @@ Ports                 Clock      External  Budget inside the block        ps
 ``scan_en``,
 ``scan_out``
 ===================== ========== ========= ============================== ======
-
-The clock gates that ``out_ready`` enables are leaf gates beside the output
-register, because a gate higher in the tree sees the clock earlier and would
-take that difference from the 333 ps.
 
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -697,8 +736,8 @@ The trees are built in this order:
   Each SRAM clock pin hangs on the register tree behind its own clock gate
   (Memories), which the builder balances like the bank gates.
 - The builder may copy a bank clock gate of the RTL next to each group of its
-  registers (about 500 copies in clk_core). The sixteen output clock gates of
-  egress stay whole, because ``out_ready`` reaches their enables (see above).
+  registers (about 500 copies in clk_core), the sixteen output gates
+  included, since no enable comes from a port (Egress).
 - The scan chains are ordered again leaf by leaf on the built tree (see
   Hold below).
 
@@ -826,8 +865,7 @@ Release 1.3 therefore keeps the builder's tree with the outline pinned. A
 trunk that meets 350 ps would need at least a path from the OR to the centre
 buffer well under T3's 68.8 ps, arm buffers that drive two taps each, spine
 taps delayed to meet the arm taps, and bank gates copied per tap before the
-tree is built. The sixteen output clock gates must stay out of those copies.
-The copies change the netlist that equivalence reads, and no budget yet
+tree is built. The copies change the netlist that equivalence reads, and no budget yet
 shows that these changes reach 350 ps. Design review rows P7 to P13 list
 what the trials left open.
 
@@ -1309,4 +1347,15 @@ which freezes the RTL again. Nothing else in the RTL changes, and the bench
 and the reference model stay as they were. The change is a new release, not
 an ECO: synthesis, the whole layout flow, the sign-off run with coverage and
 mutants, and the own checks run again from the new RTL.
+
+Release 2.0 changes the RTL after the freeze of release 1.3 for the clock
+tree. On release 1.3 and 1.4 the latest clk_core sinks are output registers
+130 to 200 um from their clock gates, which the tree builder had to keep
+whole beside ``out_ready`` because the port reached their enables
+(runs/closure_4.rst, and the open row of the clock aims in the sign-off run
+of release 1.4). The output stage no longer takes ``out_ready`` into a gate
+enable (Egress), and metal revision 1 is folded into the RTL, bench and
+model. Nothing else changes, and the locked bench passes unchanged. As for
+release 1.2, synthesis, the whole layout flow, the sign-off run with
+coverage and mutants, and the own checks run again from the new RTL.
 

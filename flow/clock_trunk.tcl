@@ -9,7 +9,7 @@ set moved 0
 set distance_moved 0.0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![regexp {^ICG} [[$inst getMaster] getName]] || [regexp {^u_clock_|\.g_out} $name]} {
+  if {![regexp {^ICG} [[$inst getMaster] getName]] || [regexp {^u_clock_} $name]} {
     continue
   }
   set net [[$inst findITerm GCLK] getNet]

@@ -10,13 +10,3 @@ if {[info exists ::env(CLOCK_TRUNK)] && $::env(CLOCK_TRUNK) ne ""} {
   source [file dirname [info script]]/clock_trunk.tcl
 }
 
-# The output registers' clock gates take out_ready, unregistered, on their
-# enables. Copies of them next to their registers would spread that enable
-# over some 200 pins, whose buffer tree took 211 ps at SS in the whole
-# sign-off run on route-4, so the tree builder leaves these sixteen as they
-# are.
-set output_gates [get_cells u_egress.g_out*.u_gate.u_icg]
-if {[llength $output_gates] != 16} {
-  error "cts.tcl: [llength $output_gates] output clock gates found, 16 expected"
-}
-set_dont_touch $output_gates

@@ -105,26 +105,6 @@ foreach iterm [$scan_gate getITerms] {
 }
 lappend port_buffers $scan_gate
 
-# OUTPUT GATES
-# The sixteen output clock gates stay whole (plan, Closing on the routed
-# layout), and under dont_touch no repair sizes them, so they stayed LVT. On
-# run 11 the registers of g_out[3] were the latest clk_core sinks at 380.7 ps
-# from the pin, 39.8 ps of it in their gate. Each gate takes the SLVT cell of
-# the same footprint, which needs no new routing.
-set swapped 0
-foreach inst [$block getInsts] {
-  if {[regexp {^u_egress\.g_out\\?\[[0-9]+\\?\]\.u_gate\.u_icg$} [$inst getName]]
-      && [[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_L"} {
-    $inst setDoNotTouch 0
-    $inst swapMaster [[ord::get_db] findMaster ICGx1_ASAP7_75t_SL]
-    $inst setDoNotTouch 1
-    incr swapped
-  }
-}
-if {$swapped != 16} {
-  error "eco.tcl: $swapped output clock gates swapped, 16 expected"
-}
-
 # SCAN RUN ENDS
 # The lockup latch at the end of a domain's run of a chain must not take its
 # data from a synchronizer's first stage, whose output would then feed more

@@ -110,6 +110,7 @@ module egress
   logic                           head_empty;
   logic [DATA_W-1:0]              head_data;
   logic                           load;
+  logic                           take;          // the output register is free or being taken
   logic                           skip;
   logic                           transfer;
 
@@ -123,7 +124,8 @@ module egress
 
   assign head_go = head_valid && !head_empty;
   assign skip = head_valid && head_empty;
-  assign load = head_go && (!out_valid || out_ready);
+  assign take = !out_valid || out_ready;
+  assign load = head_go && take;
   assign transfer = out_valid && out_ready;
 
   for (genvar j = 0; j < ENTRIES; j++) begin : g_entry
@@ -164,9 +166,10 @@ module egress
   end
 
   // OUTPUT REGISTER
-  // out_ready comes straight from the pin into the gate enables, so the next beat loads at
-  // the edge that takes this one. One leaf gate per 32 bits sits beside its flops, so its
-  // clock arrives close to theirs and the enable keeps the whole port budget.
+  // The gates open on head_go, which comes from registers only, so the tree
+  // builder may copy them next to their flops. out_ready picks the data
+  // instead: while the beat on out_data waits, the flops take their own
+  // output again.
   localparam int GATE_W = 32;
   localparam int GATES = DATA_W / GATE_W;
 
@@ -176,7 +179,7 @@ module egress
   for (genvar g = 0; g < GATES; g++) begin : g_out
     clock_gate u_gate (
       .clk      (clk),
-      .enable   (load),
+      .enable   (head_go),
       .test_en  (test_en),
       .gated_clk(out_clk[g])
     );
@@ -184,7 +187,7 @@ module egress
     logic [GATE_W-1:0] data_q;
 
     always_ff @(posedge out_clk[g]) begin
-      data_q <= head_data[GATE_W * g +: GATE_W];
+      data_q <= take ? head_data[GATE_W * g +: GATE_W] : data_q;
     end
 
     assign out_slots[GATE_W * g +: GATE_W] = data_q;
