@@ -14,7 +14,7 @@ ECO_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(foreach macro,fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 
-ECO_RUN = rm -rf $(ECO_DIR) $(ECO_RESULTS) && mkdir -p $(ECO_DIR) $(ECO_RESULTS) && \
+METAL_ECO_RUN = rm -rf $(ECO_DIR) $(ECO_RESULTS) && mkdir -p $(ECO_DIR) $(ECO_RESULTS) && \
   export ECO_START=$(FLOW_RESULTS)/6_final.odb ECO_OUT_DIR=$(ECO_DIR) ECO_LAYERS=$(ECO_LAYERS) \
     ECO_LEFS="$(ECO_LEFS)" ECO_RESULT=$(ECO_RESULTS)/6_1_fill.odb && \
   $(call PNR_SCRIPT_RUN,$(ECO_EDIT),$(ECO_DIR)/patch.log) && \
@@ -32,4 +32,4 @@ ECO_RUN = rm -rf $(ECO_DIR) $(ECO_RESULTS) && mkdir -p $(ECO_DIR) $(ECO_RESULTS)
 .PHONY: metal-eco
 metal-eco: final
 	@test -n "$(ECO_EDIT)" || { echo "metal-eco: set ECO_EDIT to the script that makes the change"; false; }
-	$(call staged,$(ECO_VARIANT),$(PNR_VERSION); echo $(ECO_LAYERS) $(ECO_EDIT),$(STAMPS)/final tools/eco.mk eco/layout.mk $(ECO_EDIT) eco/metal_route.tcl eco/metal_route_check.py eco/metal_splice.py eco/metal_load.tcl,$(ECO_RESULTS)/6_final.gds,$(ECO_RUN))
+	$(call staged,$(ECO_VARIANT),$(PNR_VERSION); echo $(ECO_LAYERS) $(ECO_EDIT),$(STAMPS)/final tools/eco.mk eco/layout.mk $(ECO_EDIT) eco/metal_route.tcl eco/metal_route_check.py eco/metal_splice.py eco/metal_load.tcl,$(ECO_RESULTS)/6_final.gds,$(METAL_ECO_RUN))
