@@ -15,7 +15,7 @@ ECO_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach macro,fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 
 METAL_ECO_RUN = rm -rf $(ECO_DIR) $(ECO_RESULTS) && mkdir -p $(ECO_DIR) $(ECO_RESULTS) && \
-  export ECO_START=$(FLOW_RESULTS)/6_final.odb ECO_OUT_DIR=$(ECO_DIR) ECO_LAYERS=$(ECO_LAYERS) \
+  export ECO_START=$(FLOW_RESULTS)/6_final.odb ECO_OUT_DIR=$(ECO_DIR) ECO_VARIANT=$(ECO_VARIANT) ECO_LAYERS=$(ECO_LAYERS) \
     ECO_LEFS="$(ECO_LEFS)" ECO_RESULT=$(ECO_RESULTS)/6_1_fill.odb && \
   $(call PNR_SCRIPT_RUN,$(ECO_EDIT),$(ECO_DIR)/patch.log) && \
   $(call PNR_SCRIPT_RUN,eco/metal_route.tcl,$(ECO_DIR)/route.log) && \
@@ -32,4 +32,4 @@ METAL_ECO_RUN = rm -rf $(ECO_DIR) $(ECO_RESULTS) && mkdir -p $(ECO_DIR) $(ECO_RE
 .PHONY: metal-eco
 metal-eco: final
 	@test -n "$(ECO_EDIT)" || { echo "metal-eco: set ECO_EDIT to the script that makes the change"; false; }
-	$(call staged,$(ECO_VARIANT),$(PNR_VERSION); echo $(ECO_LAYERS) $(ECO_EDIT),$(STAMPS)/final tools/eco.mk eco/layout.mk $(ECO_EDIT) eco/metal_route.tcl eco/metal_route_check.py eco/metal_splice.py eco/metal_load.tcl,$(ECO_RESULTS)/6_final.gds,$(METAL_ECO_RUN))
+	$(call staged,$(ECO_VARIANT),$(PNR_VERSION); echo $(ECO_LAYERS) $(ECO_EDIT),$(STAMPS)/final tools/eco.mk eco/layout.mk $(ECO_EDIT) eco/metal_lib.tcl eco/metal_route.tcl eco/metal_route_check.py eco/metal_splice.py eco/metal_load.tcl,$(ECO_RESULTS)/6_final.gds,$(METAL_ECO_RUN))
