@@ -19,7 +19,7 @@ METAL_ECO_RUN = rm -rf $(ECO_DIR) $(ECO_RESULTS) && mkdir -p $(ECO_DIR) $(ECO_RE
     ECO_LEFS="$(ECO_LEFS)" ECO_RESULT=$(ECO_RESULTS)/6_1_fill.odb && \
   $(call PNR_SCRIPT_RUN,$(ECO_EDIT),$(ECO_DIR)/patch.log) && \
   $(call PNR_SCRIPT_RUN,eco/metal_route.tcl,$(ECO_DIR)/route.log) && \
-  python3 eco/metal_route_check.py $(ECO_DIR) && \
+  python3 eco/metal_route_check.py $(ECO_DIR) $(ECO_LAYERS) && \
   python3 eco/metal_splice.py $(ECO_DIR)/patched.def $(ECO_DIR)/routed_changes.def \
     $(ECO_DIR)/changed_nets.txt $(ECO_DIR)/eco.def && \
   $(call PNR_SCRIPT_RUN,eco/metal_load.tcl,$(ECO_DIR)/load.log) && \
