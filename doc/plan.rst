@@ -1202,9 +1202,12 @@ and the new logic is built from the spare cells (Spare cells).
 
 The RTL, reference model and testbench changes stand as patches in
 ``eco/``, and the frozen files of release 1.3 stay as they are, so that
-``make`` still rebuilds release 1.3's routed database exactly. ``make rev1``
-then applies the ECO to that database, and the patched copy of the sources
-is synthesized as the equivalence reference of the result.
+``make`` still rebuilds release 1.3's routed database exactly. Release
+1.4's edit script and its ``make rev1`` targets are kept at commit 623b1f2,
+which builds releases 1.3 and 1.4. The general steps of a metal ECO remain
+for later revisions: an edit script sources its procedures from
+``eco/metal_lib.tcl``, and ``make metal-eco`` patches, routes and finishes
+the layout.
 
 Patch logic
 ~~~~~~~~~~~
@@ -1265,8 +1268,8 @@ reset tree had shown the polarity: the test-mode mux of the reset
 synchronizer joins the pin's path and the synchronizer's QN in one
 polarity (runs/eco_1.rst). The long net from the replay
 unit is driven by the INVx2 of the replay group nearest to ``queue_high``.
-``eco/metal_eco.tcl`` writes the spare cells, sources and nets that it used
-to ``build/rev1/eco/patch.tsv``.
+The edit script writes the spare cells, sources and nets that it used to
+``patch.tsv`` in the ECO's folder (``build/rev1/eco`` for release 1.4).
 
 Routing and layers
 ~~~~~~~~~~~~~~~~~~
@@ -1316,18 +1319,19 @@ A ring access is performed in a core cycle that the ports do not show, so
 the bench bounds bit 9 by windows and cannot tell a set that wins from a
 clear that wins in the queue's last high cycle, or a set one cycle late.
 Those rules are assertions in the RTL patch under ``FORMAL``, proven on the
-patched CSR block by ``make rev1-formal``: reset, set in the cycle after a
-high queue and over a clear, clear, hold, the ``STATUS`` read of the flag
-and the new ID. The proof fails on both mutants.
+patched CSR block by ``make rev1-formal`` (``make formal`` since release
+2.0): reset, set in the cycle after a high queue and over a clear, clear,
+hold, the ``STATUS`` read of the flag and the new ID. The proof fails on
+both mutants.
 
 The ECO netlist is proven against the patched RTL by the sign-off command's
 ``equiv`` and ``rtl`` checks and by the project's three equivalence jobs
-(``make rev1-equiv``), with the flag flop renamed after its register. The
-own checks run on the ECO's layout and netlist: the scan flush, the
-four-state runs with the patched bench, the clock tree, utilization, Vt mix,
-the views, and ``check-eco-timing``, which times the ends of the new paths
-on the sign-off run's own parasitics and holds each within 2 ps of the
-sign-off run's slack.
+(``make rev1-equiv`` at commit 623b1f2), with the flag flop renamed after
+its register. The own checks run on the ECO's layout and netlist: the scan
+flush, the four-state runs with the patched bench, the clock tree,
+utilization, Vt mix, the views, and ``check-eco-timing``, which times the
+ends of the new paths on the sign-off run's own parasitics and holds each
+within 2 ps of the sign-off run's slack.
 
 RTL freeze
 ----------
