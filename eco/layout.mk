@@ -17,17 +17,17 @@ ECO_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 METAL_ECO_RUN = rm -rf $(ECO_DIR) $(ECO_RESULTS) && mkdir -p $(ECO_DIR) $(ECO_RESULTS) && \
   export ECO_START=$(FLOW_RESULTS)/6_final.odb ECO_OUT_DIR=$(ECO_DIR) ECO_VARIANT=$(ECO_VARIANT) ECO_LAYERS=$(ECO_LAYERS) \
     ECO_LEFS="$(ECO_LEFS)" ECO_RESULT=$(ECO_RESULTS)/6_1_fill.odb && \
-  $(call PNR_SCRIPT_RUN,$(ECO_EDIT),$(ECO_DIR)/patch.log) && \
-  $(call PNR_SCRIPT_RUN,eco/metal_route.tcl,$(ECO_DIR)/route.log) && \
+  { $(call PNR_SCRIPT_RUN,$(ECO_EDIT),$(ECO_DIR)/patch.log); } && \
+  { $(call PNR_SCRIPT_RUN,eco/metal_route.tcl,$(ECO_DIR)/route.log); } && \
   python3 eco/metal_route_check.py $(ECO_DIR) $(ECO_LAYERS) && \
   python3 eco/metal_splice.py $(ECO_DIR)/patched.def $(ECO_DIR)/routed_changes.def \
     $(ECO_DIR)/changed_nets.txt $(ECO_DIR)/eco.def && \
-  $(call PNR_SCRIPT_RUN,eco/metal_load.tcl,$(ECO_DIR)/load.log) && \
+  { $(call PNR_SCRIPT_RUN,eco/metal_load.tcl,$(ECO_DIR)/load.log); } && \
   cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
   cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc && \
   { $(call VARIANT_FINAL_RUN,$(ECO_VARIANT)) > $(ECO_DIR)/final.log 2>&1 \
     || { tail -30 $(ECO_DIR)/final.log; false; }; } && \
-  $(call STAGE_REPORT,../$(ECO_VARIANT)/6_final,../$(ECO_VARIANT)/6_final,$(ECO_VARIANT))
+  { $(call STAGE_REPORT,../$(ECO_VARIANT)/6_final,../$(ECO_VARIANT)/6_final,$(ECO_VARIANT)); }
 
 .PHONY: metal-eco
 metal-eco: final
