@@ -13,7 +13,8 @@ ECO_CHECK_VARS = \
   SIGNOFF_RUN=$(ECO_SIGNOFF) \
   NEED_SPEF=$(ECO_SIGNOFF)/parasitics/FF.spef \
   PICTURE_DEF=$(REPORT_DIR)/$(ECO_VARIANT).def \
-  EQUIV_NETLIST=$(ECO_RESULTS)/6_final.v
+  EQUIV_NETLIST=$(ECO_RESULTS)/6_final.v \
+  EQUIV_DIR=$(BUILD)/$(ECO_VARIANT)/equiv
 
 # NEW PATHS ON SIGN-OFF'S PARASITICS
 # The ECO's timing session reads the sign-off run's extraction of each

@@ -42,6 +42,16 @@ step floorplan make check-floorplan THREADS="$THREADS"
 # EQUIVALENCE OF THE ROUTED NETLIST TO THE RTL
 step equiv make equiv THREADS="$THREADS"
 
+# METAL ECO
+# The test edit keeps the function, so the ECO netlist must prove equivalent
+# to the RTL as well. Its proof runs in a folder of its own.
+metal_eco() {
+  make metal-eco ECO_EDIT=eco/test_edit.tcl ECO_VARIANT=eco_test THREADS="$THREADS" &&
+    make equiv EQUIV_NETLIST=build/flow/results/asap7/buteo_rte/eco_test/6_final.v \
+      EQUIV_DIR=build/eco_test/equiv THREADS="$THREADS"
+}
+step metal_eco metal_eco
+
 for name in "${failures[@]}"; do
   echo "failed: $name"
 done
