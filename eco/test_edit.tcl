@@ -1,29 +1,59 @@
 source eco/metal_lib.tcl
 
-set group csr
-set center [group_center $group]
-
 # DATA NET
-# A register fed by another register through buffers at most has most of
-# the cycle to spare. Synchronizers are left alone, because the added
-# delay would come out of their settling time.
-proc register_fed {net} {
+# A register fed by another register of the same clock through buffers at
+# most has most of the cycle to spare. The one nearest a spare group takes
+# the buffer from that group. Synchronizers are left alone, because the
+# added delay would come out of their settling time.
+proc source_register {net} {
   for {set depth 0} {$depth < 8} {incr depth} {
     set driver [driver_iterm $net]
     if {$driver eq ""} {
-      return 0
+      return ""
     }
     set inst [$driver getInst]
     if {[[$inst getMaster] isSequential]} {
-      return 1
+      return $inst
     }
     set input [single_input $inst]
     if {$input eq "" || [$input getNet] eq "NULL"} {
-      return 0
+      return ""
     }
     set net [$input getNet]
   }
-  return 0
+  return ""
+}
+
+# The cell at the root of a register's clock tree, through buffers and
+# clock gates
+proc clock_root {inst} {
+  set pin [$inst findITerm CLK]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    return ""
+  }
+  set net [$pin getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [driver_iterm $net]
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set cell [$driver getInst]
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+      set net [pin_net $cell CLK]
+    } elseif {[single_input $cell] ne ""} {
+      set net [[single_input $cell] getNet]
+    } else {
+      return [$cell getName]
+    }
+  }
+  return ""
+}
+
+set centers [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(.+)_tielo_0$} [$inst getName] -> group]} {
+    dict set centers $group [group_center $group]
+  }
 }
 
 set register ""
@@ -37,18 +67,27 @@ foreach inst [$block getInsts] {
     continue
   }
   set net [$pin getNet]
-  if {[$net isDoNotTouch] || ![net_allowed $net] || ![register_fed $net]} {
+  if {[$net isDoNotTouch] || ![net_allowed $net]} {
     continue
   }
-  set d [distance [$inst getLocation] $center]
-  if {$register eq "" || $d < $best_distance} {
-    set register $inst
-    set best_distance $d
+  set source [source_register $net]
+  if {$source eq "" || [clock_root $inst] eq "" || [clock_root $inst] ne [clock_root $source]} {
+    continue
+  }
+  dict for {group center} $centers {
+    set d [distance [$inst getLocation] $center]
+    if {$register eq "" || $d < $best_distance} {
+      set register $inst
+      set best_group $group
+      set best_distance $d
+    }
   }
 }
 if {$register eq ""} {
-  utl::error ECO 110 "No register fed by a register near spare group $group"
+  utl::error ECO 110 "No register fed by a register of its own clock"
 }
+set group $best_group
+
 set data_net [pin_net $register D]
 lappend signal_notes data "[$data_net getName] ([plain_name $register]/D before the ECO)"
 
