@@ -420,5 +420,41 @@ expect eco_timing_drift func/SS eco_timing drift
 expect eco_timing_negative func/SS eco_timing negative
 expect eco_timing_missing inputs eco_timing none
 
+# OUTPUT STAGE POWER
+# The measurement prints tables and stops with "output_power: ITEM: reason"
+# on a bad input, so the case turns its verdict into result lines.
+# output_power TSV NETLIST [REPORT]: two banks of two bits, with "-" for no
+# report.json
+output_power() {
+  local run=$work/output_power case=$cases/output_power
+  rm -rf "$run" && mkdir -p "$run/power"
+  cp "$case/$1" "$run/power/instances.tsv"
+  [ "${3-report.json}" = - ] || cp "$case/${3-report.json}" "$run/report.json"
+  if python3 "$scripts/output_power.py" --banks 2 --bits 2 --run case "$run" "$case/$2" \
+      > "$work/output_power.out" 2> "$work/output_power.err"; then
+    cat "$work/output_power.out"
+    # 20 cells of 1 uW, and 3 of the 5 pins on the leaf buffer's 5 uW
+    if grep -q '^output stage  *20  *0\.0120  *0\.0060  *0\.0020  *0\.0200$' "$work/output_power.out" &&
+        grep -q '^clock leaf share  *1  *0\.0018  *0\.0009  *0\.0003  *0\.0030$' "$work/output_power.out"; then
+      echo "PASS  output_power: 20 cells of 0.0200 mW, leaf share 0.0030 mW"
+      echo "1 passed, 0 failed"
+      return 0
+    fi
+    echo "FAIL  output_power: not 20 cells of 0.0200 mW and a leaf share of 0.0030 mW"
+  else
+    cat "$work/output_power.err"
+    sed -n 's/^output_power: /FAIL  /p' "$work/output_power.err"
+  fi
+  echo "0 passed, 1 failed"
+  return 1
+}
+
+expect output_power_good pass output_power instances.tsv stage.v
+expect output_power_malformed instances output_power instances_malformed.tsv stage.v
+expect output_power_short_table inputs output_power instances_short.tsv stage.v
+expect output_power_no_flops data_flops output_power instances.tsv no_flops.v
+expect output_power_broken_netlist netlist output_power instances.tsv broken.v
+expect output_power_no_report inputs output_power instances.tsv stage.v -
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
