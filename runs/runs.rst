@@ -689,7 +689,9 @@ Runs 11a to 11f, the steps to release 1.3's layout: `release 1.3 layout
 placement: `designed trunk <clock_trunk_1.rst>`_.
 
 Power on the workload by group: `release 1.1 <power_1.rst>`_ (signoff-7) and
-`release 1.2 <power_2.rst>`_ (signoff-8).
+`release 1.2 <power_2.rst>`_ (signoff-8). The output stage of release 1.4
+(signoff-10) against a preliminary layout of release 2.0 (trial 13p):
+`output stage power <power_3.rst>`_.
 
 Simulation of the clock controllers and the ring clock mux on run 7's routed
 netlist, with and without its delays: `clock controllers in simulation
