@@ -24,11 +24,14 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
 # DFFHQx4 and the other flops without a scan twin stay barred in repair too.
-# The tree builder may copy the small clock gate next to its registers, so
-# only the larger gates are barred. The platform sets this list after this
-# file, hence the override.
+# The tree builder sizes the clock gates that it copies by their load, so
+# ICGx1 to ICGx5 stay free. With only ICGx1 free, a copy driving some 30
+# registers took 50 to 60 ps at SS, and the tree padded the ungated
+# branches to match (trials 13c and 13d, runs/closure_5.rst). The
+# double-height gates and the two largest stay barred. The platform sets
+# this list after this file, hence the override.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* \
-  ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* \
+  ICGx*DC* ICGx6* ICGx8* \
   DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL
 
 export LAYER_PARASITICS_FILE = $(FLOW_ROOT)/rc.tcl

@@ -10,3 +10,16 @@ if {[info exists ::env(CLOCK_TRUNK)] && $::env(CLOCK_TRUNK) ne ""} {
   source [file dirname [info script]]/clock_trunk.tcl
 }
 
+# BANK GATES
+# Every bank and macro clock gate of the RTL takes the SLVT cell before the
+# tree is built, so that the builder balances with its delay. The
+# controllers' gates are sized by the routed ECO.
+set gate_slvt [[ord::get_db] findMaster ICGx1_ASAP7_75t_SL]
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_L" && ![string match u_clock_* [$inst getName]]} {
+    $inst swapMaster $gate_slvt
+    incr swapped
+  }
+}
+utl::info FLW 955 "Clock: $swapped bank clock gates take the SLVT cell"

@@ -35,6 +35,20 @@ foreach port {clk_core clk_link clk_ring scan_clk} {
   utl::info FLW 956 "Clock: $buffer_name removed from $port, [llength $sinks] sinks on the port net"
 }
 
+# CLOCK GATE COPIES
+# The tree builder sizes each gate that it copies by its load but gives it
+# the LVT cell, whatever the original's. Each copy takes the SLVT cell of
+# the same size and footprint, like the originals.
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(ICGx[0-9]+)_ASAP7_75t_L$} [[$inst getMaster] getName] -> size]
+      && ![string match u_clock_* [$inst getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
+    incr swapped
+  }
+}
+utl::info FLW 957 "Clock: $swapped copied clock gates take the SLVT cell"
+
 # SCAN ORDER
 source [file dirname [info script]]/scan_reorder.tcl
 
