@@ -71,7 +71,7 @@ route: grt
 # The routed ECO repairs timing on extracted wires and writes the flow's
 # routed result, 5_route.odb, which the final stage reads.
 eco: route
-	$(call staged,eco,$(call config_section,ECO),$(STAMPS)/route flow/eco.tcl flow/port_buffers.tcl tools/eco_repair.tcl constraints/shift.sdc,$(FLOW_RESULTS)/5_route.odb,$(ECO_RUN) && $(call STAGE_REPORT,5_route,5_route) && $(ROUTE_PICTURE_RUN))
+	$(call staged,eco,$(call config_section,ECO),$(STAMPS)/route flow/eco.tcl flow/clock_skew.tcl flow/port_buffers.tcl tools/eco_repair.tcl constraints/shift.sdc,$(FLOW_RESULTS)/5_route.odb,$(ECO_RUN) && $(call STAGE_REPORT,5_route,5_route) && $(ROUTE_PICTURE_RUN))
 
 final: eco
 	$(call staged,final,$(call config_section,FINAL),$(STAMPS)/eco,$(FLOW_RESULTS)/6_final.gds,$(FINAL_RUN))

@@ -135,10 +135,12 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/route_repair.tcl
 # taken until then padded every end that met hold by less.
 # With hold repaired only at the ends under the margin, the whole sign-off
 # run on run 11 read five egress ends up to 1.6 ps under 0 at FF where the
-# flow's extraction had left them at 3 ps or more (4.1 ps worst), so the ECO
-# aims at 8 ps of hold.
+# flow's extraction had left them at 3 ps or more (4.1 ps worst). On the
+# same layout the sign-off extraction read the worst egress end 9.8 ps
+# below the flow's (runs/parasitics_1.rst), so the ECO aims at 10 ps of
+# hold.
 export ECO_SETUP_MARGIN = 10
-export ECO_HOLD_MARGIN = 8
+export ECO_HOLD_MARGIN = 10
 
 # FINAL
 

@@ -213,6 +213,9 @@ foreach net $port_nets {
 global_route -end_incremental
 detailed_route -droute_end_iter 64 -verbose 0
 
+file mkdir $::env(ECO_REPORTS)
+source $here/clock_skew.tcl
+
 # REPAIR
 # The repair script extracts, repairs, routes the changes and extracts again,
 # round by round, and writes the stage's router report.
