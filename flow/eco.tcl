@@ -77,7 +77,167 @@ remove_fillers
 source $here/port_buffers.tcl
 set block [ord::get_db_block]
 global_route -start_incremental
+
+# CONTROLLER CHAINS
+# Each clock port also clocks its controller's own flops, which the tree
+# builder balances with the tree behind the controller through a chain of
+# buffers from the port. The chain keeps the delay of its cells while the
+# tree routes faster than the builder's estimate, so the flops end up as the
+# latest sinks of their clock (run 11d, 325.1 against 279.0 ps). On the
+# extracted wires, buffers are taken out of the chain from its top while
+# that narrows the spread of the clock's arrivals. The head buffer and the
+# one that fans out stay, and the shortened net is routed with the port nets.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set chain_spef [file join $::env(ECO_REPORTS) clock_chains.spef]
+write_spef $chain_spef
+read_spef $chain_spef
+file delete $chain_spef
+
+# The arrival properties take the latest over every scene, the shift mode's
+# included, and scan_clk reaches the ring tree about 50 ps later than
+# clk_ring does in func. Arrivals are therefore read path by path and kept
+# for the named clock only.
+proc clock_arrival {pin clock_name} {
+  get_property $pin arrival_max_rise
+  set latest ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock} [$path tag] -> name] && $name eq $clock_name} {
+      set arrival [sta::time_sta_ui [$path arrival]]
+      if {$latest eq "" || $arrival > $latest} {
+        set latest $arrival
+      }
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+set sink_pins [all_registers -clock_pins]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach pin [get_pins -of_objects [sta::db_inst_to_sta $inst]] {
+      if {[get_property $pin is_clock]} {
+        lappend sink_pins $pin
+      }
+    }
+  }
+}
+set clock_ports {clk_core clk_link clk_ring}
+foreach port $clock_ports {
+  set arrivals($port) {}
+}
+foreach pin $sink_pins {
+  set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+  if {[llength $clocks] == 1 && [info exists arrivals($clocks)]} {
+    set arrival [clock_arrival $pin $clocks]
+    if {$arrival ne ""} {
+      lappend arrivals($clocks) [list $arrival [[sta::sta_to_db_pin $pin] getInst]]
+    }
+  }
+}
+
+set chain_nets {}
+foreach port $clock_ports {
+  set chain {}
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      lappend chain [$iterm getInst]
+    }
+  }
+  if {[llength $chain] != 1} {
+    utl::info FLW 960 "Clock chain: $port drives [llength $chain] buffers, left as it is"
+    continue
+  }
+  while {1} {
+    set loads {}
+    foreach iterm [[[[lindex $chain end] findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      break
+    }
+    set next [[lindex $loads 0] getInst]
+    if {![regexp {^BUF} [[$next getMaster] getName]]} {
+      break
+    }
+    lappend chain $next
+  }
+
+  # Sinks behind the chain
+  set chain_sinks {}
+  set pending [list [lindex $chain end]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending buffer]
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        lappend pending $inst
+      } else {
+        dict set chain_sinks $inst 1
+      }
+    }
+  }
+  set chain_late -1e9
+  set chain_early 1e9
+  set tree_late -1e9
+  set tree_early 1e9
+  foreach entry $arrivals($port) {
+    lassign $entry arrival inst
+    if {[dict exists $chain_sinks $inst]} {
+      set chain_late [expr {max($chain_late, $arrival)}]
+      set chain_early [expr {min($chain_early, $arrival)}]
+    } else {
+      set tree_late [expr {max($tree_late, $arrival)}]
+      set tree_early [expr {min($tree_early, $arrival)}]
+    }
+  }
+  if {$chain_late < $chain_early || $tree_late < $tree_early} {
+    utl::info FLW 960 "Clock chain: $port has no timed sinks on both sides of its chain, left as it is"
+    continue
+  }
+
+  # Each buffer taken out moves the flops earlier by its own stage delay.
+  set stage_arrivals [lmap buffer $chain {clock_arrival [sta::db_to_sta_pin [$buffer findITerm A]] $port}]
+  set spread [expr {max($chain_late, $tree_late) - min($chain_early, $tree_early)}]
+  set best_spread $spread
+  set removed 0
+  for {set count 1} {$count < [llength $chain] - 1} {incr count} {
+    set gain [expr {[lindex $stage_arrivals [expr {$count + 1}]] - [lindex $stage_arrivals 1]}]
+    set trial [expr {max($chain_late - $gain, $tree_late) - min($chain_early - $gain, $tree_early)}]
+    if {$trial < $best_spread - 0.5} {
+      set best_spread $trial
+      set removed $count
+    }
+  }
+  utl::info FLW 961 [format "Clock chain: %s, %d buffers to %d sinks at %.1f to %.1f ps, %d other sinks at %.1f to %.1f ps, spread %.1f ps; %d buffers out, spread %.1f ps expected" \
+    $port [llength $chain] [dict size $chain_sinks] $chain_early $chain_late [expr {[llength $arrivals($port)] - [dict size $chain_sinks]}] \
+    $tree_early $tree_late $spread $removed $best_spread]
+  if {$removed == 0} {
+    continue
+  }
+  set head_net [[[lindex $chain 0] findITerm Y] getNet]
+  foreach buffer [lrange $chain 1 $removed] {
+    set out_net [[$buffer findITerm Y] getNet]
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $head_net
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $out_net
+  }
+  lappend chain_nets $head_net
+}
+
 lassign [buffer_far_inputs 30 BUFx4f_ASAP7_75t_L] port_buffers port_nets
+lappend port_nets {*}$chain_nets
 
 # CORE SCAN GATE
 # In shift, scan_clk enters the core tree through the core controller's scan
