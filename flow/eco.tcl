@@ -253,7 +253,12 @@ set core_or [$block findInst u_clock_ctrl_core.u_or.u_or]
 if {$scan_gate eq "NULL" || $core_or eq "NULL"} {
   error "eco.tcl: the core controller's scan gate or OR is missing"
 }
-$scan_gate swapMaster [[ord::get_db] findMaster ICGx1_ASAP7_75t_SL]
+# Repair may have sized the fast gate up, so the scan gate copies its cell.
+set fast_gate [$block findInst u_clock_ctrl_core.u_gate_fast.u_icg]
+if {$fast_gate eq "NULL"} {
+  error "eco.tcl: the core controller's fast gate is missing"
+}
+$scan_gate swapMaster [$fast_gate getMaster]
 lassign [$core_or getLocation] or_x or_y
 $scan_gate setLocation $or_x $or_y
 $scan_gate setPlacementStatus PLACED
