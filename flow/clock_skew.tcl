@@ -36,10 +36,10 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(ECO_REPORTS)/clock_skew.spef
 read_spef $::env(ECO_REPORTS)/clock_skew.spef
 for {set round 1} {$round <= 2} {incr round} {
-  set arrivals [clock_arrivals clk_core]
+  set sink_arrivals [clock_arrivals clk_core]
   set latest -1e9
   set earliest 1e9
-  foreach item $arrivals {
+  foreach item $sink_arrivals {
     set latest [expr {max($latest, [lindex $item 0])}]
     set earliest [expr {min($earliest, [lindex $item 0])}]
   }
@@ -52,7 +52,7 @@ for {set round 1} {$round <= 2} {incr round} {
   # Latest and earliest sink of each leaf driver
   array unset driver_latest
   array unset driver_earliest
-  foreach item $arrivals {
+  foreach item $sink_arrivals {
     lassign $item arrival pin
     set cell [leaf_driver $pin]
     if {$cell eq ""} {
