@@ -43,7 +43,7 @@ for {set round 1} {$round <= 2} {incr round} {
     set latest [expr {max($latest, [lindex $item 0])}]
     set earliest [expr {min($earliest, [lindex $item 0])}]
   }
-  utl::info FLW 958 [format "Clock skew round %d: clk_core %.1f to %.1f ps at the slow corner, %.1f ps" \
+  utl::info FLW 964 [format "Clock skew round %d: clk_core %.1f to %.1f ps at the slow corner, %.1f ps" \
     $round $earliest $latest [expr {$latest - $earliest}]]
   if {$latest - $earliest <= $skew_aim} {
     break
@@ -87,7 +87,7 @@ for {set round 1} {$round <= 2} {incr round} {
     $inst swapMaster $slower
     incr swapped
   }
-  utl::info FLW 959 "Clock skew round $round: $swapped early leaf drivers take the LVT cell"
+  utl::info FLW 965 "Clock skew round $round: $swapped early leaf drivers take the LVT cell"
   if {$swapped == 0} {
     break
   }

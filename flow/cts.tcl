@@ -22,4 +22,4 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr swapped
   }
 }
-utl::info FLW 955 "Clock: $swapped bank clock gates take the SLVT cell"
+utl::info FLW 962 "Clock: $swapped bank clock gates take the SLVT cell"

@@ -47,7 +47,7 @@ foreach inst [$block getInsts] {
     incr swapped
   }
 }
-utl::info FLW 957 "Clock: $swapped copied clock gates take the SLVT cell"
+utl::info FLW 963 "Clock: $swapped copied clock gates take the SLVT cell"
 
 # SCAN ORDER
 source [file dirname [info script]]/scan_reorder.tcl
