@@ -1,17 +1,19 @@
 # FORMAL PROOFS
 # The named assertions of the scanner, dispatch, lanes, macro clock gates and
-# replay flag, proven on each module alone with SymbiYosys. A run that fails,
+# replay flag, proven on each module alone, and the egress output stage held
+# against release 1.4's at the ports, with SymbiYosys. A run that fails,
 # stops undecided or runs out of time fails the target. FORMAL_SOURCE is the tree that holds rtl/ and
 # formal/.
 FORMAL_DIR ?= $(BUILD)/formal
 FORMAL_SOURCE ?= $(CURDIR)
-FORMAL_PROOFS ?= scanner dispatch lane macro_clock replay_flag
+FORMAL_PROOFS ?= scanner dispatch lane macro_clock replay_flag egress_output
 FORMAL_TIMEOUT ?= 300
 
 formal_runs_scanner = scanner
 formal_runs_dispatch = dispatch_prove dispatch_cover
 formal_runs_lane = lane
 formal_runs_macro_clock = macro_clock
+formal_runs_egress_output = egress_output
 
 .PHONY: formal
 

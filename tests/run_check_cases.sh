@@ -292,6 +292,10 @@ formal_rtl() {
 expect formal_write_settle dispatch_prove formal_rtl dispatch_settle_four.sed dispatch.sv dispatch
 expect formal_read_clock_free macro_clock formal_rtl regfile_read_free.sed sram_regfile.sv macro_clock
 expect formal_read_wrong_clock macro_clock formal_rtl regfile_read_wrong_clock.sed sram_regfile.sv macro_clock
+# Output stages that differ from release 1.4's at the ports
+expect formal_egress_pointer_on_head_go egress_output formal_rtl egress_pointer_on_head_go.sed egress.sv egress_output
+expect formal_egress_data_without_take egress_output formal_rtl egress_data_without_take.sed egress.sv egress_output
+expect formal_egress_skip_keeps_credit egress_output formal_rtl egress_skip_keeps_credit.sed egress.sv egress_output
 expect formal_no_source lane sim_check formal FORMAL_SOURCE="$work/missing" FORMAL_DIR="$work/formal_missing" FORMAL_PROOFS=lane
 
 # ROUTED LAYOUT CHECKS

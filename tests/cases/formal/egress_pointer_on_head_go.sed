@@ -1,0 +1,1 @@
+s/if (load || skip) begin/if (head_go || skip) begin/
