@@ -561,8 +561,9 @@ being written.
    * - O9
      - Whether the 512 data flops are reset was not stated.
      - low
-     - Egress: only ``out_valid``, the pointers, the empty marks and the credits
-       are reset, and the data while ``out_valid`` is low is not defined.
+     - Egress: only ``out_valid``, the pointers, L7's empty mark and the
+       credits are reset, and the data while ``out_valid`` is low is not
+       defined.
      - ``make formal`` (egress_output compares ``out_data`` only while
        ``out_valid`` is high); ``reset_core``
      - fixed in text

@@ -214,9 +214,10 @@ builder can copy each output gate next to its registers like any other bank
 gate. The bank gates' test enable is ``scan_en``, so in capture the gates
 follow ``head_go`` and the flops capture ``load ? head : Q`` as before. Like
 every functional input, ``out_ready`` is held by the tester in shift and
-capture. Only ``out_valid``, the pointers, the empty marks and the credits
-are reset. The data flops are not, and their value while ``out_valid`` is low
-is not defined at the ports.
+capture. Only ``out_valid``, the pointers, L7's empty mark and the credits are
+reset. The buffer's empty marks are written with their entries before
+they are read, and the data flops are not reset either, so their value
+while ``out_valid`` is low is not defined at the ports.
 
 The redesign costs power in the cycles where the crossbar stalls with a head
 waiting, since the register is then clocked and holds its value through the
