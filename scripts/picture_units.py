@@ -377,9 +377,13 @@ class Picture:
         self.layers.append((index, fill, fill if frame is None else frame, width, hollow))
         return self.top.shapes(index)
 
-    def text(self, shapes, text, x, y, size):
+    def text(self, shapes, text, x, y, size, max_width=None):
         generator = db.TextGenerator.default_generator()
         region = generator.text(text, self.layout.dbu, size)
+        # A line wider than the room it has is drawn smaller, so that it is not cut
+        width = region.bbox().width() * self.layout.dbu
+        if max_width is not None and width > max_width:
+            region = generator.text(text, self.layout.dbu, size * max_width / width)
         shapes.insert(region.moved(int(x * self.scale), int(y * self.scale)))
 
     def save(self, path, width, box):
@@ -429,6 +433,7 @@ class Frame:
         self.units = units
         self.left = die.left / units
         self.top = die.bottom / units - margin * 2
+        self.width = width
         self.text_size = width * 0.0125
         self.column_width = width / 4
         self.rows = rows
@@ -439,7 +444,7 @@ class Frame:
 def legend(picture, frame, columns, title):
     size = frame.text_size
     text_layer = picture.layer(0xE0E0E0)
-    picture.text(text_layer, title, frame.left, frame.top - size, size)
+    picture.text(text_layer, title, frame.left, frame.top - size, size, frame.width)
     top = frame.top - size * 2.6
     for column, entries in enumerate(columns):
         left = frame.left + column * frame.column_width
