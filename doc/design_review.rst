@@ -390,7 +390,7 @@ being written.
        write takes effect at the edge that ends it, the read takes its data
        in it) and says that a ring master cannot place it exactly.
      - every STATUS read of the patched bench, bounded by its access
-       window; ``make rev1-formal``
+       window; ``make formal`` (replay_flag)
      - fixed in text
    * - E2
      - "The queue holds 96 entries" has two readings, the entries written
@@ -413,7 +413,7 @@ being written.
        a period is not reported, and says that a write answers with data 0.
        A read-and-clear in one access would change the function and was not
        taken.
-     - backtoback (clear while high); ``make rev1-formal`` (flag_set)
+     - backtoback (clear while high); ``make formal`` (replay_flag) (flag_set)
      - fixed in text
    * - E4
      - The table row "set and clear in one cycle n" can be read with the
@@ -421,7 +421,7 @@ being written.
      - low
      - The row names the queue high in cycle n and the clear performed in
        cycle n.
-     - ``make rev1-formal`` (flag_set, which fails on a clear that wins)
+     - ``make formal`` (replay_flag) (flag_set, which fails on a clear that wins)
      - fixed in text
    * - E5
      - A clearing write while the queue stays high is answered with
@@ -462,7 +462,7 @@ being written.
        period has not been cleared.
      - low
      - The example counts from the last clear or reset.
-     - ``make rev1-formal`` (flag_read, flag_set)
+     - ``make formal`` (replay_flag) (flag_read, flag_set)
      - fixed in text
    * - E10
      - "0 in the first cycle after the reset" did not say whether the pin

@@ -13,9 +13,8 @@ Views
 
 ``make views`` writes every view into ``build/views`` from the final stage
 of the flow: the final database, its DEF, GDS and SPEF. ``make
-check-views`` then holds the views to one another and to flat timing. The
-views of metal revision 1 come from the ECO's layout (the flow variant
-``rev1``), and ``make signoff`` writes them afresh in its run.
+check-views`` then holds the views to one another and to flat timing.
+``make signoff`` writes them afresh in its run.
 
 =========== ===================================== =====================================
 View        File                                  Content
@@ -316,33 +315,39 @@ of the plain core class, so there the 918 spare gates and flops are
 counted and the 81 tie cells are not. On run 11 the spare flops lengthen
 the chains to 16,885 flops, 2,110 or 2,111 a chain.
 
-Metal revision 1
-----------------
+Revisions
+---------
 
-Release 1.4 is metal revision 1 of release 1.3: the base layers are
-release 1.3's, and only metal and via masks differ. It adds the sticky
-``replay_high`` bit (bit 9) to ``STATUS`` and the revision field to ``ID``
-(Buteo-RTE interface, Registers). Software tells the revisions apart by
-``ID``:
+Release 2.0 is an all-layer revision of release 1.4. Its function is
+release 1.4's, so software sees no difference: ``STATUS`` bit 9
+``replay_high`` and the ``ID`` value stay, and bits 7:4 of ``ID`` give the
+register map's revision, which an all-layer revision that changes no
+function keeps (Buteo-RTE interface, Registers).
 
-======== ========= ================= ======================================
-Revision Release   ``ID`` (4 lanes)  ``STATUS`` bit 9
-======== ========= ================= ======================================
-0        1.3       0xB704            reads 0, writes to STATUS ignored
-1        1.4       0xB714            ``replay_high``, write one to clear
-======== ========= ================= ======================================
+======== ======== ================= ======================================
+Release  Layers   ``ID`` (4 lanes)  ``STATUS`` bit 9
+======== ======== ================= ======================================
+1.3      all      0xB704            reads 0, writes to STATUS ignored
+1.4      metal    0xB714            ``replay_high``, write one to clear
+2.0      all      0xB714            ``replay_high``, write one to clear
+======== ======== ================= ======================================
 
-Against release 1.3 the masks of M1, V1, M2, V2, M3, V3 and M4 change,
-and only in the wires of the 48 nets whose pins the ECO changes. V4 to M7,
-the pins, the outline, the placement, every cell and the clock trees are
-release 1.3's (Buteo-RTE plan, Metal revision 1). The die, the pin order
-and the port budgets are unchanged.
+For integration, release 2.0 changes the layout and nothing at the ports:
 
-The ECO uses 27 spare cells: 25 gates and the flop that holds
-``replay_high`` in the CSR group, and one INVx2 in the replay group. The
-spare table below counts the used cells of each group, and doc/spares.csv
-gives the state of every spare (used, free or tie). The flag flop keeps its
-place on its scan chain, so the chains and their lengths are as before.
+- The ports, their order and layers, the outline (446.04 x 223.02 um, long
+  edge south), the port budgets and the pin-to-register timing rules are
+  release 1.4's.
+- Every mask, the GDS, the LEF, the Liberty models and the SPEF are new, so
+  the chip's floorplan takes the new abstract and its timing the new
+  models.
+- Inside the block, the output register no longer takes ``out_ready`` into
+  its clock-gate enables (Buteo-RTE plan, Egress), and the clock trees are
+  built again. The mean clk_core arrival at the block's registers moves,
+  so a chip tree balanced to release 1.4 must be balanced again to the
+  figures under Clocks.
+- The spare cells stand in the same nine groups, in new places, and none
+  is used. A metal-only ECO on release 2.0 uses ``eco/metal_lib.tcl`` and
+  ``make metal-eco`` (Buteo-RTE plan, Metal revision 1).
 
 Sign-off state
 --------------

@@ -729,7 +729,8 @@ The trees are built in this order:
   controller's gate and its few controller flops directly, and the buffer
   that the tree builder puts on each port net is taken out after the tree is
   built (flow/cts_repair.tcl). The controller's fast gate and OR are sized
-  SLVT by repair.
+  SLVT by repair, and the routed ECO gives the core controller's scan gate
+  the fast gate's cell and a place beside the OR.
 - The tree builder builds each tree from the controller's OR output with
   SLVT buffers (BUFx12, BUFx16f, BUFx24) at every level and a skew bound of
   40 ps. Its upper nets take the builder's rule of double spacing. The
@@ -737,8 +738,25 @@ The trees are built in this order:
   Each SRAM clock pin hangs on the register tree behind its own clock gate
   (Memories), which the builder balances like the bank gates.
 - The builder may copy a bank clock gate of the RTL next to each group of its
-  registers (about 500 copies in clk_core), the sixteen output gates
-  included, since no enable comes from a port (Egress).
+  registers (about 560 copies in clk_core), the sixteen output gates
+  included, since no enable comes from a port (Egress). It sizes each copy
+  by its load from ICGx1 to ICGx5, and every gate and copy then takes the
+  SLVT cell of its size. With ICGx1 alone, a copy driving some 30 registers
+  took 50 to 60 ps at SS, and the builder padded the ungated branches to
+  match (runs/closure_5.rst).
+- Each port also clocks its controller's own flops, which the builder
+  balances with the tree through a chain of buffers from the port. The
+  chain keeps the delay of its cells while the tree routes faster than the
+  builder's estimate, so on trial 13a the link controller's seven flops sat
+  at 333.4 ps at SS against 291.4 ps for the latest other register and set
+  clk_link's skew at 55.3 ps. The routed ECO reads each clock's arrivals on
+  its extracted wires and takes buffers out of the top of each chain while
+  that narrows the clock's spread (flow/eco.tcl).
+- The routed ECO then gives the LVT cell of the same footprint to each leaf
+  driver of clk_core whose registers all arrive more than 47 ps before the
+  latest sink and none within 12 ps of it (flow/clock_skew.tcl). A few
+  small groups behind strong copies came 10 to 15 ps before the rest, and
+  the swap delays them by a few ps without a new wire.
 - The scan chains are ordered again leaf by leaf on the built tree (see
   Hold below).
 
@@ -862,21 +880,25 @@ fourth level at 175 ps on run 10, against 207 to 220 ps for our arm taps,
 because it puts its first buffer 55 um below the OR and keeps the OR's wire
 short. runs/clock_trunk_1.rst gives the six trials.
 
-Release 1.3 therefore keeps the builder's tree with the outline pinned. A
+Release 1.3 therefore kept the builder's tree with the outline pinned. A
 trunk that meets 350 ps would need at least a path from the OR to the centre
 buffer well under T3's 68.8 ps, arm buffers that drive two taps each, spine
 taps delayed to meet the arm taps, and bank gates copied per tap before the
 tree is built. The copies change the netlist that equivalence reads, and no budget yet
 shows that these changes reach 350 ps. Design review rows P7 to P13 list
-what the trials left open.
+what the trials left open. With the output gates free, trial 13e built the
+trunk again on release 2.0's placement and came out at 455.4 ps at the tree
+against 417.0 ps for the builder's tree with the same gate cells, so release
+2.0 keeps the builder's tree too (runs/closure_5.rst).
 
-Since no trunk was kept, the second placement, the die that the floorplan
-script sizes from the cell area (one row taller and 0.5 um wider, run 11f),
-went through the tree and global routing with the builder's own tree. It
-reached 439.1 ps at global route against 409.9 ps on the pinned outline,
-both in the flow's own report. A tree that does not move by more than 10 ps
-between the two placements is still to be built, and until then the
-outline stays pinned.
+The second placement, the die that the floorplan script sizes one row
+taller and 0.54 um wider, reached 439.1 ps at global route on release 1.3
+against 409.9 ps on the pinned outline (run 11f, both in the flow's own
+report). With the gate copies sized by load, the same die on release 2.0
+(trial 13h, through the whole flow without the leaf Vt balance) measures
+352.2 ps in the own check against 348.3 ps for the pinned outline with the
+same settings (trial 13g), 3.9 ps apart. The outline stays pinned for the
+chip's floorplan, not for the tree.
 
 Hold
 ~~~~
@@ -1201,11 +1223,12 @@ It is a change of the metal layers only. The base layers of release 1.3
 stay exactly as they are, so no cell is added, removed, moved or resized,
 and the new logic is built from the spare cells (Spare cells).
 
-The RTL, reference model and testbench changes stand as patches in
-``eco/``, and the frozen files of release 1.3 stay as they are, so that
-``make`` still rebuilds release 1.3's routed database exactly. Release
-1.4's edit script and its ``make rev1`` targets are kept at commit 623b1f2,
-which builds releases 1.3 and 1.4. The general steps of a metal ECO remain
+Release 1.4 kept the RTL, reference model and testbench changes as
+patches, so that the frozen files of release 1.3 stayed as they were and
+its routed database could be rebuilt exactly. Commit 623b1f2 builds
+releases 1.3 and 1.4 with release 1.4's edit script and its ``make rev1``
+targets. Release 2.0 folds the patches into the sources, and this section
+describes release 1.4 as it was built. The general steps of a metal ECO remain
 for later revisions: an edit script sources its procedures from
 ``eco/metal_lib.tcl``, and ``make metal-eco`` patches, routes and finishes
 the layout.
