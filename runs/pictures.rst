@@ -1,8 +1,8 @@
 Unit and clock pictures
 =======================
 
-The committed pictures show the routed layout of run 12, release 1.4 (metal
-revision 1 on run 11), by unit. The figures below were taken on run 7, drawn the same way. In
+The committed pictures show the routed layout of run 13, release 2.0, by
+unit. The figures below were taken on run 7, drawn the same way. In
 ``runs/place_units.png`` every standard cell is coloured by its top-level
 unit, with each lane in its own colour, and the 47 macros are filled by role.
 ``runs/clock_core.png`` shows the routed wires of the clk_core tree from the
@@ -10,13 +10,13 @@ pin down, coloured by level, with the tree's buffers and clock gates in white
 over the placed cells. ``runs/route.png``, the README's first picture, shows
 the cells by unit as well, with the macros as outlines and the clk_core trunk
 in white (see Clock trunk below). All three come from the DEF that the
-stage report of the ECO's layout writes (``build/reports/rev1.def``). KLayout's Python module draws them, and ImageMagick
-turns them into palette PNGs.
+routed stage report writes (``build/reports/5_route.def``). KLayout's
+Python module draws them, and ImageMagick turns them into palette PNGs. A
+legend title wider than the die is drawn smaller.
 
 .. code-block:: sh
 
-   make pictures PICTURE_DEF=build/reports/rev1.def \
-     PICTURE_DIR=runs PICTURE_TITLE="run 12, release 1.4"
+   make pictures PICTURE_DIR=runs PICTURE_TITLE="run 13, release 2.0"
 
 Two runs of the command gave the same bytes. The log goes to
 ``build/reports/picture_units.log``.
