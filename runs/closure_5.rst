@@ -1,7 +1,7 @@
 Release 2.0 clock trees: free output gates, sized gate copies and leaf Vt
 =========================================================================
 
-Trials 13a to 13j take release 2.0's RTL through the flow at four threads
+Trials 13a to 13k take release 2.0's RTL through the flow at four threads
 (13i and 13j at eight) and change only the clock structure. Each trial after
 13a starts from the placement of 13a, which is the same in all of them, except
 13h on the die one row taller. Run 13 is the release, built from a clean
@@ -29,6 +29,8 @@ Trial     Change against the trial before                            At tree  Ro
           routed ECO and a hold aim of 10 ps                                  47.0      (shift 350.2)
 13j       13i, with the controllers' chains shortened and the core   381.7    363.2 /   348.3 / 47.1
           scan gate sized as the fast gate                                    47.0      (shift 348.9)
+13k       13j's flow (release 2.0's commit) on the die one row       394.5    367.4 /   352.2 / 49.6
+          taller, at four threads                                             49.5      (shift 350.5)
 ========= ========================================================== ======== ========= =============
 
 The first two columns are the flow's own reports, clk_core's latest arrival
@@ -146,7 +148,11 @@ against 439.1 ps at global route for the same die on release 1.3 (run 11f),
 29 ps after that release's pinned outline. The gate copies sized by load
 make the tree's depth follow the registers rather than the gates' places.
 13h ran without the leaf Vt balance, so its skew of 55.8 ps is 13g's kind.
+13k repeats it with the flow of release 2.0 (commit 8cc3e19 with the die
+height changed): 352.2 ps and 49.6 ps in func and capture, 350.5 ps and
+49.6 ps in shift, 25.2 ps on clk_link and 9.5 ps on clk_ring, and +12.3
+ps of setup in the flow's routed report against +22.1 ps on 13j.
 
 Not run: sign-off on any trial, the own checks other than the clock tree
-on 13a, 13g, 13h, 13i and 13j, the floorplan and hold buffer checks on 13j,
+on 13a, 13g, 13h, 13i, 13j and 13k, the floorplan and hold buffer checks on 13j,
 and 13b to 13f beyond the flow's reports.

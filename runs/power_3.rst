@@ -92,6 +92,45 @@ power_mw                                               115.051       116.233    
 - The block's power rose by 1.183 mW, and the command's clock figure by
   1.174 mW (9.223 to 10.397 mW). The leaf share explains about 0.5 mW of it.
 
+Run 13
+------
+
+The same script on release 2.0's sign-off run (run 13, signoff-11), against
+run 12, in mW::
+
+    python3 scripts/output_power.py \
+      --run "run 12" $RUN12/signoff/buteo_rte_rev1 $RUN12/flow/results/asap7/buteo_rte/rev1/6_final.v \
+      --run "run 13" build/signoff/buteo_rte build/flow/results/asap7/buteo_rte/base/6_final.v
+
+==================== ============= ============= ========== ========== ==========
+Group                Cells, run 12 Cells, run 13 mW, run 12 mW, run 13 Difference
+==================== ============= ============= ========== ========== ==========
+data flops                     512           512     0.1942     0.1951    +0.0010
+clock gates                     16            16     0.0292     0.0375    +0.0084
+clock gate copies                0            94     0.0000     0.2124    +0.2124
+gated clock buffers             64             0     0.2170     0.0000    -0.2170
+gate enable buffers              9            18     0.0001     0.0018    +0.0017
+D-pin cone                   2,692         3,138     0.0707     0.0948    +0.0241
+out_ready tree                   3           158     0.0004     0.0142    +0.0138
+output stage                 3,296         3,936     0.5115     0.5559    +0.0443
+clock leaf share                 4            16     0.0890     0.3050    +0.2160
+stage and leaf share         3,300         3,952     0.6005     0.8609    +0.2604
+power_mw                                            115.051    115.513     +0.462
+==================== ============= ============= ========== ========== ==========
+
+- The output stage draws 0.044 mW more, 0.556 against 0.512 mW. With the
+  gate copies sized by load, each output gate has about six copies (94 in
+  all, 0.212 mW), which take the place of the 64 buffers below the gates in
+  run 12 (0.217 mW). The 477 ``AO22x1`` data multiplexers that the cone
+  shows and the ``out_ready`` tree of 158 cells add about 0.035 mW.
+- The gates sit on 16 leaf nets of clk_core, and the leaf drivers' share
+  adds 0.216 mW, so the redesign costs about 0.26 mW on this workload.
+- The block draws 115.513 mW against 115.051 mW, 0.462 mW more. The
+  command's clock figure rose by 0.374 mW (9.223 to 9.598 mW), which holds
+  the leaf share and the sized gate copies of the whole tree, and the
+  combinational figure by 0.080 mW. The target of 115.5 mW is missed by
+  0.013 mW.
+
 Not measured
 ------------
 
@@ -109,5 +148,5 @@ Not measured
 - The activity comes from a simulation without cell delays, so glitch power
   is left out on both runs, and the macros' power is what their Liberty and
   the fixed share state.
-- Trial 13p had no other sign-off check. The figures are to be taken again
-  on the release run with the same command.
+- Trial 13p had no other sign-off check. Run 13's figures come from the
+  release's whole sign-off run.

@@ -683,15 +683,38 @@ stage was not reached or the figure was not taken.
      - 11,966
      - 74,439
      - `sign-off on run 12 <signoff_10.rst>`_
+   * - run 13
+     - release 2.0 from a clean checkout: output gates free, gate copies
+       sized by load, controller chains shortened, leaf Vt balance
+     - +22.1
+     - 0
+     - +10.3
+     - -
+     - 0
+     - 11,960
+     - 74,515
+     - `release 2.0 clock trees <closure_5.rst>`_
+   * - signoff-11
+     - whole sign-off of run 13: SIGNOFF PASS
+     - +27.9 (sign-off)
+     - 0
+     - +7.2 (sign-off, every mode)
+     - -
+     - 0
+     - 11,998
+     - 74,515
+     - `sign-off on run 13 <signoff_11.rst>`_
 
 Runs 11a to 11f, the steps to release 1.3's layout: `release 1.3 layout
-<closure_4.rst>`_. Trials T1 to T6 of a designed clk_core trunk on run 10's
+<closure_4.rst>`_. Trials 13a to 13k, the clock structure of release 2.0
+on its own placement and on a die one row taller: `release 2.0 clock trees
+<closure_5.rst>`_. Trials T1 to T6 of a designed clk_core trunk on run 10's
 placement: `designed trunk <clock_trunk_1.rst>`_.
 
 Power on the workload by group: `release 1.1 <power_1.rst>`_ (signoff-7) and
 `release 1.2 <power_2.rst>`_ (signoff-8). The output stage of release 1.4
-(signoff-10) against a preliminary layout of release 2.0 (trial 13p):
-`output stage power <power_3.rst>`_.
+(signoff-10) against a preliminary layout of release 2.0 (trial 13p) and
+release 2.0 (signoff-11): `output stage power <power_3.rst>`_.
 
 Simulation of the clock controllers and the ring clock mux on run 7's routed
 netlist, with and without its delays: `clock controllers in simulation
