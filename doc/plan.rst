@@ -895,10 +895,9 @@ The second placement, the die that the floorplan script sizes one row
 taller and 0.54 um wider, reached 439.1 ps at global route on release 1.3
 against 409.9 ps on the pinned outline (run 11f, both in the flow's own
 report). With the gate copies sized by load, the same die on release 2.0
-(trial 13h, through the whole flow without the leaf Vt balance) measures
-352.2 ps in the own check against 348.3 ps for the pinned outline with the
-same settings (trial 13g), 3.9 ps apart. The outline stays pinned for the
-chip's floorplan, not for the tree.
+measures 352.2 ps in the own check with release 2.0's flow (trial 13k),
+against 348.3 ps on the pinned outline (run 13), 3.9 ps apart. The outline
+stays pinned for the chip's floorplan, not for the tree.
 
 Hold
 ~~~~
