@@ -127,33 +127,33 @@ inside the block is at most 380 ps from pin to flop in func and capture, to
 match the crossbar's clk_core tree, and skew at most 60 ps in each domain. The
 Liberty models carry the measured insertion. The chip balances its trees
 against the mean arrival at the block's registers, which the own clock-tree
-check gives for run 11, release 1.3 (from the clock pin, late arrivals, with
+check gives for run 13, release 2.0 (from the clock pin, late arrivals, with
 the block's 5% derates):
 
 ========== ========= ============ ============ ============ ============
 Clock      Mode      Mean at SS   Max at SS    Mean at FF   Max at FF
 ========== ========= ============ ============ ============ ============
-clk_core   func,     355.4 ps     376.4 ps     245.1 ps     265.4 ps
+clk_core   func,     321.9 ps     348.3 ps     224.6 ps     243.7 ps
            capture
-clk_link   func,     263.9 ps     292.9 ps     181.5 ps     197.6 ps
+clk_link   func,     267.7 ps     276.8 ps     186.4 ps     194.4 ps
            capture
-clk_ring   func,     186.3 ps     204.8 ps     126.5 ps     137.1 ps
+clk_ring   func,     168.1 ps     169.3 ps     113.8 ps     115.9 ps
            capture
-scan_clk   shift     356.6 ps     377.9 ps     245.6 ps     266.3 ps
+scan_clk   shift     322.5 ps     348.9 ps     225.1 ps     244.4 ps
 ========== ========= ============ ============ ============ ============
 
-Skew at SS is 51.0 ps on clk_core, 51.0 ps on clk_link and 34.7 ps on
-clk_ring in func and capture, and 51.0 ps on scan_clk in shift. Against
-release 1.2 the mean clk_core arrival is 5.4 ps later (355.4 against 350.0
-ps at SS), and a chip tree balanced to release 1.2 must move by that much.
-The latest clk_core registers of release 1.3 are egress output registers,
-which stand up to 200 um from their output clock gate beside ``out_ready``.
-The top of the tree is the builder's own, and it moves with the placement:
-on a die one row taller the same flow gave a tree 29 ps later, so a change
-of the outline needs the tree measured again (plan, Designed trunk). Every
-SRAM clock pin sits behind a clock gate of its own, which the tree balances
-with the registers. The port budgets below count from the mean arrival, so
-the chip's own insertion does not enter them.
+Skew at SS is 47.1 ps on clk_core, 23.7 ps on clk_link and 9.8 ps on
+clk_ring in func and capture, and 47.1 ps on scan_clk in shift. Against
+release 1.4 the mean clk_core arrival is 33.5 ps earlier (321.9 against
+355.4 ps at SS), and a chip tree balanced to release 1.4 must move by that
+much. The tree builder now copies every bank clock gate, the output gates
+included, next to its registers and sizes each copy by its load, and the
+routed ECO evens out the controllers' own flops and the earliest leaves
+(Buteo-RTE plan, Clock insertion and skew). On a die one row taller the
+same flow gave 352.2 ps, 3.9 ps after the pinned outline. Every SRAM clock
+pin sits behind a clock gate of its own, which the tree balances with the
+registers. The port budgets below count from the mean arrival, so the
+chip's own insertion does not enter them.
 
 Port budgets
 ------------
@@ -351,30 +351,24 @@ For integration, release 2.0 changes the layout and nothing at the ports:
 Sign-off state
 --------------
 
-Run 12 is the hand-off layout of release 1.4, metal revision 1. The whole
-sign-off run of the ECO's configuration on it ends in SIGNOFF PASS in func,
-shift and capture at SS, TT and FF, with its frozen check against release
-1.3's layout (runs/signoff_10.rst). The project's own checks pass on it
-apart from these items, each in signoff/pending with its figure:
+Run 13 is the hand-off layout of release 2.0. Its whole sign-off run ends
+in SIGNOFF PASS in func, shift and capture at SS, TT and FF
+(runs/signoff_11.rst). The project's own checks pass on it apart from the
+Liberty models' setup and hold arcs at the ring inputs, which differ from
+flat timing on the pessimistic side (the model gives less slack) by up to
+10.0 ps at SS and 6.4 ps at FF, each listed in signoff/pending with its
+figure. On the optimistic side the models stay within 0.8 ps of flat
+timing. The views of release 2.0 are written from run 13 in its own
+sign-off run.
 
-- the Liberty models' setup and hold arcs at the ring inputs, which differ
-  from flat timing on the pessimistic side (the model gives less slack),
-  by up to 12.4 ps at SS and 5.2 ps at FF; on the optimistic side the
-  models stay within 0.6 ps of flat timing,
-- the clock aims of 350 ps of insertion and 50 ps of skew, which the limits
-  of 380 and 60 ps do not require.
-
-Run 11, release 1.3, passed the same way (runs/signoff_9.rst). The views of
-release 1.4 are written from run 12 in its own sign-off run.
-
-Hold at FF is met by 1.3 ps in every mode on runs 11 and 12, against 7.4 ps on run
-10, since the hold repair no longer pads ends that meet its margin. A top
-that reads hold at the block's registers 1.3 ps worse than the block's own
+Hold at FF is met by 7.2 ps in every mode, against 1.3 ps on release 1.4,
+since the routed repair now aims at 10 ps of hold on the flow's extraction.
+A top that reads hold at the block's registers worse than the block's own
 sign-off must repair it at the top.
 
-The outline and the pins of release 1.1 stand: the die is the same
-446.04 x 223.02 um, and the pin order is unchanged. The timing views are
-written anew from run 12.
+Power on the workload at TT is 115.51 mW, 0.46 mW above release 1.4's, and
+misses the target of 115.5 mW by 0.013 mW (runs/power_3.rst). IR drop is
+1.79% on VDD and 2.12% on VSS against the 3% limit.
 
 SRAM timing rests on the kit's typical-only views, so every path through a
 macro is an estimate until characterized views replace them.

@@ -791,8 +791,12 @@ registers of some output gates, such as ``u_egress.g_out[3]`` and
 with the other output gates beside ``out_ready``. With those gates as SLVT cells
 it measures 376.4 ps and 51.0 ps in func and capture, 377.9 ps and 51.0 ps
 in shift, and 51.0 ps of skew on clk_link, so the skew aim is missed again
-by 1 ps (runs/closure_4.rst). The own clock-tree check reports each aim
-at SS beside its limit, and the open list carries the misses. Every clock buffer is SLVT, about 1% of the cells,
+by 1 ps (runs/closure_4.rst). Release 2.0 (run 13) frees the output
+gates and sizes the gate copies by load, and measures 348.3 ps and 47.1 ps
+in func and capture, 348.9 ps and 47.1 ps in shift, 23.7 ps of skew on
+clk_link and 9.8 ps on clk_ring, which meets every aim
+(runs/closure_5.rst). The own clock-tree check reports each aim at SS
+beside its limit. Every clock buffer is SLVT, about 1% of the cells,
 inside the 25% SLVT limit, and the flops are LVT. The same tree serves func
 and capture, since the controller is in the functional path.
 
