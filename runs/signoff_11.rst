@@ -94,3 +94,51 @@ output gates' copies in every cycle take about 0.22 mW (runs/power_3.rst).
 The worst VSS drop lies at a leaf buffer of clk_core at 73.7, 117.7 um in
 lane 0's tile, and the worst VDD drop at another leaf buffer at 314.1,
 163.4 um. Why the drop rose from 1.56 to 2.12% was not traced.
+
+Own checks
+----------
+
+``make signoff`` ran the project's own checks on run 13 after the command,
+with the views written again, and exited 0. The whole run took 2 hours 34
+minutes.
+
+==================== ================================================================
+Check                Result
+==================== ================================================================
+scan flush           43 of 43, eight chains of 2,110 or 2,111 flops
+four-state runs      14 of 14 after reset; the bench's 11 runs in four states, 11 of 11
+clock controllers    24 of 24 in RTL, 27 of 27 on the netlist, 21 of 21 with the
+                     routed delays
+floorplan            45 of 45
+clock tree           66 of 66, every aim and limit at SS and FF (table below)
+utilization          63.38% (63% +-1 point)
+SLVT share           15.75%, 11,878 of 75,401 standard cells
+hold buffers         9,618 (limit 10,000)
+reset pins           4 of 4
+views                11 passed, 4 open: model against flat timing at the ring data
+                     inputs, 10.0 ps (setup) and 5.6 ps (hold) at SS, 6.4 and 3.1 ps
+                     at FF, all pessimistic; at most 0.8 ps on the optimistic side
+formal               7 of 7 proofs, ``egress_output`` (9 properties) among them
+equivalence          the final netlist against the RTL in three jobs, 554 gate
+                     copies folded, all proven
+==================== ================================================================
+
+Each clock domain at SS, from the pin:
+
+======== ======= ============================================ ========================================= ========
+Clock    Mode    Earliest sink                                Latest sink                               Skew
+======== ======= ============================================ ========================================= ========
+clk_core func,   301.2 ps, gen_lane[0].u_lane.g_event_copy[2] 348.3 ps, gen_lane[0].u_lane.l3_data[113] 47.1 ps
+         capture .prefix_q[1]
+clk_link func    253.1 ps, scan_lockup_1                      276.8 ps, u_ingress.pin_data[106]         23.7 ps
+clk_ring func    159.4 ps, u_clock_mux_ring.ring_open_hold    169.3 ps, u_ring_node.ring_out_data[5]    9.8 ps
+scan_clk shift   301.8 ps, as clk_core's earliest             348.9 ps, as clk_core's latest            47.1 ps
+======== ======= ============================================ ========================================= ========
+
+The controllers' own flops no longer set clk_link's spread, and
+``scan_lockup_1`` is its earliest sink, 23.7 ps before the latest.
+
+Not run on run 13: ``make hold-need``, the macro gate enable slack,
+``make check-eco-timing`` (no metal ECO is part of release 2.0) and
+``signoff run --release``, which needs an empty open list while the four
+view rows stay open.
