@@ -46,9 +46,12 @@ On release 1.3 and 1.4 the sixteen output clock gates stood whole beside
 ``out_ready``, which reached their enables, and the registers of some of them
 lay 130 to 200 um away. With the enable taken from registers (plan, Egress),
 trial 13a lets the builder copy them like any other gate: each output gate
-got 12 copies beside its registers. The tree itself came out later, 393.2 ps
-against 376.4 ps on run 12, since the new placement moved the latest sinks
-to the lane tiles. Its latest path in 13a reached lane 0's event registers
+got 12 copies beside its registers. The placement is new, because the
+changed RTL synthesizes to a new netlist (54,551 cells against release 1.3's
+53,844), and the spare groups follow the medians of their units, so the CSR
+and dispatch groups traded places (doc/spares.csv). The tree itself came out
+later, 393.2 ps against 376.4 ps on run 12, and its latest sinks moved to
+the lane tiles. Its latest path in 13a reached lane 0's event registers
 at 82, 132 um through three leaf buffers in series that took it down to the
 south band and back, and the last stage was a copy of an ICGx1 LVT gate.
 
