@@ -52,7 +52,8 @@ being written.
        takes 65% of cycles.
      - high
      - An age counter per kind of waiting work. After 16 cycles the FIFO beat
-       is held back one cycle, which bounds a scan pass at 16,384 cycles.
+       is held back one cycle, which bounds a scan pass at 16,393 cycles from
+       the event's acceptance, plus 36 for each route write.
      - saturate
      - passing (bench saturate)
    * - R4

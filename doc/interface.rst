@@ -93,7 +93,8 @@ preferred route.
 Bits        Field        Meaning
 =========== ============ ===================================================
 63:52       generation   carried unchanged, for the manager's bookkeeping
-51:48       hops         number of valid hops, 1 to 8; 0 marks an unused stack
+51:48       hops         number of valid hops, 1 to 8; 0 marks an unused stack,
+                         and 9 to 15 count as used, like 1 to 8
 47:0        hop[7:0]     egress hop i in bits 6i+5 to 6i, hop 0 first
 =========== ============ ===================================================
 
@@ -153,9 +154,12 @@ The scanner reads every destination once per pass, starting at the scan
 position reached when the event arrived, and clears the health bits of every
 matching stack in every lane's copy. An event retires when the scan position
 has come round to its starting point and the last clear has been written.
-A pass takes at most 16 x 1,024 = 16,384 cycles under any traffic, and about
-3,500 cycles at four lanes with full link traffic. The counter ``EVENTS``
-counts retired events.
+An event accepted in cycle n retires by cycle n+16,392 under any traffic, so
+``evt_ready`` can show its entry free from cycle n+16,393. Each route write
+performed in that time adds at most 36 cycles, and each route read 1. An
+event accepted before ``STATUS.ready`` rises after a core reset counts from
+the cycle in which it rises. At four lanes with full link traffic a pass takes
+about 3,500 cycles. The counter ``EVENTS`` counts retired events.
 
 Two events may name the same prefix. Both are kept and each retires on its
 own pass.
@@ -172,8 +176,11 @@ A resend goes out on the usable stack of lowest rank above the rank it was
 sent on. A resend with no such stack is dropped and counted by
 ``DROP_RESEND``. Resends leave in the order in which their NAKs arrived.
 
-While a flow has NAKs in the replay queue it is draining. A new head of a
-draining flow, and the rest of its beat, wait at dispatch. A flow stops
+While a flow has NAKs in the replay queue it is draining. A NAK accepted in
+cycle n holds the new heads of its flow from the dispatch decision of cycle
+n+1 on. A new head of a draining flow, and the rest of its beat, wait at
+dispatch. At two or three lanes each of the beat's two output beats waits on
+its own, so the first can leave while the second waits. A flow stops
 draining when all three of these hold:
 
 - its newest resend has been dispatched,
@@ -224,10 +231,10 @@ empty frame (valid low) in its place. Response frames pass unchanged. An
 empty frame carries zeros in every other bit.
 
 The node performs a taken request in the core clock domain through a toggle
-handshake and sends the response, with the request's address, in the first
-ring cycle whose incoming frame is empty. A request that arrives while an
-earlier one is still open gets an immediate response with ``done`` at 0 and
-is not performed. A request in flight at a core reset is dropped, and the node
+handshake and sends the response in the first ring cycle whose incoming frame
+is empty. A request that arrives while an earlier one is still open gets an
+immediate response with ``done`` at 0 and is not performed. Every response
+carries a hop count of 0 and the request's address and write bit. A request in flight at a core reset is dropped, and the node
 answers it with ``done`` at 0. A request in flight at a ring reset is dropped
 without a response. The ring master then sees the access as not done. An
 access is never performed twice, and a reset never starts one.
@@ -237,7 +244,8 @@ Registers
 
 Registers are 16 bits. Writes to read-only bits and to unused addresses are
 ignored. Reads of unused addresses and of unused bits return 0. Every register
-is reset by ``rst_core_n``.
+is reset by ``rst_core_n``. ``CTRL``, ``ROUTE_DEST``, ``ROUTE_DATA`` and the
+four counters reset to 0.
 
 The register map has two revisions, which bits 7:4 of the ``ID`` register
 give. Revision 0 is that of release 1.3. Revision 1 came with release 1.4, a
@@ -268,7 +276,7 @@ Address   Name            Access Fields
                                  ranks 2 and 3 when 1, ranks 0 and 1 when 0
 0x03      ``ROUTE_CMD``   WO     bit 0 write the holding register to every
                                  lane's table; bit 1 read lane 0's table into
-                                 the holding register
+                                 the holding register; a read returns 0
 0x04      ``ID``          RO     revision 0: 0xB700 + LANES; revision 1:
                                  0xB710 + LANES. Bits 7:4 carry the register
                                  map's revision, bits 3:0 LANES
@@ -355,7 +363,9 @@ route write, scan read or clear in flight       the write waits until no scan re
                                                 write's health bits are written
 scan clear, route write health write, one word  never in the same cycle, because of the row above
 NAK of a head that was itself a resend          queued again, and resent above its new rank
-new heads of a draining flow                    wait at dispatch with the rest of their beat
+new heads of a draining flow                    wait at dispatch with the rest of their beat,
+                                                at two or three lanes with the rest of their
+                                                output beat only
 two events with the same prefix                 both pending, each retires on its own pass
 ring access during a core reset                 answered with ``done`` at 0
 ring access during a ring reset                 not taken; no response
@@ -370,7 +380,10 @@ first high in cycle n
 beat offered during a link or core reset        not accepted; ``in_ready`` is low until both
                                                 FIFO sides are out of reset and the flush is done
 event or NAK offered during a core reset        not accepted; ``evt_ready`` and ``nak_ready`` low
-full FIFO                                       ``in_ready`` low; the link layer holds the beat
+full FIFO                                       ``in_ready`` low; the link layer holds the beat;
+                                                with dispatch stopped, ``in_*`` takes 67 beats
+                                                before ``in_ready`` falls (64 entries, the FIFO
+                                                output register and its two skid registers)
 full event table                                ``evt_ready`` low until an event retires
 full replay queue                               ``nak_ready`` low until a resend leaves the queue
 no egress credit                                dispatch waits; no lane stalls
@@ -389,7 +402,9 @@ running.
 Reset        Effect
 ============ ==================================================================
 rst_link_n   flushes the beat FIFO on both sides by handshake; beats in the
-             FIFO are lost; ``in_ready`` low until the flush has finished
+             FIFO are lost; ``in_ready`` low until the flush has finished; at
+             two or three lanes a beat of which dispatch has issued only the
+             first output beat is lost with the FIFO, its second part included
 rst_core_n   flushes the FIFO; discards pending events, the replay queue, the
              egress buffer and all heads in the lanes; keeps the route tables;
              clears every health bit after the reset; answers an open ring
@@ -397,7 +412,9 @@ rst_core_n   flushes the FIFO; discards pending events, the replay queue, the
              of revision 1 to 0
 rst_ring_n   drops an open ring access without a response; does not reach
              the core registers, so ``replay_high`` of revision 1 keeps its
-             value
+             value; the node passes and takes frames from the third
+             ``clk_ring`` rise after ``rst_ring_n`` rises, and a frame that
+             reaches it at the first or second rise is lost
 ============ ==================================================================
 
 A reset pin is synchronized before it acts, so a reset takes effect a few

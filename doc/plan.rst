@@ -102,7 +102,9 @@ Dispatch
 In each cycle dispatch fills the lanes in this order of preference:
 
 - the slots of the FIFO beat, when ``CTRL.enable`` is 1, no head of the beat
-  belongs to a draining flow and the replay queue holds fewer than 96 entries,
+  belongs to a draining flow and the replay queue holds fewer than 96 entries
+  (at two or three lanes each of the beat's two output beats waits on its
+  own, so the first can leave while the second waits),
 - one resend from the replay queue, whose macros have one read port,
 - one scan read.
 
@@ -527,10 +529,27 @@ lane count, because the credit is per output beat.
 Age counter and scan pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A scan read waits at most 16 cycles for a lane, so a pass of 1,024 reads takes
-at most 16 x 1,024 = 16,384 cycles, which is 11.6 us at 709 ps. A route write
-adds at most 5 cycles to the pass, because scan reads pause from its L1 to its
-health write at L4.
+A scan read waits at most 16 cycles for a lane. We count the pass from the
+cycle n in which an event is accepted to the cycle in which ``evt_ready`` can
+show its entry free:
+
+- the event is in the pin register in n+1 and in the table in n+2, where it
+  starts to request scan reads, so its first read is granted by n+17,
+- its other 1,023 reads are granted at most 16 cycles apart, the last by
+  n+17+16x1,023 = n+16,385,
+- that read passes L1 to L4 and its clear is counted, and the event retires
+  in n+16,392,
+- ``evt_ready`` is registered and shows the entry free in n+16,393, which is
+  11.6 us at 709 ps.
+
+A route write stops scan reads from its request until 6 cycles after its
+grant, and the scan age counter starts again from 0 after it. The write can
+come one cycle before a read is due, wait 15 cycles for its own age counter,
+hold scans for 6 more, and the read then waits 16 cycles again. The read due
+in cycle g+16 then goes in g+15+15+7+15 = g+52, so each route write adds at
+most 36 cycles to the pass. A route read takes every lane for one cycle and
+adds at most 1. After a core reset no scan read goes before the health clear
+has finished, so the count starts when ``STATUS.ready`` rises.
 
 At four lanes a beat takes one core cycle. The link offers 1.0 beat per ns and
 the core runs 1.41 cycles per ns, so at full link rate at least
@@ -1170,8 +1189,9 @@ Run              Stimulus and checks
                  event offered at every edge, which must see exactly two core
                  edges each, and a ring frame in each capture.
 ``saturate``     full traffic with events and NAKs, every head NAKed,
-                 ``out_ready`` random. Every event retires within 16,384 cycles,
-                 every resend leaves, and the queue never deadlocks when full.
+                 ``out_ready`` random. Every event retires within 16,784 cycles
+                 of its acceptance as the status reads see it, every resend
+                 leaves, and the queue never deadlocks when full.
 ``backtoback``   transfers on every valid/ready input at one below full.
 ================ ==================================================================
 
