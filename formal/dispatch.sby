@@ -13,10 +13,10 @@ prove: abc pdr
 cover: smtbmc yices
 
 [script]
-read_slang --top dispatch_env buteo_pkg.sv clock_gate.sv cells.sv dispatch.sv dispatch_env.sv
-prep -top dispatch_env
-# Nine asserts, two covers and three assumptions
-select -assert-count 14 t:$check
+read_slang --top dispatch_lanes_env buteo_pkg.sv clock_gate.sv cells.sv dispatch.sv dispatch_env.sv
+prep -top dispatch_lanes_env
+# Ten asserts, two covers and three assumptions at each of three lane counts
+select -assert-count 45 t:$check
 
 [files]
 rtl/buteo_pkg.sv

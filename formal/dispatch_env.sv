@@ -1,7 +1,9 @@
 // Dispatch with free inputs and the scanner's proven timing of scan_quiet.
 module dispatch_env
   import buteo_pkg::*;
-(
+#(
+  parameter int LANES = 4
+) (
   input logic                clk,
   input logic                rst,
   input logic                fifo_valid,
@@ -24,8 +26,6 @@ module dispatch_env
   input logic                queue_high,
   input logic                credit_ok
 );
-
-  localparam int LANES = 4;
 
   logic init = 1'b1;
   logic scan_grant;
@@ -84,5 +84,64 @@ module dispatch_env
     .issue_count  (),
     .lane_op      ()
   );
+
+endmodule
+
+// Dispatch at every lane count, each copy on free inputs of its own and one clock.
+module dispatch_lanes_env
+  import buteo_pkg::*;
+#(
+  parameter int COPIES = 3   // four, three and two lanes
+) (
+  input logic                             clk,
+  input logic [COPIES-1:0]                rst,
+  input logic [COPIES-1:0]                fifo_valid,
+  input logic [COPIES-1:0][BEAT_W-1:0]    fifo_data,
+  input logic [COPIES-1:0][SLOTS-1:0]     fifo_draining,
+  input logic [COPIES-1:0]                enable,
+  input logic [COPIES-1:0]                health_ready,
+  input logic [COPIES-1:0]                scan_req,
+  input logic [COPIES-1:0][DEST_W-1:0]    scan_dest,
+  input logic [COPIES-1:0]                scan_quiet,
+  input logic [COPIES-1:0]                table_req,
+  input logic [COPIES-1:0]                table_write,
+  input logic [COPIES-1:0]                table_upper,
+  input logic [COPIES-1:0][DEST_W-1:0]    table_dest,
+  input logic [COPIES-1:0][SLOT_W-1:0]    table_data,
+  input logic [COPIES-1:0]                rs_valid,
+  input logic [COPIES-1:0][SLOT_W-1:0]    rs_head,
+  input logic [COPIES-1:0]                nak_pin_valid,
+  input logic [COPIES-1:0][FLOW_W-1:0]    nak_pin_flow,
+  input logic [COPIES-1:0]                queue_high,
+  input logic [COPIES-1:0]                credit_ok
+);
+
+  for (genvar k = 0; k < COPIES; k++) begin : g_copy
+    dispatch_env #(
+      .LANES(4 - k)
+    ) u_env (
+      .clk          (clk),
+      .rst          (rst[k]),
+      .fifo_valid   (fifo_valid[k]),
+      .fifo_data    (fifo_data[k]),
+      .fifo_draining(fifo_draining[k]),
+      .enable       (enable[k]),
+      .health_ready (health_ready[k]),
+      .scan_req     (scan_req[k]),
+      .scan_dest    (scan_dest[k]),
+      .scan_quiet   (scan_quiet[k]),
+      .table_req    (table_req[k]),
+      .table_write  (table_write[k]),
+      .table_upper  (table_upper[k]),
+      .table_dest   (table_dest[k]),
+      .table_data   (table_data[k]),
+      .rs_valid     (rs_valid[k]),
+      .rs_head      (rs_head[k]),
+      .nak_pin_valid(nak_pin_valid[k]),
+      .nak_pin_flow (nak_pin_flow[k]),
+      .queue_high   (queue_high[k]),
+      .credit_ok    (credit_ok[k])
+    );
+  end
 
 endmodule

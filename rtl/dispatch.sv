@@ -211,12 +211,16 @@ module dispatch
   assign beat_issue = beat_go || resend_go;
 
   // PHASE AND ISSUE COUNT
+  // A link flush empties L0 without a take, so the half-beat state is cleared whenever
+  // L0 is empty. Otherwise the next beat would start from its upper half.
   always_ff @(posedge clk) begin
     if (rst) begin
       phase <= 1'b0;
       issue_count <= '0;
     end else begin
-      if (beat_go) begin
+      if (!fifo_valid) begin
+        phase <= 1'b0;
+      end else if (beat_go) begin
         phase <= !last_half;
       end
       if (beat_issue) begin
@@ -380,6 +384,11 @@ module dispatch
         || $past(table_go && table_write, 3) || $past(table_go && table_write, 4)
         || $past(table_go && table_write, 5) || $past(table_go && table_write, 6)))
     else $error("dispatch: scans not held for exactly six cycles after a route write");
+
+  // Beat halves
+  phase_cleared_without_beat: assert property (@(posedge clk) disable iff (rst || checks_armed !== 1'b1)
+    $past(fifo_valid) || !phase)
+    else $error("dispatch: upper half pending after L0 was empty");
 
   // Lane input registers
   scan_one_lane: assert property (@(posedge clk) disable iff (rst || checks_armed !== 1'b1)
