@@ -1,4 +1,4 @@
-// Release 1.4's egress, whose output gates took out_ready, kept as the proof's reference.
+// Release 1.4's egress, whose output gates took out_ready, with the skip rule of release 2.1, kept as the proof's reference.
 module egress_ready_gated
   import buteo_pkg::*;
 #(
@@ -118,11 +118,12 @@ module egress_ready_gated
   assign head_empty = buffered ? entry_empty[read_ptr[PTR_W-1:0]] : l7_empty;
   assign head_data = buffered ? entry_data[read_ptr[PTR_W-1:0]] : l7_data;
 
-  // Beats without a head keep their place, so retire_count stays in issue order.
+  // Beats without a head keep their place, so retire_count stays in issue order. An empty
+  // beat is skipped only when the output register is free or being taken.
   logic head_go;
 
   assign head_go = head_valid && !head_empty;
-  assign skip = head_valid && head_empty;
+  assign skip = head_valid && head_empty && (!out_valid || out_ready);
   assign load = head_go && (!out_valid || out_ready);
   assign transfer = out_valid && out_ready;
 

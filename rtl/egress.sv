@@ -111,6 +111,8 @@ module egress
   logic [DATA_W-1:0]              head_data;
   logic                           load;
   logic                           take;          // the output register is free or being taken
+  logic                           skip_ready;    // the head holds a beat marked empty
+  logic                           skip_idle;     // skip in a cycle without a transfer
   logic                           skip;
   logic                           transfer;
 
@@ -119,12 +121,16 @@ module egress
   assign head_empty = buffered ? entry_empty[read_ptr[PTR_W-1:0]] : l7_empty;
   assign head_data = buffered ? entry_data[read_ptr[PTR_W-1:0]] : l7_data;
 
-  // Beats without a head keep their place, so retire_count stays in issue order.
+  // Beats without a head keep their place, so retire_count stays in issue order. An empty
+  // beat waits behind the beat on out_data until that one is taken, because replay takes a
+  // newest resend as out once retire_count has passed its beat.
   logic head_go;
 
   assign head_go = head_valid && !head_empty;
-  assign skip = head_valid && head_empty;
+  assign skip_ready = head_valid && head_empty;
+  assign skip_idle = skip_ready && !out_valid;
   assign take = !out_valid || out_ready;
+  assign skip = skip_ready && take;
   assign load = head_go && take;
   assign transfer = out_valid && out_ready;
 
@@ -169,7 +175,8 @@ module egress
   // The gates open on head_go, which comes from registers only, so the tree
   // builder may copy them next to their flops. out_ready picks the data
   // instead: while the beat on out_data waits, the flops take their own
-  // output again.
+  // output again. out_ready is the last select, with no gate ahead of its
+  // long net to the 512 flops, because its port budget leaves little time.
   localparam int GATE_W = 32;
   localparam int GATES = DATA_W / GATE_W;
 
@@ -187,7 +194,7 @@ module egress
     logic [GATE_W-1:0] data_q;
 
     always_ff @(posedge out_clk[g]) begin
-      data_q <= take ? head_data[GATE_W * g +: GATE_W] : data_q;
+      data_q <= out_ready ? head_data[GATE_W * g +: GATE_W] : out_valid ? data_q : head_data[GATE_W * g +: GATE_W];
     end
 
     assign out_slots[GATE_W * g +: GATE_W] = data_q;
@@ -206,7 +213,8 @@ module egress
   // CREDITS
   // A transfer and the skip of an empty beat behind it can retire two beats in one cycle.
   // Every count a cycle can give is formed from the registers, and the late selects
-  // (skip, beat_issue, then out_ready) pick one at the end.
+  // (beat_issue, then out_ready) pick one at the end. Without a transfer an empty head is
+  // skipped only into a free register (skip_idle), and with one it always is (skip_ready).
   logic [3:0] credit_count;
   logic [3:0] credit_less;
   logic [3:0] credit_more;
@@ -225,28 +233,30 @@ module egress
   assign credit_more2 = credit_count + 4'd2;
 
   always_comb begin
-    case ({skip, beat_issue})
-      2'b00: begin
+    case ({skip_idle, beat_issue})
+      2'b00, 2'b11: begin
         credit_stay = credit_count;
         credit_stay_ok = credit_count != '0;
-        credit_sent = credit_more;
-        credit_sent_ok = credit_more != '0;
       end
       2'b01: begin
         credit_stay = credit_less;
         credit_stay_ok = credit_less != '0;
+      end
+      default: begin
+        credit_stay = credit_more;
+        credit_stay_ok = credit_more != '0;
+      end
+    endcase
+    case ({skip_ready, beat_issue})
+      2'b01: begin
         credit_sent = credit_count;
         credit_sent_ok = credit_count != '0;
       end
       2'b10: begin
-        credit_stay = credit_more;
-        credit_stay_ok = credit_more != '0;
         credit_sent = credit_more2;
         credit_sent_ok = credit_more2 != '0;
       end
       default: begin
-        credit_stay = credit_count;
-        credit_stay_ok = credit_count != '0;
         credit_sent = credit_more;
         credit_sent_ok = credit_more != '0;
       end
@@ -255,8 +265,8 @@ module egress
 
   assign retire_more = retire_count + 6'd1;
   assign retire_more2 = retire_count + 6'd2;
-  assign retire_stay = skip ? retire_more : retire_count;
-  assign retire_sent = skip ? retire_more2 : retire_more;
+  assign retire_stay = skip_idle ? retire_more : retire_count;
+  assign retire_sent = skip_ready ? retire_more2 : retire_more;
 
   always_ff @(posedge clk) begin
     if (rst) begin

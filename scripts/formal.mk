@@ -1,7 +1,8 @@
 # FORMAL PROOFS
 # The named assertions of the scanner, dispatch, lanes, macro clock gates and
 # replay flag, proven on each module alone, and the egress output stage held
-# against release 1.4's at the ports, with SymbiYosys. A run that fails,
+# against release 1.4's, given the same skip rule, at the ports, with
+# SymbiYosys. A run that fails,
 # stops undecided or runs out of time fails the target. FORMAL_SOURCE is the tree that holds rtl/ and
 # formal/.
 FORMAL_DIR ?= $(BUILD)/formal
