@@ -27,14 +27,15 @@ module replay
   localparam int QUEUE = 128;
   localparam int HIGH_MARK = 96;
   localparam int NAK_HOLD = 64;
+  localparam int HOLD_W = $clog2(NAK_HOLD) - 1;   // the count wraps at NAK_HOLD / 2, a hold takes two turns
   localparam int FETCH = 3;
   localparam int MARKS = 16;   // newest resends between dispatch and egress, at most one per egress credit
 
   // Flow stages while draining
   localparam logic [1:0] QUEUED = 2'd0;   // newest resend still in the queue
   localparam logic [1:0] FLIGHT = 2'd1;   // newest resend dispatched, not yet out
-  localparam logic [1:0] HOLD1 = 2'd2;    // out, waiting for the first NAK_HOLD tick
-  localparam logic [1:0] HOLD2 = 2'd3;    // waiting for the second tick
+  localparam logic [1:0] HOLD1 = 2'd2;    // out and stamped, in the first turn of the hold count
+  localparam logic [1:0] HOLD2 = 2'd3;    // in the second turn
 
   // NAK PIN REGISTER
   logic              pin_valid;
@@ -304,7 +305,17 @@ module replay
   assign take_superseded = prefetch_superseded[prefetch_read];
   assign take_newest = rs_take && newest[head[6:0]] && !take_superseded;
 
-  always_ff @(posedge clk) begin
+  // The flags change only with a NAK in the pin or old-position stage, so their clock is gated.
+  logic newest_clk;
+
+  clock_gate u_newest_gate (
+    .clk      (clk),
+    .enable   (pin_valid || late_valid),
+    .test_en  (test_en),
+    .gated_clk(newest_clk)
+  );
+
+  always_ff @(posedge newest_clk) begin
     if (clear_now) begin
       newest[clear_index] <= 1'b0;
     end
@@ -344,7 +355,17 @@ module replay
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The marks change only with a NAK or a take, which needs a prefetched resend.
+  logic flight_clk;
+
+  clock_gate u_flight_gate (
+    .clk      (clk),
+    .enable   (pin_valid || rs_valid),
+    .test_en  (test_en),
+    .gated_clk(flight_clk)
+  );
+
+  always_ff @(posedge flight_clk) begin
     for (int j = 0; j < MARKS; j++) begin
       if (pin_valid && flight_flow[j] == pin_flow) begin
         flight_live[j] <= 1'b0;
@@ -357,75 +378,251 @@ module replay
     end
   end
 
-  // NAK HOLD TICKS
-  // A tick every NAK_HOLD cycles with nak_ready high, so two ticks span at least NAK_HOLD of them.
-  // The tick is registered from the next nak_ready and timer values, because it fans out
-  // to every flow's drain bit ahead of the lookup for dispatch.
-  logic [5:0] hold_timer;
-  logic       hold_last;      // timer at NAK_HOLD - 1
-  logic       hold_last_next;
-  logic       tick;
+  // NAK HOLD COUNT
+  // Only cycles with nak_ready high count. The count stands still while no newest resend is
+  // in flight and no flow can be in its hold, so that traffic without NAKs toggles none of
+  // the stamp compares. hold_run lags a cycle, which is early enough because a newest resend
+  // is in flight at least eight cycles before it is out.
+  logic              hold_run;
+  logic              hold_active;    // a flow may be in its hold
+  logic              last_second;    // the flow stamped last is in its second turn
+  logic              last_met;
+  logic              out_last;       // flight_out of the last cycle
+  logic              out_older;      // flight_out of the cycle before that
+  logic [FLOW_W-1:0] out_flow_last;
+  logic [HOLD_W-1:0] out_time_last;
+  logic              count_now;      // this cycle counts
+  logic              count_next;
+  logic [HOLD_W-1:0] hold_time;      // Gray count of the counted cycles before this one
+  logic [HOLD_W-1:0] hold_ahead;     // one above hold_time after this cycle
+  logic [HOLD_W-1:0] last_stamp;
+  logic [HOLD_W-1:0] time_last;      // hold_time of the last cycle
+  logic [5:0]        retire_last;    // retire_count of the last cycle
+  logic [5:0]        last_age;
+  logic              pop_late;       // the newest resend's beat retired an edge before the last
+  logic [HOLD_W-1:0] out_time;
 
-  assign hold_last_next = nak_ready ? hold_timer == 6'(NAK_HOLD - 2) : hold_last;
+  function automatic logic [HOLD_W-1:0] gray_count(input logic [HOLD_W-1:0] gray);
+    for (int b = 0; b < HOLD_W; b++) begin
+      gray_count[b] = ^(gray >> b);
+    end
+  endfunction
+
+  function automatic logic [HOLD_W-1:0] gray_step(input logic [HOLD_W-1:0] gray);
+    logic [HOLD_W-1:0] count;
+    count = gray_count(gray) + 1'b1;
+    return count ^ (count >> 1);
+  endfunction
+
+  // A transfer and the skip of an empty beat behind it retire two beats at one edge, and
+  // their entries pop in consecutive cycles. The second then takes the time of the cycle
+  // before, so that every hold starts with the cycle after its beat retired. An entry that
+  // pops was queued in the cycle before, so retire_last need only follow while one is.
+  assign last_age = retire_last - flight_seq[flight_read[3:0]];
+  assign pop_late = last_age != '0 && !last_age[5];
+  assign out_time = pop_late ? time_last : hold_time;
+
+  assign count_now = nak_ready && hold_run;
+  assign count_next = claimed < 9'(QUEUE) && (flight_write != flight_read || hold_active);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      hold_timer <= '0;
-      hold_last <= 1'b0;
-      tick <= 1'b0;
+      hold_run <= 1'b0;
+      hold_active <= 1'b0;
+      last_second <= 1'b0;
+      last_met <= 1'b0;
+      out_last <= 1'b0;
+      out_older <= 1'b0;
+      retire_last <= '0;
+      hold_time <= '0;
+      hold_ahead <= HOLD_W'(1);
     end else begin
-      if (nak_ready) begin
-        hold_timer <= hold_timer + 6'd1;
+      hold_run <= flight_write != flight_read || hold_active;
+      last_met <= last_stamp == hold_ahead && !flight_out && !out_last;
+      out_last <= flight_out;
+      out_older <= out_last;
+      if (flight_write != flight_read) begin
+        retire_last <= retire_count;
       end
-      hold_last <= hold_last_next;
-      tick <= claimed < 9'(QUEUE) && hold_last_next;
+      if (flight_out) begin
+        hold_active <= 1'b1;
+        last_second <= 1'b0;
+      end else if (last_met && count_now) begin
+        hold_active <= hold_active && !last_second;
+        last_second <= 1'b1;
+      end
+      if (count_now) begin
+        hold_time <= gray_step(hold_time);
+      end
+      if (count_next) begin
+        hold_ahead <= gray_step(hold_ahead);
+      end
     end
   end
 
+  // The stamps load a cycle after flight_out, whose 256-way decode would come too late, and
+  // the flow enters HOLD1 with its stamp unless a NAK has come in between.
+  always_ff @(posedge clk) begin
+    if (out_last) begin
+      last_stamp <= out_time_last;
+    end
+    if (flight_out) begin
+      out_flow_last <= out_flow;
+      out_time_last <= out_time;
+    end
+    time_last <= hold_time;
+  end
+
+  // FLOW STAMPS
+  // retire_count shows a transfer one cycle late, so a flow's stamp is hold_time in the cycle
+  // after its resend's transfer, the first cycle of its hold. A turn ends with the counted
+  // cycle after which hold_time is back at the stamp. stamp_met registers stamp == hold_ahead,
+  // which is stamp == hold_time + 1 a cycle later, so the end of a turn comes from flops and
+  // not from nak_valid. Each bank of 32 flows shares its clock gates, because a gate per flow
+  // would clock 256 more gate pins in every cycle of traffic without NAKs.
+  localparam int BANK = 32;
+  localparam int BANKS = 256 / BANK;
+
+  logic [255:0][HOLD_W-1:0] flow_stamp;
+  logic [255:0]             stamp_load;
+  logic [BANKS-1:0]         stamp_clk;
+  logic [255:0]             stamp_met;
+  logic [255:0]             met_next;
+  logic [BANKS-1:0]         met_clk;
+  logic                     met_update;
+
+  // The compare is cleared in the cycle of the load, in which it still sees the old stamp.
+  always_comb begin
+    for (int f = 0; f < 256; f++) begin
+      stamp_load[f] = out_last && out_flow_last == 8'(f);
+      met_next[f] = flow_stamp[f] == hold_ahead && !stamp_load[f];
+    end
+  end
+
+  // A compare changes only after a count, a load or the cycle after a load.
+  assign met_update = count_now || out_last || out_older;
+
+  for (genvar g = 0; g < BANKS; g++) begin : g_bank
+    clock_gate u_stamp_gate (
+      .clk      (clk),
+      .enable   (out_last && out_flow_last[7:5] == 3'(g)),
+      .test_en  (test_en),
+      .gated_clk(stamp_clk[g])
+    );
+
+    clock_gate u_met_gate (
+      .clk      (clk),
+      .enable   (met_update),
+      .test_en  (test_en),
+      .gated_clk(met_clk[g])
+    );
+
+    logic [BANK-1:0][HOLD_W-1:0] stamp_q;
+    logic [BANK-1:0]             met_q;
+
+    always_ff @(posedge stamp_clk[g]) begin
+      for (int j = 0; j < BANK; j++) begin
+        stamp_q[j] <= stamp_load[BANK * g + j] ? out_time_last : stamp_q[j];
+      end
+    end
+
+    always_ff @(posedge met_clk[g]) begin
+      met_q <= met_next[BANK * g +: BANK];
+    end
+
+    assign flow_stamp[BANK * g +: BANK] = stamp_q;
+    assign stamp_met[BANK * g +: BANK] = met_q;
+  end
+
   // DRAIN STATE
-  // The drain bits follow the NAK pin and the tick alone, so the next cycle's bits can be
-  // looked up ahead for dispatch. This drops nothing from the stage order below, because a
-  // take of the newest resend comes only in QUEUED and a flight-out only in FLIGHT.
+  // The end of the first turn starts the second, and the end of the second releases the flow
+  // in that same cycle, its NAK_HOLD-th counted cycle. The drain bits follow the NAK pin and
+  // the stamp compares alone, so the next cycle's bits can be looked up ahead for dispatch.
+  // The stage stays at HOLD2 after the release, as it means nothing while the flow is not
+  // draining.
+  logic [255:0] turn_end;
   logic [255:0] draining_next;
 
   always_comb begin
     for (int f = 0; f < 256; f++) begin
-      draining_kept[f] = flow_drain[f] && !(tick && flow_stage[f] == HOLD2);
+      turn_end[f] = stamp_met[f] && count_now;
+      draining_kept[f] = flow_drain[f] && !(turn_end[f] && flow_stage[f] == HOLD2);
       draining_next[f] = !rst && (draining_kept[f] || (pin_valid && pin_flow == 8'(f)));
     end
   end
 
-  always_ff @(posedge clk) begin
-    flow_drain <= draining_next;
-  end
+  // Drain bits and stages change only with a NAK, a take of a resend or a hold in progress,
+  // so each bank of 32 flows is clocked in those cycles alone and stands still in traffic
+  // without NAKs. A take needs a prefetched resend, and a hold ends only while hold_run is
+  // high, so the enable comes from registers.
+  logic             state_update;
+  logic [BANKS-1:0] state_clk;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      flow_stage <= '0;
-    end else begin
-      for (int f = 0; f < 256; f++) begin
-        if (pin_valid && pin_flow == 8'(f)) begin
-          flow_stage[f] <= QUEUED;
-        end else if (take_newest && take_flow == 8'(f)) begin
-          flow_stage[f] <= FLIGHT;
-        end else if (flight_out && out_flow == 8'(f)) begin
-          flow_stage[f] <= HOLD1;
-        end else if (tick && flow_stage[f] == HOLD1) begin
-          flow_stage[f] <= HOLD2;
-        end else if (tick && flow_stage[f] == HOLD2) begin
-          flow_stage[f] <= QUEUED;
+  assign state_update = rst || pin_valid || rs_valid || hold_run;
+
+  for (genvar g = 0; g < BANKS; g++) begin : g_state
+    clock_gate u_gate (
+      .clk      (clk),
+      .enable   (state_update),
+      .test_en  (test_en),
+      .gated_clk(state_clk[g])
+    );
+
+    logic [BANK-1:0]       drain_q;
+    logic [BANK-1:0][1:0]  stage_q;
+
+    always_ff @(posedge state_clk[g]) begin
+      drain_q <= draining_next[BANK * g +: BANK];
+    end
+
+    always_ff @(posedge state_clk[g]) begin
+      if (rst) begin
+        stage_q <= '0;
+      end else begin
+        for (int j = 0; j < BANK; j++) begin
+          if (pin_valid && pin_flow == 8'(BANK * g + j)) begin
+            stage_q[j] <= QUEUED;
+          end else if (take_newest && take_flow == 8'(BANK * g + j)) begin
+            stage_q[j] <= FLIGHT;
+          end else if (stamp_load[BANK * g + j] && stage_q[j] == FLIGHT) begin
+            stage_q[j] <= HOLD1;
+          end else if (turn_end[BANK * g + j] && stage_q[j] == HOLD1) begin
+            stage_q[j] <= HOLD2;
+          end
         end
       end
     end
+
+    assign flow_drain[BANK * g +: BANK] = drain_q;
+    assign flow_stage[BANK * g +: BANK] = stage_q;
   end
 
   // CHECKS
+  // The checks start after the first reset, because flops power up at random.
+  logic checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && checks_armed === 1'b1) begin
       assert (!take_newest || (flow_drain[take_flow] && flow_stage[take_flow] == QUEUED))
         else $error("replay: newest resend of flow %0d taken outside its QUEUED stage", take_flow);
       assert (!flight_out || (flow_drain[out_flow] && flow_stage[out_flow] == FLIGHT))
         else $error("replay: newest resend of flow %0d out outside its FLIGHT stage", out_flow);
+      assert (gray_count(hold_ahead) == gray_count(hold_time) + HOLD_W'(count_now) + HOLD_W'(1))
+        else $error("replay: hold_ahead and hold_time apart");
+      for (int f = 0; f < 256; f++) begin
+        if (flow_drain[f] && flow_stage[f][1]) begin
+          assert (hold_active)
+            else $error("replay: flow %0d in its hold while the hold count may stop", f);
+          assert (stamp_met[f] == (flow_stamp[f] == gray_step(hold_time)))
+            else $error("replay: stamp compare of flow %0d out of date", f);
+        end
+      end
     end
   end
 
