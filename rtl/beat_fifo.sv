@@ -26,11 +26,12 @@ module beat_fifo
 );
 
   // Bit 1 tells the link side that the core side waits for a flush, bit 0
-  // acknowledges a flush request.
+  // acknowledges a flush request. The codes form a Gray cycle.
   typedef enum logic [1:0] {
-    RUN  = 2'b00,
-    ACK  = 2'b01,
-    STOP = 2'b10
+    RUN      = 2'b00,
+    ACK      = 2'b01,
+    STOP_ACK = 2'b11,
+    STOP     = 2'b10
   } core_state_e;
 
   core_state_e state;
@@ -79,18 +80,22 @@ module beat_fifo
   );
 
   // FLUSH HANDSHAKE
-  // A core reset parks the state in STOP. The read pointer is cleared when a
-  // flush request is acknowledged, which is the only time the link side has
-  // stopped looking at it.
+  // A core reset parks the state in STOP. Both bits cross in one
+  // synchronizer, so every step changes one bit, and the state passes
+  // through STOP_ACK between STOP and ACK in either direction. A direct step
+  // would let the link side sample RUN in between. The read pointer is
+  // cleared when the acknowledge rises, which is the only time the link side
+  // has stopped looking at it.
   always_comb begin
     state_next = state;
     case (state)
-      STOP: if (req_sync) state_next = ACK;
-      ACK:  if (!req_sync) state_next = RUN;
-      default: if (req_sync) state_next = ACK;
+      STOP:     if (req_sync) state_next = STOP_ACK;
+      STOP_ACK: state_next = ACK;
+      ACK:      if (!req_sync) state_next = RUN;
+      default:  if (req_sync) state_next = ACK;
     endcase
     if (rst) begin
-      state_next = STOP;
+      state_next = (state == ACK) ? STOP_ACK : STOP;
     end
   end
 
@@ -102,7 +107,7 @@ module beat_fifo
   assign flush_ack = state[0];
   assign running = (state == RUN) && !rst;
   assign link_up = (state == RUN);
-  assign ptr_clear = (state != ACK) && (state_next == ACK);
+  assign ptr_clear = !flush_ack && state_next[0];
 
   // READ POINTER
   // Every held or requested beat is counted, so a read is issued only when

@@ -77,6 +77,9 @@ module csr #(
   logic [15:0]  result;
   logic         result_clk;
   logic         acknowledge;
+  logic         ack_toggle_next;
+  logic         table_written;
+  logic         performed;
   logic         answer_clk;
   logic         read_load;
 
@@ -105,6 +108,9 @@ module csr #(
   logic         status_clear;
 
   // CROSSINGS
+  // Both bits can change at the edge that ends a ring reset. A sample that
+  // takes only one of the two changes starts no access, because the reset
+  // flag still holds or the toggle still equals the acknowledge.
   sync_2ff #(.WIDTH(2)) u_sync_ring (
     .clk(clk),
     .d  ({req_toggle, ring_reset}),
@@ -122,19 +128,24 @@ module csr #(
   // While the ring side is in reset no access starts and the acknowledge
   // holds, because the ring side is then copying it. Through a core reset
   // the acknowledge copies the request instead, which answers an open access
-  // with done at 0 from the cleared response fields.
+  // at once.
   assign pending = (req_sync != ack_toggle) && !ring_reset_sync;
   assign start = (state == IDLE) && pending && !rst;
 
   // An access withdrawn by a ring reset finishes without an acknowledge.
   assign acknowledge = (state == FINISH) && !ring_reset_sync && (req_sync == cmd_toggle);
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    ack_toggle_next = ack_toggle;
     if (rst) begin
-      ack_toggle <= ring_reset_sync ? 1'b0 : req_sync;
+      ack_toggle_next = ring_reset_sync ? 1'b0 : req_sync;
     end else if (acknowledge) begin
-      ack_toggle <= cmd_toggle;
+      ack_toggle_next = cmd_toggle;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    ack_toggle <= ack_toggle_next;
   end
 
   // Request fields are stable on the ring side while its toggle crosses.
@@ -170,6 +181,19 @@ module csr #(
   end
 
   assign busy = (state == TABLE_REQ) || (state == TABLE_WAIT);
+
+  // A route write reaches the tables at the second edge after its grant, so
+  // from the second cycle of TABLE_WAIT on a core reset can no longer stop
+  // it. Every other access is performed once it reaches FINISH.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      table_written <= 1'b0;
+    end else begin
+      table_written <= (state == TABLE_WAIT);
+    end
+  end
+
+  assign performed = (state == FINISH) || ((state == TABLE_WAIT) && table_write && table_written);
 
   // TABLE ACCESS
   // A command with both bits set performs the write only.
@@ -406,23 +430,21 @@ module csr #(
     result <= cmd_write ? 16'd0 : read_value;
   end
 
-  // The response fields change only with the acknowledge, so the ring side
-  // reads them stable once its synchronized toggle arrives.
+  // The response fields change only at an edge that changes the acknowledge
+  // toggle, so the ring side reads them stable once its synchronized toggle
+  // arrives. A core reset therefore leaves an acknowledged answer in place
+  // until the ring side has taken it. An access still open at the reset is
+  // answered at once, with done at 1 only if it has been performed.
   clock_gate u_gate_answer (
     .clk      (clk),
-    .enable   (acknowledge | rst),
+    .enable   (ack_toggle_next != ack_toggle),
     .test_en  (test_en),
     .gated_clk(answer_clk)
   );
 
   always_ff @(posedge answer_clk) begin
-    if (rst) begin
-      resp_done <= 1'b0;
-      resp_data <= '0;
-    end else begin
-      resp_done <= 1'b1;
-      resp_data <= result;
-    end
+    resp_done <= performed;
+    resp_data <= performed ? result : '0;
   end
 
 endmodule

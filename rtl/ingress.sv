@@ -56,6 +56,7 @@ module ingress (
     .q  (read_ptr_sync)
   );
 
+  // The two bits are the core side's state, which changes one bit a step.
   sync_2ff #(.WIDTH(2)) u_sync_flush (
     .clk(clk),
     .d  ({flush_ack, core_wait}),

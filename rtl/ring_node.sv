@@ -51,6 +51,9 @@ module ring_node (
   logic [39:0] out_data_next;
 
   // CROSSINGS
+  // Both bits can change at the first edge of a core reset, which answers an
+  // open access. The reset flag is read only during a ring reset, so either
+  // order of the two changes gives the same answer.
   sync_2ff #(.WIDTH(2)) u_sync_core (
     .clk(clk),
     .d  ({ack_toggle, core_reset}),

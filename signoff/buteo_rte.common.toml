@@ -77,12 +77,12 @@ model = ["models/fakeregfile_128x64.v"]
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ingress.write_ptr_gray", "u_beat_fifo.read_ptr_gray"]
-reason = "FIFO pointers in Gray code, one bit changing per write or read, each into a two-flop synchronizer of the other side"
+reason = "FIFO pointers in Gray code, one bit changing per write or read, each into a two-flop synchronizer of the other side; bounded to half a core cycle (354 ps), which leaves the other half for the clock skews, so the bits spread by less than one core cycle and each sample sees at most one change"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ingress.state", "u_beat_fifo.state"]
-reason = "flush request, acknowledge and core wait of the FIFO reset handshake, levels held until the other side answers"
+reason = "FIFO reset handshake: the link side's flush request, a level held until acknowledged, and the core side's state (acknowledge and core wait), which steps in a Gray code; the state is bounded like the pointers (354 ps), so the link side samples only states that the core side has held"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -92,7 +92,7 @@ reason = "toggles and peer reset flags of the register access handshake between 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.req_write", "u_ring_node.req_addr", "u_ring_node.req_data", "u_csr.resp_done", "u_csr.resp_data"]
-reason = "request and response fields, held from their toggle until the next access and taken through clock gates that the synchronized toggle enables"
+reason = "request and response fields, changed only together with their own side's toggle (a core reset changes the response fields only to answer an access still open) and held until the next access, taken through clock gates that the synchronized toggle enables"
 
 [[crossing]]
 scheme = "other"
