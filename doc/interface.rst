@@ -189,6 +189,9 @@ draining when all three of these hold:
 - ``NAK_HOLD`` = 64 further cycles with ``nak_ready`` high have passed without
   another NAK of that flow.
 
+A new head of the flow can be dispatched in the cycle after the one in which
+the last of the three comes to hold.
+
 The crossbar must present the NAK of a head within ``NAK_HOLD`` cycles after
 the head's transfer on ``out_*``, not counting cycles in which ``nak_ready`` is
 low, and must return the NAKs of one flow in the order in which it took their
@@ -234,8 +237,10 @@ The node performs a taken request in the core clock domain through a toggle
 handshake and sends the response in the first ring cycle whose incoming frame
 is empty. A request that arrives while an earlier one is still open gets an
 immediate response with ``done`` at 0 and is not performed. Every response
-carries a hop count of 0 and the request's address and write bit. A request in flight at a core reset is dropped, and the node
-answers it with ``done`` at 0. A request in flight at a ring reset is dropped
+carries a hop count of 0 and the request's address and write bit. A core
+reset ends an open access at once: the node answers it with ``done`` at 1 and
+its read data if the access was performed before the reset, and with ``done``
+at 0 if not. A request in flight at a ring reset is dropped
 without a response. The ring master then sees the access as not done. An
 access is never performed twice, and a reset never starts one.
 
@@ -367,7 +372,9 @@ new heads of a draining flow                    wait at dispatch with the rest o
                                                 at two or three lanes with the rest of their
                                                 output beat only
 two events with the same prefix                 both pending, each retires on its own pass
-ring access during a core reset                 answered with ``done`` at 0
+ring request that arrives during a core reset   answered with ``done`` at 0
+ring access open when a core reset begins       answered at once, ``done`` at 1 if it was
+                                                performed and at 0 if not
 ring access during a ring reset                 not taken; no response
 ring request while one is open                  answered at once with ``done`` at 0
 queue high in cycle n, ``STATUS`` clear         revision 1: the set wins; the bit is 1 in cycle
@@ -408,8 +415,8 @@ rst_link_n   flushes the beat FIFO on both sides by handshake; beats in the
 rst_core_n   flushes the FIFO; discards pending events, the replay queue, the
              egress buffer and all heads in the lanes; keeps the route tables;
              clears every health bit after the reset; answers an open ring
-             access with ``done`` at 0; resets the registers, ``replay_high``
-             of revision 1 to 0
+             access at once, with ``done`` at 1 if it was performed and at 0
+             if not; resets the registers, ``replay_high`` of revision 1 to 0
 rst_ring_n   drops an open ring access without a response; does not reach
              the core registers, so ``replay_high`` of revision 1 keeps its
              value; the node passes and takes frames from the third

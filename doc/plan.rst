@@ -164,14 +164,34 @@ it was sent on. A head that was sent on rank 3, or that finds no higher usable
 stack, is dropped and counted. A head is therefore resent at most three
 times.
 
-The flow-state array keeps one 32-bit entry per flow: the queue position of
-the flow's newest resend and the time at which it left. A 256-bit register
-mirrors which flows are draining, because dispatch must check four heads a
-cycle. A flow starts to drain when a NAK of it is accepted, and stops as set
-out in Buteo-RTE interface, NAK return and replay. The hold is timed on a
-counter that advances only in cycles with ``nak_ready`` high. A resend that is
-dropped for want of a usable stack counts as having left in the cycle it was
-dropped, so its flow does not drain for ever.
+The flow-state array keeps the queue position of each flow's newest resend.
+A 256-bit register mirrors which flows are draining, because dispatch must
+check four heads a cycle. A flow starts to drain when a NAK of it is accepted,
+and stops as set out in Buteo-RTE interface, NAK return and replay. A resend
+that is dropped for want of a usable stack counts as having left when its
+empty beat retires, so its flow does not drain for ever.
+
+Each flow's hold is timed from its own resend's transfer:
+
+- A 5-bit Gray count advances in cycles with ``nak_ready`` high, and only
+  while a newest resend is in flight or a flow is in its hold, so traffic
+  without NAKs toggles none of the compares below.
+- egress shows a transfer one cycle late, so a flow's 5-bit stamp takes the
+  count of the cycle after its resend's transfer.
+- A registered compare per flow marks the counted cycle after which the count
+  is back at the stamp. The hold ends at the second such cycle, 64 counted
+  cycles after the transfer, and the drain bit falls for the next cycle's
+  dispatch.
+- A NAK of the flow in the pin register keeps the flow draining, so a NAK
+  in the last cycle of the hold starts a new drain.
+
+The stamps and compares stand in eight banks of 32 flows with two clock gates
+each, because a gate per flow would add 256 gate clock pins that toggle in
+every cycle. Each stamp flop holds its value through a multiplexer. The
+drain bits, stages, newest flags and in-flight marks change only with NAK
+traffic, so their clock gates open on registers that show it (a NAK in the
+pin register, a prefetched resend, a hold in progress), and traffic without
+NAKs leaves them unclocked.
 
 Lane latency is fixed, so egress order per flow equals dispatch order.
 
@@ -194,22 +214,26 @@ heads were dropped. The output stage works from these signals:
 Signal          Meaning
 =============== ==========================================================
 ``head_go``     the head holds a beat that is not marked empty
-``skip``        the head holds a beat that is marked empty
+``skip``        the head holds a beat that is marked empty and ``take`` is
+                true, so an empty beat waits behind the beat on ``out_data``
 ``take``        ``!out_valid || out_ready``: the register is free or its
                 beat is being taken
 ``load``        ``head_go && take``: the head moves into the register
 gate enable     ``head_go``, from registers only
-data flop D     ``take ? head : Q``
+data flop D     ``out_ready ? head : (out_valid ? Q : head)``, which is
+                ``take ? head : Q`` with ``out_ready`` as the last select
 ``out_valid``   next value ``load || (out_valid && !out_ready)``
 read pointer    advances on ``load`` or ``skip``
 credit          one comes back for a transfer (``out_valid && out_ready``)
                 and one for a skip, so two can come back at one edge
+retire count    advances with the credits, so beats retire in issue order
 =============== ==========================================================
 
 A gate is therefore open in every cycle with a head to send, and the flops
 take their own output again while the beat on ``out_data`` waits. The
 register loads at exactly the edges at which ``load`` opened the gates in
-release 1.4, so the ports behave the same in every cycle. ``out_ready``
+release 1.4's stage, given the same skip rule, so the ports behave the same in
+every cycle. ``out_ready``
 reaches the selects of the 512 data multiplexers, the read pointer,
 ``out_valid`` and the credit count, but no clock-gate enable, and the tree
 builder can copy each output gate next to its registers like any other bank
@@ -457,7 +481,9 @@ FIFO read pointer, core to link         Gray code, two-flop synchronizer
 FIFO data                               macro written on clk_link and read on
                                         clk_core, read only below the
                                         synchronized write pointer
-FIFO flush request and acknowledge      level handshake, two-flop synchronizers
+FIFO flush request and acknowledge      level handshake, two-flop synchronizers;
+                                        the core side's two bits are one state
+                                        that steps in a Gray code
 ring request and response               toggle handshake, two-flop
                                         synchronizers, data held stable until
                                         the toggle is seen
@@ -466,9 +492,13 @@ scan_en into each controller            two-flop synchronizer in the controller
 ======================================= ========================================
 
 Each asynchronous path is bounded with ``set_max_delay -ignore_clock_latency``
-to one clk_core period (709 ps) and has ``set_false_path -hold``. A Gray
-pointer then changes at most one bit per destination cycle, and held data is
-stable well before the toggle that qualifies it. In ``capture`` a crossing is
+and has ``set_false_path -hold``. Held data and single levels are bounded to
+one clk_core period (709 ps), so held data is stable well before the toggle
+that qualifies it. The two Gray pointers and the core side's flush state can
+change in successive cycles of their clock, so they are bounded to half a
+clk_core period (354 ps). With the skews of the two clocks (under 60 ps on
+clk_core and 30 ps on clk_link) their bits then spread by less than one core
+cycle, and each destination sample sees at most one change. In ``capture`` a crossing is
 excluded only where it passes through one of these synchronizers, and every
 exclusion carries its reason in the constraints.
 
