@@ -14,10 +14,12 @@ capture-exceptions:
 # RESET PINS IN TEST MODE
 # The bench's reset_all run starts in test mode, and a checker on each reset pin
 # fails when the pin changes outside shift or near a rise of scan_clk.
+# The route tables power up as in the four-state bench, because a scan read of
+# a word never written is unknown there.
 # RESET_PINS_ARGS adds plusargs, for the bad tester of the check cases.
 RESET_PINS_RUN = $(SIM_DIR)/reset_pins
 RESET_PINS_ARGS ?=
-RESET_PINS_FILES = $(RTL_FILES) model/buteo_model.sv tb/buteo_rte_tb.sv
+RESET_PINS_FILES = $(RTL_FILES) model/buteo_model.sv tb/buteo_rte_tb.sv tb/route_power_up.sv
 
 .PHONY: check-reset-pins
 OWN_CHECKS += check-reset-pins
