@@ -48,12 +48,11 @@ export CORE_UTILIZATION = 63
 # the routed run 8a (11,898 against 9,998 um2).
 export CELL_AREA_GROWTH = 1.19
 export CORE_ASPECT_RATIO = 0.5
-# Release 1.2 keeps the outline of release 1.1, 446.04 x 223.02 um, so that
-# the chip's floorplan and the pins stand. Its 62 macro clock gates would
-# take the sized die one row taller, and on that die the clock tree came out
-# a level deeper (clk_core 381 to 421 ps at the tree, against 366 to 403 ps
-# on the kept outline, run 10).
-export DIE_HEIGHT = 223.02
+# The height is set rather than sized, so that a change of the netlist does
+# not move the outline. The per-flow hold stamps of release 2.1 took the
+# outline of releases 1.1 to 2.0 (446.04 x 223.02 um) to 64.5% (trial 14a),
+# so the die is eight rows taller, 450.36 x 225.18 um, for 63.1% (trial 14c).
+export DIE_HEIGHT = 225.18
 export CORE_MARGIN = 2
 export PRE_FLOORPLAN_TCL = $(FLOW_ROOT)/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/floorplan.tcl
