@@ -11,6 +11,9 @@ PNR_VERSION = $(PNR_EXE) --version
 
 include tools/sim.mk
 
+# A parameter of the simulated top: $(1) name, $(2) value
+sim_param = -G $(1)=$(2)
+
 # SYNTHESIS
 # Settings reach tools/synth.tcl through the environment. $(1) RTL files,
 # $(2) output folder
