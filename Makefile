@@ -133,6 +133,7 @@ model:
 OWN_CHECKS =
 include scripts/sim_checks.mk
 include scripts/bench_sim.mk
+include scripts/unit_sims.mk
 include scripts/layout_checks.mk
 include scripts/pictures.mk
 include scripts/capture.mk

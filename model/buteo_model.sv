@@ -284,6 +284,15 @@ package buteo_model;
       if (versions[dest][int'(upper)].size() > 16) void'(versions[dest][int'(upper)].pop_front());
     endfunction
 
+    // A write known to have been performed before the last core reset, whose health bits
+    // that reset cleared
+    function void keep_word(int dest, bit upper, logic [127:0] word);
+      table_version version;
+      version = newest(dest, int'(upper));
+      version.stack[0] = word[63:0];
+      version.stack[1] = word[127:64];
+    endfunction
+
     // Core reset keeps the stacks and clears every health bit
     function void core_reset(longint now);
       table_version version;

@@ -31,6 +31,10 @@ step function signoff run signoff/buteo_rte.toml --only lock,design,bench,mutant
 # OWN CHECKS ON BAD INPUTS
 step check_cases bash tests/run_check_cases.sh
 
+# BENCH AT TWO LANES AND UNITS ACROSS THEIR CROSSINGS
+step bench_lanes make check-bench-lanes
+step crossing_units make check-crossing-units
+
 # PROOFS OF THE INVARIANTS
 step formal make formal
 

@@ -40,6 +40,8 @@ module buteo_rte_tb;
     sent_head heads[$];
     int       loss_mark;
     longint   in_cycle;
+    int       front = -1;       // core cycles from the in_* transfer to L0, -1 where an edge of each clock met
+    bit       after_heads;      // an earlier part of the beat holds heads, so this part is dispatched a cycle later
   endclass
 
   class resend_entry;
@@ -52,6 +54,14 @@ module buteo_rte_tb;
     longint       left_nak_cycles;
     int           loss_mark;
     int           epoch;
+  endclass
+
+  // First new head of a flow to leave after the flow's newest resend
+  class drain_watch;
+    int          flow;
+    resend_entry entry;
+    sent_head    first;
+    longint      first_out = -1;
   endclass
 
   class planned_nak;
@@ -76,6 +86,7 @@ module buteo_rte_tb;
     longint      sent_cycle;
     longint      answer_cycle;
     longint      sent_ring;
+    realtime     taken_at;
   endclass
 
   // PORTS
@@ -161,6 +172,8 @@ module buteo_rte_tb;
 
   longint cycle = 0;
   longint nak_cycles = 0;
+  longint nak_cycle_of[4096];        // core cycle that ended each nak_ready-high cycle, by count
+  realtime core_edge_time = -1.0;
   longint link_cycle = 0;
   longint ring_cycle = 0;
 
@@ -226,8 +239,15 @@ module buteo_rte_tb;
   bit           link_hold = 0;
   longint       link_accepts = 0;
   int           link_last_ready_gap = 0;
+  beat_group    front_due[$];      // taken at the last link edge, written into the FIFO at this one
   bit           keep_busy = 0;
   bit           burst_feed = 0;
+  bit           flow_feed = 0;       // beats at full link rate with flow_feed_flow[k] to flow_feed_dest[k] in slot k
+  bit           flow_feed_paused = 0;
+  int           flow_feed_slots = 1;
+  int           flow_feed_every = 1;   // slot 1 holds a head in every this many beats
+  int           flow_feed_flow[2];
+  int           flow_feed_dest[2];
   int           burst_slots = 4;
 
   // RING STATE
@@ -247,12 +267,18 @@ module buteo_rte_tb;
   // TEST MODE STATE
   bit           test_phase = 0;      // port checks and drivers of the functional runs stand aside
   bit           scan_hold = 0;       // scan_clk stays low
+  longint       out_stall_from = 0;
   longint       out_stall_until = 0;
   int           stall_tag = -1;      // tag whose resend starts a crossbar stall when it leaves
   int           stall_cycles = 0;
   int           route_burst_stall = 0;
 
   // ROUTES IN USE
+
+  // DRAIN ORDER STATE
+  int           nak_next_flows[$];   // NAK the next new head of each flow that leaves, in the cycle after it
+  int           armed_tags[$];
+  drain_watch   drain_watches[$];
 
   // REPORTING
   function automatic void fail(string message);
@@ -426,11 +452,14 @@ module buteo_rte_tb;
   // SCOREBOARD: HEADS FROM THE LINK
   function automatic void take_beat(logic [511:0] beat);
     int mark = LOSS_NONE;
+    bit earlier_heads = 0;
     if (!rst_link_n || !rst_core_n) mark = loss_marks;
     for (int part = 0; part < 2; part++) begin
       beat_group group = new();
       group.loss_mark = mark;
       group.in_cycle = cycle;
+      group.after_heads = earlier_heads;
+      group.front = core_edge_now() ? -1 : -2;
       for (int k = 0; k < 4; k++) begin
         logic [127:0] slot = beat_slot(beat, k);
         if (k / lanes != part || !slot[HEAD_BIT]) continue;
@@ -451,7 +480,11 @@ module buteo_rte_tb;
           heads_in++;
         end
       end
-      if (group.heads.size() > 0) waiting_groups.push_back(group);
+      if (group.heads.size() > 0) begin
+        waiting_groups.push_back(group);
+        front_due.push_back(group);
+        earlier_heads = 1;
+      end
     end
     last_activity = cycle;
   endfunction
@@ -616,6 +649,30 @@ module buteo_rte_tb;
                              dispatch_last(cycle), detail))
             fail($sformatf("head tag %0d stamped rank %0d route %h; %s", head.tag, head_rank(slot), slot[63:0], detail));
           check_flow_order(head);
+        end
+        foreach (drain_watches[w])
+          if (drain_watches[w].first == null && drain_watches[w].flow == head_flow(head.data) &&
+              drain_watches[w].entry.state == HEAD_LEFT && cycle > drain_watches[w].entry.left_cycle) begin
+            drain_watches[w].first = head;
+            drain_watches[w].first_out = cycle;
+          end
+      end
+
+      // Armed NAKs go to the first output beat with a new head of every armed flow
+      if (nak_next_flows.size() > 0) begin
+        int picks[$];
+        foreach (nak_next_flows[f]) begin
+          int pick = -1;
+          foreach (news[i])
+            if (pick < 0 && head_flow(news[i].data) == nak_next_flows[f]) pick = i;
+          if (pick >= 0) picks.push_back(pick);
+        end
+        if (picks.size() == nak_next_flows.size()) begin
+          foreach (picks[j]) begin
+            schedule_nak(beat_slot(beat, new_slots[picks[j]]), 0);
+            armed_tags.push_back(news[picks[j]].tag);
+          end
+          nak_next_flows.delete();
         end
       end
       if (group != null)
@@ -805,7 +862,11 @@ module buteo_rte_tb;
     bit core_quiet;
     bit ready_draw;
     cycle++;
-    if (nak_ready === 1'b1) nak_cycles++;
+    core_edge_time = $realtime;
+    if (nak_ready === 1'b1) begin
+      nak_cycles++;
+      nak_cycle_of[nak_cycles % 4096] = cycle;
+    end
     if (!rst_core_n) core_low_cycles++;
     else core_low_cycles = 0;
     core_quiet = !rst_core_n && core_low_cycles > RESET_GRACE;
@@ -892,12 +953,17 @@ module buteo_rte_tb;
 
       // Crossbar readiness never looks at nak_ready
       ready_draw = dice.chance(out_ready_pct);
-      out_ready <= ready_draw && cycle >= out_stall_until;
+      out_ready <= ready_draw && (cycle < out_stall_from || cycle >= out_stall_until);
     end
   end
 
   function automatic bit core_reset_seen_recent();
     return cycle < core_release_cycle + 100;
+  endfunction
+
+  // A rising edge of clk_core in this time step, whether or not its process has run yet
+  function automatic bit core_edge_now();
+    return core_edge_time == $realtime || (clk_core === 1'b1 && $realtime - core_edge_time > core_period / 2.0);
   endfunction
 
   // LINK SIDE
@@ -908,6 +974,13 @@ module buteo_rte_tb;
     else link_low_cycles = 0;
     if (!rst_core_n) core_link_low_cycles++;
     else core_link_low_cycles = 0;
+
+    // A beat taken at the last edge is written into the FIFO at this one and stands in L0
+    // four core edges after the next, so the core edges since its transfer give its 5 or 6
+    // cycles to L0. Where edges of both clocks meet, the count is left open.
+    foreach (front_due[i])
+      if (front_due[i].front == -2) front_due[i].front = core_edge_now() ? -1 : 4 + int'(cycle - front_due[i].in_cycle);
+    front_due.delete();
 
     if (!test_phase) begin
       if (bench_started && rst_link_n && rst_core_n && $isunknown(in_ready)) fail("in_ready unknown");
@@ -980,6 +1053,7 @@ module buteo_rte_tb;
       ring_driven.taken = 1;
       ring_driven.sent_cycle = cycle;
       ring_driven.sent_ring = ring_cycle;
+      ring_driven.taken_at = $realtime;
       ring_open.push_back(ring_driven);
     end
     previous_in_valid = ring_in_valid;
@@ -1632,10 +1706,24 @@ module buteo_rte_tb;
     return total;
   endfunction
 
+  // Lookup latency of a head that left without waiting, from L0 to the egress register.
+  // Where an edge of each clock met, the head is taken to have needed 6 cycles to L0.
+  function automatic int lookup_latency(sent_head head);
+    int front = head.group.front < 0 ? FRONT_CYCLES + 1 : head.group.front;
+    return int'(head.out_cycle - 1 - head.in_cycle) - front - BACK_CYCLES;
+  endfunction
+
+  // Latency from dispatch to the transfer on out_*, for a head that left without waiting
+  function automatic int dispatch_latency(sent_head head);
+    return lookup_latency(head) + BACK_CYCLES;
+  endfunction
+
   // WORKLOAD: LATENCY, FULL RATE, SUSTAINED TRAFFIC
   task automatic test_workload();
     longint worst = 0;
     int samples = 0;
+    int lookup_worst = 0;
+    int exact_samples = 0;
     int dest;
     longint link_start;
     longint enable_cycle;
@@ -1648,7 +1736,10 @@ module buteo_rte_tb;
     dest = usable_dest(1);
     out_ready_pct = 100;
 
-    // Isolated beats give the latency without contention
+    // Isolated beats give the latency without contention. The figure takes 5 cycles to L0
+    // for every beat, so it is an upper bound. Each head is held to the interface's latency
+    // with its own cycles to L0: 7 cycles, and 8 for the heads of a beat's second part at
+    // two or three lanes.
     for (int i = 0; i < 16; i++) begin
       logic [511:0] beat = stim.beat_to(4'hF, dest, dice.range(0, 255));
       int tag = tag_of(beat, 3);
@@ -1660,13 +1751,24 @@ module buteo_rte_tb;
           if (latency > worst) worst = latency;
           samples++;
         end
+        for (int k = 0; k < 4; k++) begin
+          sent_head head = by_tag[tag_of(beat, k)];
+          if (head.state != HEAD_LEFT) continue;
+          if (lookup_latency(head) > 7 + int'(head.group.after_heads))
+            fail($sformatf("head tag %0d in slot %0d: lookup latency %0d cycles, %0d stated", head.tag, k,
+                           lookup_latency(head), 7 + int'(head.group.after_heads)));
+          if (lookup_latency(head) > lookup_worst) lookup_worst = lookup_latency(head);
+          if (head.group.front > 0) exact_samples++;
+        end
       end
       wait_cycles(20 + i);
     end
     $display("isolated beats: %0d samples, in_* transfer to out_valid at most %0d core cycles", samples, worst);
     $display("FIGURE lookup_latency_cycles %0d", worst - FRONT_CYCLES - BACK_CYCLES);
-    if (worst - FRONT_CYCLES - BACK_CYCLES > 8) fail("lookup latency above 8 cycles");
-    note_check("lookup latency of isolated heads");
+    $display("isolated heads: lookup latency at most %0d cycles, %0d heads with their cycles to L0 known", lookup_worst,
+             exact_samples);
+    if (lookup_worst > 8) fail("lookup latency above 8 cycles");
+    note_check("lookup latency of isolated heads, 7 cycles and 8 for second parts");
 
     // Full rate from a full FIFO
     reg_write(REG_CTRL, 16'h0000);
@@ -1884,6 +1986,229 @@ module buteo_rte_tb;
     wait_link_drained(40000);
     nak_pct = 0;
     finish_traffic();
+
+    begin
+      int latency;
+      test_drain_release(latency);
+      test_resend_held(latency);
+      test_drain_every_flow(latency);
+    end
+    finish_traffic();
+  endtask
+
+  // DRAIN RELEASE
+  // Feeds beats at full link rate, each with a head of flow_feed_flow[k] in slot k
+  task automatic start_flow_feed(int slots, int flow0, int dest0, int flow1, int dest1, int every);
+    int count = 0;
+    flow_feed_slots = slots;
+    flow_feed_every = every;
+    flow_feed_flow[0] = flow0;
+    flow_feed_dest[0] = dest0;
+    flow_feed_flow[1] = flow1;
+    flow_feed_dest[1] = dest1;
+    flow_feed = 1;
+    fork
+      while (flow_feed) begin
+        if (!flow_feed_paused && link_plan.size() < 4) begin
+          logic [511:0] beat;
+          for (int k = 0; k < 4; k++)
+            if (k < flow_feed_slots && (k == 0 || count % flow_feed_every == 0))
+              beat[128*k +: 128] = stim.make_head(flow_feed_dest[k], flow_feed_flow[k]);
+            else beat[128*k +: 128] = stim.make_empty();
+          link_plan.push_back(beat);
+          count++;
+        end
+        @(posedge clk_core);
+      end
+    join_none
+  endtask
+
+  // NAK the heads of the armed flows in the next output beat that holds them all, each in
+  // the cycle after the one before, and give the replay entry of the first once every NAK is
+  // accepted
+  task automatic nak_next(int flow, output resend_entry entry);
+    int waited = 0;
+    int count;
+    entry = null;
+    nak_next_flows.push_back(flow);
+    count = nak_next_flows.size();
+    while (armed_tags.size() < count && waited < 400) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (armed_tags.size() < count) begin
+      fail($sformatf("no output beat with a new head of flow %0d and the other armed flows", flow));
+      nak_next_flows.delete();
+      return;
+    end
+    while (by_tag[armed_tags[count - 1]].pending == null && waited < 400) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    entry = by_tag[armed_tags[0]].pending;
+    if (entry == null || by_tag[armed_tags[count - 1]].pending == null)
+      fail($sformatf("NAKs of the heads tag %0d to %0d not accepted", armed_tags[0], armed_tags[count - 1]));
+  endtask
+
+  // The first new head of the watched flow after its newest resend must be dispatched in the
+  // cycle after the NAK_HOLD-th cycle with nak_ready high that follows the resend's transfer,
+  // so it leaves latency cycles later. It must have waited at L0 by then.
+  task automatic expect_release(drain_watch watch, int latency, int limit);
+    int waited = 0;
+    longint hold_end;
+    longint due;
+    int front;
+    while ((watch.first == null || nak_cycles < watch.entry.left_nak_cycles + NAK_HOLD) && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (watch.entry.state != HEAD_LEFT) begin
+      fail($sformatf("resend of tag %0d of flow %0d did not leave", watch.entry.origin.tag, watch.flow));
+      return;
+    end
+    if (watch.first == null || nak_cycles < watch.entry.left_nak_cycles + NAK_HOLD) begin
+      fail($sformatf("no new head of flow %0d left within %0d cycles of its resend", watch.flow, limit));
+      return;
+    end
+    hold_end = nak_cycle_of[(watch.entry.left_nak_cycles + NAK_HOLD) % 4096];
+    due = hold_end + 1 + latency;
+    front = watch.first.group.front < 0 ? FRONT_CYCLES + 1 : watch.first.group.front;
+    $display("drain of flow %0d: resend out in cycle %0d, NAK_HOLD over in cycle %0d, first new head out in cycle %0d, %0d from the allowed cycle",
+             watch.flow, watch.entry.left_cycle, hold_end, watch.first_out, watch.first_out - due);
+    if (watch.first.in_cycle + front > hold_end)
+      fail($sformatf("head tag %0d of flow %0d reached L0 after the drain could end, so the release was not seen",
+                     watch.first.tag, watch.flow));
+    else if (watch.first_out < due)
+      fail($sformatf("head tag %0d of flow %0d left %0d cycles before NAK_HOLD allows after the resend of tag %0d",
+                     watch.first.tag, watch.flow, due - watch.first_out, watch.entry.origin.tag));
+    else if (watch.first_out > due)
+      fail($sformatf("flow %0d drained %0d cycles beyond NAK_HOLD: head tag %0d left in cycle %0d, due in %0d",
+                     watch.flow, watch.first_out - due, watch.first.tag, watch.first_out, due));
+  endtask
+
+  // Beats of one head of flow 7 at full link rate. A head of the flow is NAKed in the cycle
+  // after its transfer and its resend is taken at once, and the flow's next head must leave
+  // exactly when NAK_HOLD allows. The rounds are 400 cycles apart, which moves their phase
+  // against any free-running count. The dispatch latency comes from the heads before the
+  // first NAK, which leave without waiting.
+  task automatic test_drain_release(output int latency);
+    int dest = stim.spare_dests[3];
+    int first_tag;
+    int samples = 0;
+    int spread = 0;
+    out_ready_pct = 100;
+    nak_pct = 0;
+    link_idle_pct = 0;
+    route_write(dest, 0, {stim.make_stack(3), stim.make_stack(2)});
+    route_write(dest, 1, {stim.make_stack(5), stim.make_stack(4)});
+    first_tag = stim.next_tag;
+    start_flow_feed(1, 7, dest, 0, 0, 1);
+    wait_cycles(120);
+    latency = -1;
+    for (int tag = first_tag; tag < stim.next_tag; tag++)
+      if (by_tag.exists(tag) && by_tag[tag].state == HEAD_LEFT && by_tag[tag].group.front > 0) begin
+        int sample = dispatch_latency(by_tag[tag]);
+        if (latency >= 0 && sample != latency) spread++;
+        if (sample > latency) latency = sample;
+        samples++;
+      end
+    $display("dispatch to out_* on undelayed heads: %0d cycles over %0d heads, %0d differing", latency, samples, spread);
+    if (samples < 20 || spread > 0) fail($sformatf("no fixed dispatch latency: %0d heads, %0d differing", samples, spread));
+    note_check("fixed latency from dispatch to out_* on undelayed heads");
+
+    for (int round = 0; round < 5; round++) begin
+      longint start = cycle;
+      drain_watch watch = new();
+      resend_entry entry;
+      nak_next(7, entry);
+      armed_tags.delete();
+      if (entry == null) break;
+      watch.flow = 7;
+      watch.entry = entry;
+      drain_watches.push_back(watch);
+      expect_release(watch, latency, 600);
+      drain_watches.delete();
+      while (cycle < start + 400) @(posedge clk_core);
+    end
+    flow_feed = 0;
+    wait_link_drained(4000);
+    wait_cycles(40);
+    note_check("a flow drains exactly NAK_HOLD nak_ready cycles after its newest resend has left");
+  endtask
+
+  // A round of the same for every flow, with the beats paused during the hold, so that the
+  // backlog behind it stays short
+  task automatic test_drain_every_flow(int latency);
+    int dest = stim.spare_dests[3];
+    start_flow_feed(1, 0, dest, 0, 0, 1);
+    for (int flow = 0; flow < 256; flow++) begin
+      drain_watch watch = new();
+      resend_entry entry;
+      flow_feed_flow[0] = flow;
+      flow_feed_paused = 0;
+      nak_next(flow, entry);
+      armed_tags.delete();
+      if (entry == null) break;
+      watch.flow = flow;
+      watch.entry = entry;
+      drain_watches.push_back(watch);
+      wait_cycles(10);
+      flow_feed_paused = 1;
+      expect_release(watch, latency, 600);
+      drain_watches.delete();
+    end
+    flow_feed = 0;
+    flow_feed_paused = 0;
+    wait_link_drained(4000);
+    wait_cycles(40);
+    note_check("every flow drains exactly NAK_HOLD nak_ready cycles after its newest resend has left");
+  endtask
+
+  // The newest resend of flow 15 stands on out_data while the crossbar stalls, and the
+  // empty beat of the dropped resend of flow 16 waits right behind it. Flow 15 drains until
+  // NAK_HOLD cycles after the crossbar takes the resend, so no new head of it may follow at
+  // once, whatever happened to the empty beat.
+  task automatic test_resend_held(int latency);
+    int dest_all = stim.spare_dests[6];
+    int dest_low = stim.spare_dests[7];
+    drain_watch watch = new();
+    resend_entry entry;
+    longint accepted;
+    out_ready_pct = 100;
+    route_write(dest_all, 0, {stim.make_stack(3), stim.make_stack(2)});
+    route_write(dest_all, 1, {stim.make_stack(5), stim.make_stack(4)});
+    route_write(dest_low, 0, {64'(0), stim.make_stack(4)});
+    route_write(dest_low, 1, 128'(0));
+    // Flow 16 stands in one beat of eight, so beats of flow 15 alone follow its NAK
+    start_flow_feed(2, 15, dest_all, 16, dest_low, 8);
+    wait_cycles(60);
+
+    // The stall starts once every beat dispatched before the NAKs has left
+    nak_next_flows.push_back(15);
+    nak_next(16, entry);
+    if (entry != null) begin
+      watch.entry = entry;
+      accepted = entry.accepted;
+      out_stall_from = accepted + 8;
+      out_stall_until = accepted + 8 + 150;
+      watch.flow = 15;
+      drain_watches.push_back(watch);
+      if (by_tag[armed_tags[1]].pending.accepted != accepted + 1)
+        fail("NAK of flow 16 not accepted in the cycle after the NAK of flow 15");
+      while (watch.entry.state == HEAD_WAITING && cycle < out_stall_until + 20) @(posedge clk_core);
+      if (watch.entry.left_cycle != out_stall_until + 1)
+        fail($sformatf("resend of flow 15 left in cycle %0d, not as the beat held on out_data through the stall to cycle %0d",
+                       watch.entry.left_cycle, out_stall_until));
+      expect_release(watch, latency, 800);
+      drain_watches.delete();
+    end
+    armed_tags.delete();
+    out_stall_from = 0;
+    out_stall_until = 0;
+    flow_feed = 0;
+    wait_link_drained(4000);
+    wait_cycles(40);
+    note_check("resend held on out_data with an empty beat behind it: its flow drains NAK_HOLD after the transfer");
   endtask
 
   // LINK EVENTS AND ROUTE WRITES
@@ -2348,7 +2673,156 @@ module buteo_rte_tb;
       note_check("STATUS.link_up low during a link reset and high after the flush");
       wait_link_drained(40000);
       finish_traffic();
+      test_link_reset_parts();
     end
+
+    if (core && !link && !ring) test_route_command_reset();
+  endtask
+
+  // LINK RESET BETWEEN THE PARTS OF A BEAT
+  // At two and three lanes a beat leaves in two parts. Flow 11 drains, so a beat whose last
+  // slot holds a head of flow 11 sends its first part and waits in L0 with the second, and
+  // a link reset flushes it there. The first beat taken after the reset holds heads in
+  // slots 0 and 1 only and is offered from the first cycle in which in_ready is high, with
+  // 20 beats behind it. At four lanes the whole beat waits. Full-rate beats of four heads
+  // then meet link resets at random moments.
+  task automatic test_link_reset_parts();
+    int dest = stim.spare_dests[4];
+    out_ready_pct = 100;
+    nak_pct = 0;
+    link_idle_pct = 0;
+    route_write(dest, 0, {stim.make_stack(3), stim.make_stack(2)});
+    route_write(dest, 1, {stim.make_stack(5), stim.make_stack(4)});
+    for (int round = 0; round < 2; round++) begin
+      logic [511:0] beat;
+      int drain_tag;
+      int low_tag;
+      int high_tag;
+      int first_tag;
+      int waited = 0;
+      beat = stim.beat_to(4'h1, dest, 11);
+      drain_tag = tag_of(beat, 0);
+      link_plan.push_back(beat);
+      wait_left(drain_tag, 400);
+      schedule_nak(last_copy(drain_tag), 0);
+      while (by_tag[drain_tag].pending == null && waited < 100) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      beat = stim.beat_to(4'hF, dest, 41);
+      beat[128 + FLOW_LSB +: 8] = 8'd42;
+      beat[256 + FLOW_LSB +: 8] = 8'd43;
+      beat[384 + FLOW_LSB +: 8] = 8'd11;
+      low_tag = tag_of(beat, 0);
+      high_tag = tag_of(beat, 3);
+      link_plan.push_back(beat);
+      wait_taken(high_tag, 400);
+      while (cycle < by_tag[high_tag].in_cycle + 20) @(posedge clk_core);
+      if (lanes < 4 && by_tag[low_tag].state != HEAD_LEFT)
+        fail("first part of the beat did not leave before the link reset");
+      if (by_tag[high_tag].state != HEAD_WAITING) fail("head of the draining flow 11 left before the link reset");
+      fork
+        reset_pins(0, 1, 0, 16 * link_period + 0.02);
+        begin
+          while (in_ready !== 1'b0) @(posedge clk_link);
+          beat = stim.beat_to(4'h3, dest, 44);
+          first_tag = tag_of(beat, 0);
+          link_plan.push_back(beat);
+          for (int i = 0; i < 20; i++) link_plan.push_back(stim.make_beat(stim.random_mask(70), 0, 100, 255));
+        end
+      join
+      wait_left(first_tag, 2000);
+      if (by_tag[first_tag].state != HEAD_LEFT)
+        fail($sformatf("first beat after a link reset between the parts of a beat: head tag %0d never left", first_tag));
+      wait_link_drained(4000);
+      wait_cycles(200);
+    end
+    note_check("link reset between the parts of a beat: the heads of the next beat all leave");
+
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < 60; i++) link_plan.push_back(stim.make_beat(4'hF, 0, 100, 255));
+      wait_cycles(40 + dice.range(0, 40));
+      reset_pins(0, 1, 0, 16 * link_period + 0.02);
+      wait_link_drained(20000);
+    end
+    note_check("link resets at random moments in full-rate traffic of four-head beats");
+    finish_traffic();
+  endtask
+
+  // ROUTE COMMAND AT A CORE RESET
+  // The tables keep a route write over a core reset, so the answer to ROUTE_CMD tells the
+  // master whether the word changed: done 1 when it did and done 0 when it did not. The
+  // reset pin falls at a sweep of delays after the node takes the command, across the
+  // core's acknowledge and the ring node's take of the answer.
+  task automatic route_command(int dest, logic [127:0] word, real reset_after_ns, output ring_request request);
+    int waited = 0;
+    for (int i = 0; i < 8; i++)
+      if (holding[i] !== word[16*i +: 16]) reg_write(REG_ROUTE_DATA + 7'(i), word[16*i +: 16]);
+    if (route_dest_image !== 16'(dest)) reg_write(REG_ROUTE_DEST, 16'(dest));
+    ring_send(1, REG_ROUTE_CMD, CMD_WRITE, request);
+    while (!request.taken && waited < 20000) begin
+      #(0.05);
+      waited++;
+    end
+    fork
+      if (reset_after_ns >= 0.0 && request.taken) begin
+        if (request.taken_at + reset_after_ns > $realtime) #(request.taken_at + reset_after_ns - $realtime);
+        reset_pins(1, 0, 0, 16 * core_period + 0.02);
+      end
+      ring_wait(request, 200);
+    join
+  endtask
+
+  task automatic read_route_word(int dest, output logic [127:0] word);
+    logic [15:0] data;
+    if (route_dest_image !== 16'(dest)) reg_write(REG_ROUTE_DEST, 16'(dest));
+    reg_write(REG_ROUTE_CMD, CMD_READ);
+    for (int i = 0; i < 8; i++) begin
+      reg_read(REG_ROUTE_DATA + 7'(i), data);
+      holding[i] = data;
+      word[16*i +: 16] = data;
+    end
+  endtask
+
+  task automatic test_route_command_reset();
+    int dest = stim.spare_dests[5];
+    logic [127:0] previous;
+    logic [127:0] word;
+    logic [127:0] got;
+    ring_request request;
+    real answer_ns;
+    int performed = 0;
+    int refused = 0;
+
+    // Without a reset, for the time from the node's take to the answer
+    previous = {64'(0), stim.make_stack(3)};
+    route_command(dest, previous, -1.0, request);
+    if (!request.answered || !request.done) fail("route command without a reset not done");
+    model.write_word(dest, 0, previous, request.sent_cycle - MARGIN, request.answer_cycle + MARGIN);
+    answer_ns = (request.answer_cycle - request.sent_cycle) * core_period;
+    $display("route command: answered %0d core cycles after the node took it", request.answer_cycle - request.sent_cycle);
+
+    for (int step = 0; step < 24; step++) begin
+      real delay = 0.3 + step * answer_ns / 24.0;
+      word = {64'(0), stim.make_stack(3)};
+      route_command(dest, word, delay, request);
+      if (!request.answered) fail($sformatf("route command met by a core reset %0.1f ns after its take got no answer", delay));
+      wait_ready();
+      read_route_word(dest, got);
+      if (got === word) begin
+        performed++;
+        model.keep_word(dest, 0, word);
+      end else refused++;
+      if (request.answered && request.done && got !== word)
+        fail($sformatf("route command with the core reset pin falling %0.1f ns after its take, %0.1f ns before its answer without one: done 1, but the word reads %h, not %h",
+                       delay, answer_ns - delay, got, word));
+      else if (request.answered && !request.done && got !== previous)
+        fail($sformatf("route command with the core reset pin falling %0.1f ns after its take, %0.1f ns before its answer without one: done 0, but the word reads %h, %s",
+                       delay, answer_ns - delay, got, got === word ? "the new word" : "neither word"));
+      if (got === word) previous = word;
+    end
+    $display("route commands met by a core reset: %0d performed, %0d not", performed, refused);
+    note_check("route command at a core reset: done 1 exactly when the table word changed");
   endtask
 
   // TEST MODE

@@ -243,6 +243,48 @@ expect bench_no_verdict bench_workload python3 "$scripts/sim_judge.py" bench --l
   --log "$cases/bench/no_verdict.log"
 expect bench_unwritten_routes bench_test_saturate sim_check check-bench-xprop BENCH_RUNS=+test=saturate BENCH_POWER_UP= \
   SIM_DIR="$work/bench_unwritten"
+# Each edit brings back a fault that the bench must catch, or adds a cycle to the path to L0
+expect bench_drain_long bench_test_replay bench_rtl replay_hold_long.sed replay.sv +test=replay
+expect bench_resend_held bench_test_replay bench_rtl egress_skip_behind_wait.sed egress.sv +test=replay
+expect bench_route_command_reset bench_test_reset_core bench_rtl csr_answer_cleared.sed csr.sv +test=reset_core
+expect bench_lookup_latency bench_test_workload bench_rtl fifo_sync_three.sed beat_fifo.sv +test=workload
+
+# edited_rtl EDIT FILE: a copy of the RTL in $work/edited_rtl with one file edited
+edited_rtl() {
+  local copy=$work/edited_rtl
+  rm -rf "$copy" && mkdir -p "$copy" && cp "$root"/rtl/*.sv "$copy"/
+  sed -f "$cases/bench/$1" "$root/rtl/$2" > "$copy/$2"
+  if cmp -s "$root/rtl/$2" "$copy/$2"; then
+    echo "the edit $1 leaves rtl/$2 unchanged"
+    return 1
+  fi
+}
+
+# bench_lanes_rtl EDIT FILE RUN: one bench run at two lanes on the edited RTL
+bench_lanes_rtl() {
+  edited_rtl "$1" "$2" || return 1
+  local copy=$work/edited_rtl
+  sim_check check-bench-lanes BENCH_RUNS="$3" SIM_DIR="$work/bench_lanes_run" \
+    BENCH_RTL_FILES="$copy/buteo_pkg.sv $(ls "$copy"/*.sv | grep -v '/buteo_pkg.sv$' | tr '\n' ' ')"
+}
+
+# unit_rtl EDIT FILE RUN: one run of the crossing benches on the edited RTL
+unit_rtl() {
+  edited_rtl "$1" "$2" || return 1
+  sim_check check-crossing-units UNIT_RUNS="$3" UNIT_RTL="$work/edited_rtl" SIM_DIR="$work/unit_run"
+}
+
+expect bench_lanes_half_beat bench_lanes2_test_reset_link bench_lanes_rtl dispatch_phase_kept.sed dispatch.sv +test=reset_link
+# A configuration rule that matches no instance leaves the design at four lanes
+expect bench_lanes_count lanes2_count sim_check check-bench-lanes BENCH_RUNS=+test=backtoback \
+  BENCH_LANES_INSTANCE=buteo_rte_tb.missing SIM_DIR="$work/bench_lanes_count"
+expect unit_flush_step bench_unit_flush unit_rtl fifo_stop_direct.sed beat_fifo.sv flush
+expect unit_answer_cleared bench_unit_answer unit_rtl csr_answer_cleared.sed csr.sv answer
+# A bound of 709 ps lets two changes of the read pointer meet at one link edge
+expect unit_read_pointer_709 bench_unit_read_pointer sim_check check-crossing-units UNIT_RUNS=read_pointer \
+  CROSSINGS_TCL="$cases/bench/crossings_709.tcl" SIM_DIR="$work/unit_709"
+expect unit_read_pointer_no_bound read_pointer_bound sim_check check-crossing-units UNIT_RUNS=read_pointer \
+  CROSSINGS_TCL="$work/missing.tcl" SIM_DIR="$work/unit_no_bound"
 
 expect clock_ctrl_rtl_open_gate rtl_core_seed1 sim_check check-clock-ctrl-rtl \
   CLOCK_CTRL_RTL="$cases/clock_ctrl/open_gate.sv" CLOCK_UNITS="core link" SIM_SEEDS=1 SIM_DIR="$work/clock_rtl"

@@ -1,0 +1,1 @@
+s/^    \.enable   (ack_toggle_next != ack_toggle),$/    .enable   (ack_toggle_next != ack_toggle || rst),/

@@ -1,0 +1,1 @@
+s/^      state_next = (state == ACK) ? STOP_ACK : STOP;$/      state_next = STOP;/
