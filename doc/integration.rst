@@ -88,7 +88,7 @@ rests on them is an estimate until characterized views replace them.
 Pins
 ----
 
-The die is 446.04 x 223.02 um and the core 441.7 x 218.7 um (run 9). The LEF
+The die is 450.36 x 225.18 um and the core 446.04 x 220.86 um (run 14). The LEF
 gives the exact pin shapes, and ``doc/pin_order.csv``, generated from the routed DEF, lists
 the pins of each edge in order with layer and position. The floorplan check
 holds every placement to that list. Every bus is in ascending bit order from
@@ -317,11 +317,12 @@ flops with the spare flops, 2,110 or 2,111 a chain.
 Revisions
 ---------
 
-Release 2.0 is an all-layer revision of release 1.4. Its function is
-release 1.4's, so software sees no difference: ``STATUS`` bit 9
-``replay_high`` and the ``ID`` value stay, and bits 7:4 of ``ID`` give the
-register map's revision, which an all-layer revision that changes no
-function keeps (Buteo-RTE interface, Registers).
+Release 2.0 is an all-layer revision of release 1.4 with release 1.4's
+function. Release 2.1 is a new layout of all layers that mends five rules
+of the interface in the RTL and bounds the FIFO pointers more tightly. No
+register changes in either, so ``STATUS`` bit 9 ``replay_high`` and the
+``ID`` value stay, and bits 7:4 of ``ID`` give the register map's revision
+(Buteo-RTE interface, Registers).
 
 ======== ======== ================= ======================================
 Release  Layers   ``ID`` (4 lanes)  ``STATUS`` bit 9
@@ -329,9 +330,30 @@ Release  Layers   ``ID`` (4 lanes)  ``STATUS`` bit 9
 1.3      all      0xB704            reads 0, writes to STATUS ignored
 1.4      metal    0xB714            ``replay_high``, write one to clear
 2.0      all      0xB714            ``replay_high``, write one to clear
+2.1      all      0xB714            ``replay_high``, write one to clear
 ======== ======== ================= ======================================
 
-For integration, release 2.0 changes the layout and nothing at the ports:
+For integration, release 2.1 changes the outline and some behaviour at the
+ports:
+
+- The die is eight rows taller, 450.36 x 225.18 um, long edge south,
+  because the per-flow NAK hold adds about 830 um2 of cells. The pins keep
+  their edges, layers and order and move with the edges
+  (``doc/pin_order.csv``). The port budgets and the pin-to-register timing
+  rules stay.
+- At the ports: a flow stops draining exactly 64 ``nak_ready``-high cycles
+  after its newest resend has left, where release 2.0 took 64 to 128; an
+  empty beat behind a beat held on ``out_data`` now waits for that beat,
+  so the next beat can leave one cycle later than before; a ring access
+  open at a core reset is answered with ``done`` at 1 when it was
+  performed; ``in_ready`` no longer rises for a cycle when a core reset
+  meets the end of a link flush; and at two or three lanes a link reset
+  between the halves of a beat no longer loses heads of the next beat.
+- Every mask, the GDS, the LEF, the Liberty models and the SPEF are new,
+  and the clock trees are built again, so a chip tree is balanced again to
+  the figures under Clocks.
+
+Release 2.0 changed the layout and nothing at the ports:
 
 - The ports, their order and layers, the outline (446.04 x 223.02 um, long
   edge south), the port budgets and the pin-to-register timing rules are

@@ -254,9 +254,9 @@ four counters reset to 0.
 
 The register map has two revisions, which bits 7:4 of the ``ID`` register
 give. Revision 0 is that of release 1.3. Revision 1 came with release 1.4, a
-change in the metal layers only, and release 2.0 keeps it, since that
-all-layer revision changes no function. A new layout that changes no register
-keeps the number. Revision 1 adds bit 9 of ``STATUS``, ``replay_high``, and
+change in the metal layers only, and releases 2.0 and 2.1 keep it, since
+neither changes a register. A new layout that changes no register keeps the
+number. Revision 1 adds bit 9 of ``STATUS``, ``replay_high``, and
 makes it the one bit of ``STATUS`` that a write can change: a write to
 ``STATUS`` with bit 9 at 1 clears ``replay_high``. Every other bit of
 ``STATUS`` stays read-only, and a write to ``STATUS`` with bit 9 at 0 changes

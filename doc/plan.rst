@@ -1198,7 +1198,11 @@ Run              Stimulus and checks
 ``replay``       NAKs of new heads and of resends, NAKs on rank 3, late NAKs
                  at ``NAK_HOLD`` - 1 cycles, and two NAKs of one flow in
                  consecutive cycles. Checks order per flow and
-                 ``DROP_RESEND``.
+                 ``DROP_RESEND``. A flow NAKed once every 400 cycles, and
+                 then each of the 256 flows, must send its next head in the
+                 first cycle that ``NAK_HOLD`` allows, and a resend held on
+                 ``out_data`` with a dropped resend's empty beat behind it
+                 keeps its flow draining.
 ``events``       events during lookups at L4 = n+1 and n+2, route writes behind
                  the scan position while an event is pending, route writes
                  meeting scan reads, and a burst of route writes into a health
@@ -1210,8 +1214,11 @@ Run              Stimulus and checks
                  outgoing frame must be all zeros.
 ``reset_core``   core reset alone in mid-traffic, during a scan, after an odd
                  number of ring accesses, then an access in the first cycle after
-                 it. Checks that stale health bits never route a head.
-``reset_link``   link reset alone in every cycle of a pointer transfer.
+                 it. Checks that stale health bits never route a head, and that
+                 a ``ROUTE_CMD`` write met by a core reset answers ``done`` at 1
+                 exactly when the table word changed.
+``reset_link``   link reset alone in every cycle of a pointer transfer, and at
+                 two or three lanes between the two halves of a beat.
 ``reset_ring``   ring reset alone with an access open.
 ``reset_all``    all three resets together with random overlap, and the core
                  reset swept across the link flush. It begins in test mode:
@@ -1228,6 +1235,19 @@ Run              Stimulus and checks
 Every reset run holds each reset for exactly its minimum length, starts from a
 random state of the flops, and ends with an access in the first cycle in which
 the ready is high.
+
+Every run also goes at two lanes on the RTL (``make check-bench-lanes``, in
+CI): a SystemVerilog configuration sets LANES on the design's instance and
+the testbench reads the lane count from ``ID``. The crossings that a
+simulation without delays cannot upset have unit benches
+(``make check-crossing-units``, in CI). ``ingress`` and ``beat_fifo`` meet a
+core reset at the end of a link flush with the core wait bit 300 ps behind
+the acknowledge, and the read pointer's bits spread by the bound of the
+constraints plus 84 ps of clock skew. ``csr`` and ``ring_node`` meet a core
+reset swept across the acknowledge with one data bit 600 ps late. With a
+709 ps bound the read-pointer run samples values that the core side never
+held, but in simulation no beat is ever admitted into a full FIFO, so the
+run judges the samples rather than an overwrite.
 
 The controller bench simulates both clock controllers and the ring clock mux
 from a random start of their own flops. It counts pulses at the unit's output
