@@ -7,9 +7,11 @@ depth 10
 
 # The induction closes on the invariants of the env. pdr alone did not finish
 # in 20 minutes, so it runs beside the induction and is stopped when the
-# induction decides. Its model gives the judge the property names.
+# induction decides. Its model gives the judge the property names. The
+# induction runs on z3, because yices stalled for more than ten minutes on
+# its first step with the output register's present data select.
 [engines]
-smtbmc yices
+smtbmc z3
 abc pdr
 
 [script]
