@@ -704,11 +704,72 @@ stage was not reached or the figure was not taken.
      - 11,998
      - 74,515
      - `sign-off on run 13 <signoff_11.rst>`_
+   * - 14a
+     - release 2.1's RTL on release 2.0's outline
+     - -17.7
+     - -452.2
+     - +10.1
+     - 5 tracks
+     - 0
+     - 13,055
+     - 82,174
+     - `release 2.1 layout <closure_6.rst>`_
+   * - 14b
+     - 14a on a die eight rows taller, 450.36 x 225.18 um
+     - -8.0
+     - -72.9
+     - +10.1
+     - 0
+     - 0
+     - 12,914
+     - 80,372
+     - `release 2.1 layout <closure_6.rst>`_
+   * - 14c
+     - 14b with ``out_ready`` as the data multiplexers' last select
+     - +17.1
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 12,930
+     - 80,684
+     - `release 2.1 layout <closure_6.rst>`_
+   * - 14d
+     - 14c with replay's NAK-only registers clock-gated
+     - +11.2
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 12,754
+     - 78,328
+     - `release 2.1 layout <closure_6.rst>`_
+   * - run 14
+     - release 2.1 from a clean checkout of 16ea58f, the flow of 14d
+     - +11.2
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 12,754
+     - 78,328
+     - `release 2.1 layout <closure_6.rst>`_
+   * - signoff-12
+     - whole sign-off of run 14: SIGNOFF PASS
+     - +6.4 (sign-off)
+     - 0
+     - +8.8 (sign-off, every mode)
+     - -
+     - 0
+     - 12,793
+     - 79,218
+     - `sign-off on run 14 <signoff_12.rst>`_
 
 Runs 11a to 11f, the steps to release 1.3's layout: `release 1.3 layout
 <closure_4.rst>`_. Trials 13a to 13k, the clock structure of release 2.0
 on its own placement and on a die one row taller: `release 2.0 clock trees
-<closure_5.rst>`_. Trials T1 to T6 of a designed clk_core trunk on run 10's
+<closure_5.rst>`_. Trials 14a to 14d, the outline, the ``out_ready`` select
+and the replay power of release 2.1: `release 2.1 layout <closure_6.rst>`_. Trials T1 to T6 of a designed clk_core trunk on run 10's
 placement: `designed trunk <clock_trunk_1.rst>`_.
 
 Power on the workload by group: `release 1.1 <power_1.rst>`_ (signoff-7) and
