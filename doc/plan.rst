@@ -1460,3 +1460,15 @@ model. Nothing else changes, and the locked bench passes unchanged. As for
 release 1.2, synthesis, the whole layout flow, the sign-off run with
 coverage and mutants, and the own checks run again from the new RTL.
 
+
+Release 2.1 changes the RTL after the freeze of release 2.0 to mend five
+rules of Buteo-RTE interface that failing tests showed: the half-beat state of
+dispatch after a link flush, the retire order of skipped beats in egress, the
+end of a drain in replay, the core flush state of the beat FIFO and the ring
+answer in the CSR. Replay's registers that only NAK traffic changes are
+clock-gated, so that the per-flow hold does not cost power on the workload,
+and the output register's data select takes ``out_ready`` last for timing
+(runs/closure_6.rst). The bench and the reference model gain the tests of
+these rules and nothing else changes in them. Synthesis, the whole layout
+flow, the sign-off run with coverage and mutants, and the own checks run
+again from the new RTL.
