@@ -39,7 +39,9 @@ read_db $::env(ECO_IN)
 # register block, have a hold check there that the flow's constraints leave
 # out; the whole sign-off run on the first layout with this stage found them
 # 17.9 ps short at FF. The shift mode's own constraints are therefore timed
-# as well, at the fast corner, where hold is judged. The flow's extraction
+# as well, at the fast corner, where hold is judged, and at the slow one,
+# which gives scan_clk's arrivals at SS for the link tree's scan delay below.
+# The flow's extraction
 # reads the clock trees about 2% faster than sign-off's (268.2 against
 # 273.8 ps from scan_clk to u_csr.cmd_data[12] at FF), which a path between
 # two trees does not get back from their common part, so the late clock
@@ -55,6 +57,7 @@ set ::clock_tree_built 1
 read_sdc $here/../constraints/shift.sdc
 set_propagated_clock [all_clocks]
 set_timing_derate -clock -late 1.07
+define_scene shift_slow -mode shift -liberty $lib_files(slow)
 
 set_mode func
 source $here/rc.tcl
@@ -377,8 +380,142 @@ foreach net $port_nets {
 }
 global_route -end_incremental
 detailed_route -droute_end_iter 64 -verbose 0
-
 file mkdir $::env(ECO_REPORTS)
+
+# LINK SCAN DELAY
+# In shift every domain runs on scan_clk, and the plan's skew limit and aim
+# hold across all of its sinks. scan_clk reaches the link tree through the
+# link controller's scan gate and OR, and the core tree through the core
+# controller's. The link tree is the shallower, so its sinks come first in
+# shift: on run 14 at SS the earliest link sink came 23 ps before the
+# earliest core sink and 70 ps before the latest, while in func and capture
+# only each clock's own skew counts. Buffers between the link scan gate and
+# its OR delay the link tree in shift only: one at a time, until the
+# earliest link sink is within shift_skew_aim of the latest other sink at
+# SS, with the derates of the shift mode's own constraints. The aim is the plan's 50 ps less 6 ps for
+# the difference between this extraction and sign-off's. A buffer that
+# would take the latest link sink past the latest other sink is not added.
+# It runs on the extracted wires once the port nets and the core scan gate's
+# nets are routed. The buffers stand beside the OR, and their nets are
+# routed in an incremental round of their own.
+set shift_skew_aim 44.0
+set link_scan_buffers 4
+set link_scan_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+set link_gate [$block findInst u_clock_ctrl_link.u_gate_scan.u_icg]
+set link_or [$block findInst u_clock_ctrl_link.u_or.u_or]
+if {$link_gate eq "NULL" || $link_or eq "NULL" || $link_scan_master eq "NULL"} {
+  error "eco.tcl: the link controller's scan gate or OR, or the delay buffer, is missing"
+}
+set scan_input [$link_or findITerm B]
+if {[[$scan_input getNet] getName] ne [[[$link_gate findITerm GCLK] getNet] getName]} {
+  error "eco.tcl: the link controller's scan gate does not drive its OR's input B"
+}
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set link_spef [file join $::env(ECO_REPORTS) link_scan.spef]
+write_spef $link_spef
+read_spef $link_spef
+file delete $link_spef
+set link_pins {}
+set other_pins {}
+foreach pin $sink_pins {
+  set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+  if {$clocks eq "clk_link"} {
+    lappend link_pins $pin
+  } else {
+    lappend other_pins $pin
+  }
+}
+
+# Earliest and latest shift arrival of a list of sinks at SS
+proc shift_spread {pins} {
+  set early 1e9
+  set late -1e9
+  set early_pin ""
+  set late_pin ""
+  foreach pin $pins {
+    set arrival [clock_arrival $pin scan_clk]
+    if {$arrival eq ""} {
+      continue
+    }
+    if {$arrival < $early} {
+      set early $arrival
+      set early_pin [get_full_name $pin]
+    }
+    if {$arrival > $late} {
+      set late $arrival
+      set late_pin [get_full_name $pin]
+    }
+  }
+  return [list $early $late $early_pin $late_pin]
+}
+
+set_mode shift
+set_timing_derate -clock -late 1.05
+lassign [shift_spread $other_pins] other_early other_late other_early_pin other_late_pin
+lassign [shift_spread $link_pins] link_early link_late link_early_pin link_late_pin
+if {$other_late < $other_early || $link_late < $link_early} {
+  error "eco.tcl: no shift arrivals at SS for the link sinks or the others"
+}
+utl::info FLW 966 [format "Link scan delay: in shift at SS the link sinks arrive at %.1f (%s) to %.1f ps (%s), the others at %.1f (%s) to %.1f ps (%s)" \
+  $link_early $link_early_pin $link_late $link_late_pin $other_early $other_early_pin $other_late $other_late_pin]
+set lx [lindex [$link_or getLocation] 0]
+set ly [lindex [$link_or getLocation] 1]
+set count 0
+set link_buffers {}
+set link_nets {}
+global_route -start_incremental
+while {$link_early < $other_late - $shift_skew_aim && $count < $link_scan_buffers} {
+  set scan_net [$scan_input getNet]
+  set buffer [odb::dbInst_create $block $link_scan_master link_scan_delay_$count]
+  $buffer setLocation $lx $ly
+  $buffer setPlacementStatus PLACED
+  set out_net [odb::dbNet_create $block link_scan_delay_${count}_out]
+  $scan_input disconnect
+  [$buffer findITerm A] connect $scan_net
+  [$buffer findITerm Y] connect $out_net
+  $scan_input connect $out_net
+  lassign [shift_spread $link_pins] trial_early trial_late
+  if {$trial_late > $other_late} {
+    $scan_input disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $out_net
+    $scan_input connect $scan_net
+    utl::info FLW 967 [format "Link scan delay: a further buffer would take the latest link sink to %.1f ps, past %.1f ps" \
+      $trial_late $other_late]
+    break
+  }
+  lappend link_buffers $buffer
+  lappend link_nets $scan_net $out_net
+  set link_early $trial_early
+  set link_late $trial_late
+  incr count
+}
+set_timing_derate -clock -late 1.07
+set_mode func
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $link_buffers} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+foreach net $link_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+if {$count > 0} {
+  detailed_route -droute_end_iter 64 -verbose 0
+}
+utl::info FLW 968 [format "Link scan delay: %d buffers, link sinks at %.1f to %.1f ps in shift at SS, skew %.1f ps expected" \
+  $count $link_early $link_late [expr {max($other_late, $link_late) - min($other_early, $link_early)}]]
+
 source $here/clock_skew.tcl
 
 # REPAIR
