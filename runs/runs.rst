@@ -764,12 +764,56 @@ stage was not reached or the figure was not taken.
      - 12,793
      - 79,218
      - `sign-off on run 14 <signoff_12.rst>`_
+   * - 15a
+     - run 14's routed database through the routed ECO with the link scan
+       delay (two buffers)
+     - +11.2
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 12,794
+     - 78,809
+     - `release 2.1 shift skew <closure_7.rst>`_
+   * - 15b
+     - 15a with no link scan buffer allowed, to count hold buffers; only
+       the ECO's hold buffer count was read (1,091 against 15a's 1,572)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `release 2.1 shift skew <closure_7.rst>`_
+   * - run 15
+     - release 2.1 from a clean checkout of 814bdf5, the flow of 15a
+     - +11.2
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 12,794
+     - 78,809
+     - `release 2.1 shift skew <closure_7.rst>`_
+   * - signoff-13
+     - whole sign-off of run 15: SIGNOFF PASS
+     - +6.4 (sign-off)
+     - 0
+     - +8.8 (sign-off, every mode)
+     - -
+     - 0
+     - 12,833
+     - 79,699
+     - `sign-off on run 15 <signoff_13.rst>`_
 
 Runs 11a to 11f, the steps to release 1.3's layout: `release 1.3 layout
 <closure_4.rst>`_. Trials 13a to 13k, the clock structure of release 2.0
 on its own placement and on a die one row taller: `release 2.0 clock trees
 <closure_5.rst>`_. Trials 14a to 14d, the outline, the ``out_ready`` select
-and the replay power of release 2.1: `release 2.1 layout <closure_6.rst>`_. Trials T1 to T6 of a designed clk_core trunk on run 10's
+and the replay power of release 2.1: `release 2.1 layout <closure_6.rst>`_.
+Trials 15a and 15b and run 15, the link tree's delay in shift: `release 2.1
+shift skew <closure_7.rst>`_. Trials T1 to T6 of a designed clk_core trunk on run 10's
 placement: `designed trunk <clock_trunk_1.rst>`_.
 
 Power on the workload by group: `release 1.1 <power_1.rst>`_ (signoff-7) and
