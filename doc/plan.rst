@@ -844,7 +844,19 @@ by 1 ps (runs/closure_4.rst). Release 2.0 (run 13) frees the output
 gates and sizes the gate copies by load, and measures 348.3 ps and 47.1 ps
 in func and capture, 348.9 ps and 47.1 ps in shift, 23.7 ps of skew on
 clk_link and 9.8 ps on clk_ring, which meets every aim
-(runs/closure_5.rst). The own clock-tree check reports each aim at SS
+(runs/closure_5.rst). In shift every domain runs on scan_clk, so the skew
+limit and aim hold across the core, link and ring trees. The link tree is
+the shallowest, and on run 14 its FIFO write clocks came 69.8 ps before the
+latest core register in shift at SS. The routed ECO therefore puts buffers
+between the link controller's scan gate and its OR, which only scan_clk
+passes, one at a time until the earliest link sink is within 44 ps of the
+latest other sink at SS on the ECO's extraction (flow/eco.tcl). Release
+2.1 (run 15) takes two, and measures 343.4 ps and 46.6 ps in func and
+capture, 344.2 ps and 46.6 ps in shift (41.3 ps at FF), 32.7 ps of skew on
+clk_link and 20.6 ps on clk_ring (runs/closure_7.rst). The link port
+registers then clock about 28 ps later in shift while the shift budget of
+their inputs still counts from scan_clk's mean arrival, so the ECO's hold
+repair adds about 480 buffers on ``in_*`` and at the link synchronizers. The own clock-tree check reports each aim at SS
 beside its limit. Every clock buffer is SLVT, about 1% of the cells,
 inside the 25% SLVT limit, and the flops are LVT. The same tree serves func
 and capture, since the controller is in the functional path.
@@ -1471,4 +1483,5 @@ and the output register's data select takes ``out_ready`` last for timing
 (runs/closure_6.rst). The bench and the reference model gain the tests of
 these rules and nothing else changes in them. Synthesis, the whole layout
 flow, the sign-off run with coverage and mutants, and the own checks run
-again from the new RTL.
+again from the new RTL. The release layout is run 15, whose routed ECO
+delays the link tree in shift to meet the skew limit (runs/closure_7.rst).
