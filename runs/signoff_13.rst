@@ -122,12 +122,48 @@ At FF the scan_clk skew in shift is 41.3 ps (57.1 ps on run 14). In shift
 the link sinks now lie inside the core tree's spread, and the latest sink
 is the same core register as in func.
 
+Analyses after the run
+----------------------
+
+The first two read run 15's sign-off folder in the release clone.
+
+- ``make capture-exceptions``: 24 of 24. Every excepted crossing in func,
+  shift and capture ends at a synchronizer or at a field that a synchronized
+  toggle qualifies, no false or multicycle path within one clock lacks its
+  proof or assertion, and the table holds the 36 exception sites and 6,312
+  excepted endpoints that the report gives (func 140, shift 3,022, capture
+  3,150).
+- ``make hold-need THREADS=4`` on the sign-off run's FF parasitics, margin
+  0 ps, worst hold slack 8.82 ps in each mode:
+
+  ==================================== ======== ======== ======== ====== =======
+  Class                                func     capture  shift    none   total
+  ==================================== ======== ======== ======== ====== =======
+  scan Q to SI                         386      386      386      614    1,000
+  short functional paths, flop to flop 746      746      848      955    1,803
+  functional paths ending in logic     117      117      117      172    289
+  SRAM data, mask and address pins     603      603      603      59     662
+  link and ring inputs                 2,954    2,954    2,957    62     3,019
+  total                                4,806    4,806    4,911    1,862  6,773
+  ==================================== ======== ======== ======== ====== =======
+
+  A chain counts in each mode that needs it. The 1,862 chains that no mode
+  needs by this estimate are left in place: taking them out would need a
+  new routing round and another sign-off run.
+
+- ``make check-bench-lanes BENCH_LANES=3``, the bench at three lanes on
+  the RTL: 11 of 12. Every run reports LANES 3, and ten of the eleven runs
+  pass. The workload run fails its lookup-rate check: 400 heads in the 200
+  backlogged cycles after an ``out_ready`` stall, 2 a cycle against the 3
+  that the check asks for (66%). At three lanes a beat of four slots takes
+  two cycles (Buteo-RTE plan, Lookup pipeline), so the plan's statement that
+  lookups per cycle equal the lane count does not hold there. The release
+  is built at four lanes, where the check passes with 100%; the miss at three
+  lanes is listed as open in the README and was left as it is.
+
 Not run
 -------
 
-- ``signoff run --release``.
-- ``make hold-need`` and ``make capture-exceptions`` on run 15; ``make
-  check-eco-timing`` belongs to the metal ECO of release 1.4 and does not
-  apply to a new layout.
-- The bench at three lanes, and gate-level simulation of the tests added
-  for release 2.1.
+- Gate-level simulation of the tests added for release 2.1.
+- ``make check-eco-timing``, which belongs to the metal ECO of release 1.4
+  and does not apply to a new layout.
