@@ -30,7 +30,10 @@ crossings    pass     13 of 13 items
 bench        pass     11 runs, latency 8 cycles, rate 100%, 23.8 s of simulation
 mutants      pass     90.0% caught (27 of 30), control 80% (16 of 20)
 coverage     pass     lines 99.89%, branches 99.07%
-gatesim      pass     22 of 22 items
+gatesim      pass     22 of 22 items: the 11 bench runs, release 2.1's new
+                      tests among them (replay, reset_link, reset_core), on
+                      the synthesized and the routed netlist, from four start
+                      states each
 equiv        pass     6 of 6 items
 rtl          pass     6 of 6 items, routed netlist against the RTL
 size         pass     61,132 synthesized cells
@@ -164,6 +167,7 @@ The first two read run 15's sign-off folder in the release clone.
 Not run
 -------
 
-- Gate-level simulation of the tests added for release 2.1.
+- Gate-level simulation at two lanes, for which no netlist is built, and of
+  the crossing unit benches, which run on the RTL.
 - ``make check-eco-timing``, which belongs to the metal ECO of release 1.4
   and does not apply to a new layout.
