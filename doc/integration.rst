@@ -377,8 +377,9 @@ Sign-off state
 --------------
 
 Run 15 is the hand-off layout of release 2.1. Its whole sign-off run ends
-in SIGNOFF PASS in func, shift and capture at SS, TT and FF
-(runs/signoff_13.rst). The project's own checks pass on it, with two items
+in SIGNOFF PASS in func, shift and capture at SS, TT and FF, and so does a
+run with the release bars (runs/signoff_13.rst). The project's own checks
+pass on it, with two items
 open: the Liberty models' setup arcs at the ring inputs differ from flat
 timing on the pessimistic side (the model gives less slack) by up to 10.1 ps
 at SS and 3.1 ps at FF, each listed in signoff/pending with its figure. The

@@ -128,7 +128,8 @@ is the same core register as in func.
 Analyses after the run
 ----------------------
 
-The first two read run 15's sign-off folder in the release clone.
+The first two read run 15's sign-off folder in the release clone; the last
+runs the whole command again with the release bars.
 
 - ``make capture-exceptions``: 24 of 24. Every excepted crossing in func,
   shift and capture ends at a synchronizer or at a field that a synchronized
@@ -163,6 +164,13 @@ The first two read run 15's sign-off folder in the release clone.
   lookups per cycle equal the lane count does not hold there. The release
   is built at four lanes, where the check passes with 100%; the miss at three
   lanes is listed as open in the README and was left as it is.
+
+- ``signoff run signoff/buteo_rte.toml --release -j 8 --out
+  build/signoff/release`` in the release clone, updated to commit a06e14b,
+  whose changes since 814bdf5 are records and documents only: **SIGNOFF
+  PASS**, 28 checks in 72 minutes, the 27 above and record (17 of 17 against
+  ``runs/signoff.csv``), with lock, frozen, antenna, rebuilt, levels and
+  faults not applicable as before. Its figures equal the recorded ones.
 
 Not run
 -------
