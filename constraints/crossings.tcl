@@ -34,7 +34,9 @@ set_max_delay -ignore_clock_latency 354 -from [get_clocks clk_core] -to [get_pin
 set_false_path -hold -from [get_clocks clk_core] -to [get_pins u_ingress.u_sync_flush.stage1*/D]
 
 # RING TO CORE
-# Request toggle and the ring side's reset flag.
+# Request toggle and the ring side's reset flag. The ring side never changes
+# the two at the same edge, and one ring cycle is far longer than this bound,
+# so the core samples only states that the ring side has held.
 set_max_delay -ignore_clock_latency 709 -from [get_clocks clk_ring] -to [get_pins u_csr.u_sync_ring.stage1*/D]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_pins u_csr.u_sync_ring.stage1*/D]
 
@@ -45,7 +47,7 @@ set_max_delay -ignore_clock_latency 709 -from [get_clocks clk_ring] -to $request
 set_false_path -hold -from [get_clocks clk_ring] -to $request_fields
 
 # CORE TO RING
-# Acknowledge toggle and the core side's reset flag.
+# Acknowledge toggle.
 set_max_delay -ignore_clock_latency 709 -from [get_clocks clk_core] -to [get_pins u_ring_node.u_sync_core.stage1*/D]
 set_false_path -hold -from [get_clocks clk_core] -to [get_pins u_ring_node.u_sync_core.stage1*/D]
 

@@ -327,7 +327,6 @@ module buteo_rte
   logic        ack_toggle;
   logic        resp_done;
   logic [15:0] resp_data;
-  logic        core_reset;
 
   ring_node u_ring_node (
     .clk           (ring_clk),
@@ -344,8 +343,7 @@ module buteo_rte
     .ring_reset    (ring_reset),
     .ack_toggle    (ack_toggle),
     .resp_done     (resp_done),
-    .resp_data     (resp_data),
-    .core_reset    (core_reset)
+    .resp_data     (resp_data)
   );
 
   csr #(
@@ -362,7 +360,6 @@ module buteo_rte
     .ack_toggle   (ack_toggle),
     .resp_done    (resp_done),
     .resp_data    (resp_data),
-    .core_reset   (core_reset),
     .enable       (enable),
     .health_ready (health_ready),
     .pending_count(pending_count),

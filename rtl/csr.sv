@@ -14,7 +14,6 @@ module csr #(
   output logic              ack_toggle,
   output logic              resp_done,
   output logic [15:0]       resp_data,
-  output logic              core_reset,
 
   output logic              enable,
   input  logic              health_ready,
@@ -77,6 +76,7 @@ module csr #(
   logic [15:0]  result;
   logic         result_clk;
   logic         acknowledge;
+  logic         withdrawn;
   logic         ack_toggle_next;
   logic         table_written;
   logic         performed;
@@ -108,9 +108,9 @@ module csr #(
   logic         status_clear;
 
   // CROSSINGS
-  // Both bits can change at the edge that ends a ring reset. A sample that
-  // takes only one of the two changes starts no access, because the reset
-  // flag still holds or the toggle still equals the acknowledge.
+  // The ring side changes its toggle and its reset flag at least one ring
+  // cycle apart, so every sample of the pair is a state that the ring side
+  // held.
   sync_2ff #(.WIDTH(2)) u_sync_ring (
     .clk(clk),
     .d  ({req_toggle, ring_reset}),
@@ -120,25 +120,31 @@ module csr #(
   assign req_sync = ring_sync[1];
   assign ring_reset_sync = ring_sync[0];
 
-  always_ff @(posedge clk) begin
-    core_reset <= rst;
-  end
-
   // HANDSHAKE
-  // While the ring side is in reset no access starts and the acknowledge
-  // holds, because the ring side is then copying it. Through a core reset
-  // the acknowledge copies the request instead, which answers an open access
-  // at once.
+  // Through either reset the acknowledge copies the request toggle. A core
+  // reset thereby answers an open access at once, and after a ring reset
+  // both toggles stand at 0 before the flag falls. Neither reset can leave
+  // the toggles unequal, so no reset starts an access.
   assign pending = (req_sync != ack_toggle) && !ring_reset_sync;
   assign start = (state == IDLE) && pending && !rst;
 
-  // An access withdrawn by a ring reset finishes without an acknowledge.
-  assign acknowledge = (state == FINISH) && !ring_reset_sync && (req_sync == cmd_toggle);
+  // An access that sees a ring reset is withdrawn and finishes without an
+  // acknowledge. The toggle alone cannot show this, since a request taken
+  // after the ring reset can bring it back to the access's own value.
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      withdrawn <= 1'b0;
+    end else if (ring_reset_sync) begin
+      withdrawn <= 1'b1;
+    end
+  end
+
+  assign acknowledge = (state == FINISH) && !ring_reset_sync && !withdrawn;
 
   always_comb begin
     ack_toggle_next = ack_toggle;
-    if (rst) begin
-      ack_toggle_next = ring_reset_sync ? 1'b0 : req_sync;
+    if (rst || ring_reset_sync) begin
+      ack_toggle_next = req_sync;
     end else if (acknowledge) begin
       ack_toggle_next = cmd_toggle;
     end

@@ -16,8 +16,7 @@ module ring_node (
   output logic        ring_reset,
   input  logic        ack_toggle,
   input  logic        resp_done,
-  input  logic [15:0] resp_data,
-  input  logic        core_reset
+  input  logic [15:0] resp_data
 );
 
   typedef enum logic [1:0] {
@@ -38,9 +37,7 @@ module ring_node (
   logic        send;
   logic        complete;
 
-  logic [1:0]  core_sync;
   logic        ack_sync;
-  logic        core_reset_sync;
 
   logic        answer_done;
   logic [15:0] answer_data;
@@ -51,17 +48,11 @@ module ring_node (
   logic [39:0] out_data_next;
 
   // CROSSINGS
-  // Both bits can change at the first edge of a core reset, which answers an
-  // open access. The reset flag is read only during a ring reset, so either
-  // order of the two changes gives the same answer.
-  sync_2ff #(.WIDTH(2)) u_sync_core (
+  sync_2ff #(.WIDTH(1)) u_sync_core (
     .clk(clk),
-    .d  ({ack_toggle, core_reset}),
-    .q  (core_sync)
+    .d  (ack_toggle),
+    .q  (ack_sync)
   );
-
-  assign ack_sync = core_sync[1];
-  assign core_reset_sync = core_sync[0];
 
   always_ff @(posedge clk) begin
     ring_reset <= rst;
@@ -74,7 +65,9 @@ module ring_node (
   assign in_addr = ring_in_data[30:24];
   assign for_node = ring_in_valid && !in_response && (in_hop == 6'd0);
 
-  assign take = for_node && (state == IDLE) && !rst;
+  // The reset flag also holds off a request in the first cycle after the
+  // reset, so the toggle and the flag never change at the same edge.
+  assign take = for_node && (state == IDLE) && !rst && !ring_reset;
   assign reject = for_node && (state != IDLE);
   assign send = !ring_in_valid && (state == SEND);
   assign complete = (state == WAIT) && (ack_sync == req_toggle);
@@ -94,15 +87,15 @@ module ring_node (
   end
 
   // REQUEST TOGGLE
-  // Through a ring reset the toggle follows the core's acknowledge, so the
-  // core never sees a request that no master sent. It starts to follow one
-  // cycle after ring_reset rises, so the core sees the reset flag first. With
-  // both sides in reset both toggles settle at 0.
+  // The toggle is cleared only while both rst and the reset flag are high.
+  // It therefore settles one cycle after the flag rises and one cycle before
+  // the flag falls, and the core, which copies the toggle while it sees the
+  // flag, never samples the two bits changing together.
   always_ff @(posedge clk) begin
     if (take) begin
       req_toggle <= !req_toggle;
-    end else if (ring_reset) begin
-      req_toggle <= core_reset_sync ? 1'b0 : ack_sync;
+    end else if (rst && ring_reset) begin
+      req_toggle <= 1'b0;
     end
   end
 

@@ -86,13 +86,13 @@ reason = "FIFO reset handshake: the link side's flush request, a level held unti
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.req_toggle", "u_ring_node.ring_reset", "u_csr.ack_toggle", "u_csr.core_reset"]
-reason = "toggles and peer reset flags of the register access handshake between the ring and the core"
+from = ["u_ring_node.req_toggle", "u_ring_node.ring_reset", "u_csr.ack_toggle"]
+reason = "register access handshake: the ring side's request toggle and reset flag into one two-flop synchronizer of the core side, and the core side's acknowledge toggle into one of the ring side; the ring side changes its toggle and its flag at least one ring cycle (4 ns) apart and the pair is bounded to one core cycle (709 ps), so the core side samples only states that the ring side has held"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.req_write", "u_ring_node.req_addr", "u_ring_node.req_data", "u_csr.resp_done", "u_csr.resp_data"]
-reason = "request and response fields, changed only together with their own side's toggle (a core reset changes the response fields only to answer an access still open) and held until the next access, taken through clock gates that the synchronized toggle enables"
+reason = "request and response fields, changed only together with their own side's toggle and held until the next access (a reset changes the response fields only where it changes the acknowledge, and the ring side takes them only in an open access), taken through clock gates that the synchronized toggle enables"
 
 [[crossing]]
 scheme = "other"
