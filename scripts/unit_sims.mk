@@ -2,7 +2,7 @@
 # Two units joined at their ports, with delays on the crossing between them that the
 # constraints allow. UNIT_RTL names the folder of the RTL.
 UNIT_RTL ?= rtl
-UNIT_RUNS ?= flush read_pointer answer
+UNIT_RUNS ?= flush read_pointer answer reset_overlap
 UNIT_RUN = $(SIM_DIR)/units
 CROSSINGS_TCL ?= constraints/crossings.tcl
 
@@ -17,9 +17,11 @@ read_pointer_bound = $(shell awk '/^set_max_delay/ && /u_ingress\.u_sync_read_pt
 unit_top_flush = ingress_crossing_tb
 unit_top_read_pointer = ingress_crossing_tb
 unit_top_answer = csr_crossing_tb
+unit_top_reset_overlap = csr_crossing_tb
 unit_options_flush = +test=flush
 unit_options_read_pointer = +test=read_pointer $(call sim_param,READ_SPREAD_PS,$$(( $(read_pointer_bound) + $(CROSSING_SKEW_PS) )))
-unit_options_answer =
+unit_options_answer = +test=answer
+unit_options_reset_overlap = +test=reset_overlap
 unit_rtl_ingress_crossing_tb = buteo_pkg.sv sync_2ff.sv clock_gate.sv sram_regfile.sv ingress.sv beat_fifo.sv
 unit_rtl_csr_crossing_tb = sync_2ff.sv clock_gate.sv csr.sv ring_node.sv
 
