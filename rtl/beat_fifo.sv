@@ -210,16 +210,7 @@ module beat_fifo
   // DRAIN BITS
   // The flows of the next L0 beat are looked up one cycle ahead, so dispatch reads their
   // drain bits from a register. Each source of the next beat is looked up on its own and
-  // fifo_take picks at the end, which keeps the macro output to the lookup alone. The
-  // lookup selects by the low flow bits within groups of 16 first, then among the groups.
-  function automatic logic drain_of(input logic [FLOW_W-1:0] flow, input logic [255:0] drain);
-    logic [15:0] group;
-    for (int h = 0; h < 16; h++) begin
-      group[h] = drain[16 * h + int'(flow[3:0])];
-    end
-    return group[flow[7:4]];
-  endfunction
-
+  // fifo_take picks at the end, which keeps the macro output to the lookup alone.
   logic [SLOTS-1:0] read_drain;
   logic [SLOTS-1:0] skid_drain;
   logic [SLOTS-1:0] head_drain;

@@ -59,4 +59,15 @@ package buteo_pkg;
     logic [3:0]         len;
   } event_t;
 
+  // DRAIN LOOKUP
+  // Drain bit of one flow, selected by the low flow bits within groups of 16 first, then
+  // among the groups.
+  function automatic logic drain_of(input logic [FLOW_W-1:0] flow, input logic [255:0] drain);
+    logic [15:0] group;
+    for (int h = 0; h < 16; h++) begin
+      group[h] = drain[16 * h + int'(flow[3:0])];
+    end
+    return group[flow[7:4]];
+  endfunction
+
 endpackage

@@ -12,6 +12,7 @@ module dispatch
   input  logic [BEAT_W-1:0]    fifo_data,
   input  logic [SLOTS-1:0]     fifo_draining,    // drain bit of each L0 slot's flow, looked up a cycle ahead
   output logic                 fifo_take,
+  input  logic                 link_up,          // FIFO core side running, low through a flush
 
   input  logic                 enable,
   input  logic                 health_ready,     // health clear after reset finished
@@ -33,6 +34,7 @@ module dispatch
   output logic                 rs_take,
   input  logic                 nak_pin_valid,    // NAK in the replay pin register, not yet in the drain bits
   input  logic [FLOW_W-1:0]    nak_pin_flow,
+  input  logic [255:0]         draining_kept,    // drain bits of every flow for the carry, NAK pin aside
   input  logic                 queue_high,
 
   input  logic                 credit_ok,
@@ -80,7 +82,7 @@ module dispatch
   end
 
   // BEAT HALVES
-  logic             phase;      // upper half of a beat is next, fewer lanes than slots
+  logic             phase;      // upper half of a beat is next, at two lanes
   logic             low_heads;
   logic             high_heads;
   logic             upper_half;
@@ -103,19 +105,28 @@ module dispatch
   assign last_half = LANES == SLOTS || upper_half || !high_heads;
 
   // LANE SLOTS
+  // Four lanes take L0 whole and two lanes take it by halves. Three lanes take a window of
+  // the slot stream, which is built with the carry further down.
   logic [LANES-1:0]             lane_head;
   logic [LANES-1:0]             lane_drain;
   logic [LANES-1:0][SLOT_W-1:0] lane_slot;
+  logic                         slots_valid;    // slots wait in L0 or the carry
+  logic                         slots_empty;    // no head among them
 
-  for (genvar i = 0; i < LANES; i++) begin : g_lane_slot
-    if (i + LANES < SLOTS) begin : g_pair
-      assign lane_head[i] = upper_half ? slot_head[i + LANES] : slot_head[i];
-      assign lane_drain[i] = upper_half ? slot_drain[i + LANES] : slot_drain[i];
-      assign lane_slot[i] = upper_half ? slot_data[i + LANES] : slot_data[i];
-    end else begin : g_single
-      assign lane_head[i] = !upper_half && slot_head[i];
-      assign lane_drain[i] = slot_drain[i];
-      assign lane_slot[i] = slot_data[i];
+  if (LANES != 3) begin : g_beat
+    assign slots_valid = fifo_valid;
+    assign slots_empty = !low_heads && !high_heads;
+
+    for (genvar i = 0; i < LANES; i++) begin : g_lane_slot
+      if (i + LANES < SLOTS) begin : g_pair
+        assign lane_head[i] = upper_half ? slot_head[i + LANES] : slot_head[i];
+        assign lane_drain[i] = upper_half ? slot_drain[i + LANES] : slot_drain[i];
+        assign lane_slot[i] = upper_half ? slot_data[i + LANES] : slot_data[i];
+      end else begin : g_single
+        assign lane_head[i] = !upper_half && slot_head[i];
+        assign lane_drain[i] = slot_drain[i];
+        assign lane_slot[i] = slot_data[i];
+      end
     end
   end
 
@@ -146,10 +157,10 @@ module dispatch
 
   // Heads and resends wait for the health clear after a core reset, so that no
   // lookup reads a health bit from before the reset.
-  assign beat_open = fifo_valid && enable && health_ready && !queue_high;
+  assign beat_open = slots_valid && enable && health_ready && !queue_high;
   assign beat_want = beat_open && |lane_head;
   assign beat_blocked = |(lane_head & lane_drain);
-  assign empty_take = beat_open && !low_heads && !high_heads;
+  assign empty_take = beat_open && slots_empty;
 
   // A route write waits for a quiet scanner, and scans wait for the write's health bits.
   assign write_ok = !table_write || (scan_quiet && scan_settle == '0);
@@ -204,11 +215,14 @@ module dispatch
   assign resend_go = beat_go ? plan_resend[1] : plan_resend[0];
   assign scan_go = beat_go ? plan_scan[1] : plan_scan[0];
 
-  assign fifo_take = empty_take || (beat_go && last_half);
   assign table_grant = table_go;
   assign rs_take = resend_go;
   assign scan_grant = scan_go;
   assign beat_issue = beat_go || resend_go;
+
+  if (LANES != 3) begin : g_beat_take
+    assign fifo_take = empty_take || (beat_go && last_half);
+  end
 
   // PHASE AND ISSUE COUNT
   // A link flush empties L0 without a take, so the half-beat state is cleared whenever
@@ -225,6 +239,135 @@ module dispatch
       end
       if (beat_issue) begin
         issue_count <= issue_count + 6'd1;
+      end
+    end
+  end
+
+  // STREAM AT THREE LANES
+  // Three lanes take the slots of successive beats, empty ones included, as one stream in
+  // windows of three with the oldest slot in lane 0. The one or two slots of a beat that
+  // are left when L0 is taken wait in the carry and lead the next window. A window without
+  // a head moves the stream on in its own cycle and takes no credit.
+  if (LANES == 3) begin : g_stream
+    logic [1:0]             carry_count;   // carried slots, the oldest in carry 0
+    logic                   offset;        // the window starts at slot 1 of L0
+    logic [1:0][SLOT_W-1:0] carry_data;
+    logic [1:0][SLOT_W-1:0] carry_next;
+    logic [1:0]             carry_head;
+    logic [1:0]             carry_kept;    // drain bits looked up a cycle ahead
+    logic [1:0]             carry_drain;
+    logic [1:0]             carry_load;
+    logic [1:0]             carry_clk;
+    logic [1:0]             hold_kept;
+    logic [SLOTS-1:2]       beat_kept;
+    logic [SLOTS-1:0]       beat_head;
+    logic                   stream_step;
+
+    // Carried slots
+    always_comb begin
+      for (int j = 0; j < 2; j++) begin
+        carry_head[j] = carry_data[j][HEAD_BIT];
+        carry_drain[j] = carry_kept[j];
+        if (nak_pin_valid && nak_pin_flow == carry_data[j][FLOW_LSB +: FLOW_W]) begin
+          carry_drain[j] = 1'b1;
+        end
+        if (last_nak_valid && last_nak_flow == carry_data[j][FLOW_LSB +: FLOW_W]) begin
+          carry_drain[j] = 1'b1;
+        end
+      end
+    end
+
+    // Window
+    assign beat_head = fifo_valid ? slot_head : '0;
+
+    always_comb begin
+      case ({carry_count, offset})
+        {2'd1, 1'b0}: begin
+          lane_head = {beat_head[1], beat_head[0], carry_head[0]};
+          lane_drain = {slot_drain[1], slot_drain[0], carry_drain[0]};
+          lane_slot = {slot_data[1], slot_data[0], carry_data[0]};
+        end
+        {2'd2, 1'b0}: begin
+          lane_head = {beat_head[0], carry_head[1], carry_head[0]};
+          lane_drain = {slot_drain[0], carry_drain[1], carry_drain[0]};
+          lane_slot = {slot_data[0], carry_data[1], carry_data[0]};
+        end
+        {2'd0, 1'b1}: begin
+          lane_head = {beat_head[3], beat_head[2], beat_head[1]};
+          lane_drain = {slot_drain[3], slot_drain[2], slot_drain[1]};
+          lane_slot = {slot_data[3], slot_data[2], slot_data[1]};
+        end
+        default: begin
+          lane_head = {beat_head[2], beat_head[1], beat_head[0]};
+          lane_drain = {slot_drain[2], slot_drain[1], slot_drain[0]};
+          lane_slot = {slot_data[2], slot_data[1], slot_data[0]};
+        end
+      endcase
+    end
+
+    assign slots_valid = fifo_valid || carry_count != 2'd0;
+    assign slots_empty = !(|lane_head);
+
+    // Steps and loads
+    // Every window takes L0 but the one that leads with two carried slots, which leaves
+    // slots 1 to 3 for the next.
+    assign stream_step = beat_go || empty_take;
+    assign fifo_take = stream_step && fifo_valid && carry_count != 2'd2;
+    assign carry_load[0] = stream_step && fifo_valid && !offset && carry_count != 2'd2;
+    assign carry_load[1] = stream_step && fifo_valid && carry_count == 2'd1;
+
+    assign carry_next[0] = carry_count == 2'd0 ? slot_data[3] : slot_data[2];
+    assign carry_next[1] = slot_data[3];
+
+    for (genvar j = 0; j < 2; j++) begin : g_carry
+      logic [SLOT_W-1:0] data_q;
+
+      clock_gate u_gate (
+        .clk      (clk),
+        .enable   (carry_load[j]),
+        .test_en  (test_en),
+        .gated_clk(carry_clk[j])
+      );
+
+      always_ff @(posedge carry_clk[j]) begin
+        data_q <= carry_next[j];
+      end
+
+      assign carry_data[j] = data_q;
+    end
+
+    // Carry drain bits
+    // Carried slots need drain bits as current as those of L0, so their flows are looked
+    // up each cycle for the next, and the NAK compares above are added. The slots that can
+    // be loaded and the slots already carried are looked up alike and the load picks at
+    // the end, which keeps the lookup off the decision path.
+    always_comb begin
+      for (int k = 2; k < SLOTS; k++) begin
+        beat_kept[k] = drain_of(slot_data[k][FLOW_LSB +: FLOW_W], draining_kept);
+      end
+      for (int j = 0; j < 2; j++) begin
+        hold_kept[j] = drain_of(carry_data[j][FLOW_LSB +: FLOW_W], draining_kept);
+      end
+    end
+
+    // Stream state
+    // A flush empties L0 without a take and loses the slots that were not issued, so the
+    // carry is cleared while the FIFO's core side is not running. The offset is cleared
+    // whenever L0 is empty, as the phase is.
+    always_ff @(posedge clk) begin
+      if (rst || !link_up) begin
+        carry_count <= 2'd0;
+        offset <= 1'b0;
+        carry_kept <= '0;
+      end else begin
+        if (stream_step) begin
+          carry_count <= (!fifo_valid || offset || carry_count == 2'd2) ? 2'd0 : carry_count + 2'd1;
+          offset <= fifo_valid && carry_count == 2'd2;
+        end else if (!fifo_valid) begin
+          offset <= 1'b0;
+        end
+        carry_kept[0] <= carry_load[0] ? (carry_count == 2'd0 ? beat_kept[3] : beat_kept[2]) : hold_kept[0];
+        carry_kept[1] <= carry_load[1] ? beat_kept[3] : hold_kept[1];
       end
     end
   end
@@ -389,6 +532,35 @@ module dispatch
   phase_cleared_without_beat: assert property (@(posedge clk) disable iff (rst || checks_armed !== 1'b1)
     $past(fifo_valid) || !phase)
     else $error("dispatch: upper half pending after L0 was empty");
+
+  // Stream at three lanes
+  if (LANES == 3) begin : g_stream_checks
+    carry_within_two: assert property (@(posedge clk) disable iff (rst || checks_armed !== 1'b1)
+      g_stream.carry_count <= 2'd2)
+      else $error("dispatch: more than two carried slots");
+
+    offset_without_carry: assert property (@(posedge clk) disable iff (rst || checks_armed !== 1'b1)
+      !g_stream.offset || g_stream.carry_count == 2'd0)
+      else $error("dispatch: L0 offset with carried slots");
+
+    offset_cleared_without_beat: assert property (@(posedge clk) disable iff (rst || checks_armed !== 1'b1)
+      $past(fifo_valid) || !g_stream.offset)
+      else $error("dispatch: L0 offset kept after L0 was empty");
+
+    carry_cleared_by_flush: assert property (@(posedge clk) disable iff (rst || checks_armed !== 1'b1)
+      $past(link_up) || (g_stream.carry_count == 2'd0 && !g_stream.offset))
+      else $error("dispatch: carried slots kept through a FIFO flush");
+
+    carry_two_issued: cover property (@(posedge clk) disable iff (rst || checks_armed !== 1'b1)
+      g_stream.carry_count == 2'd2 && beat_go && fifo_valid);
+
+    carry_issued_alone: cover property (@(posedge clk) disable iff (rst || checks_armed !== 1'b1)
+      g_stream.carry_count != 2'd0 && beat_go && !fifo_valid);
+
+    carry_released: cover property (@(posedge clk) disable iff (rst || checks_armed !== 1'b1)
+      $past(g_stream.carry_count != 2'd0 && g_stream.carry_head[0] && g_stream.carry_drain[0] && !beat_go && !rst)
+        && g_stream.carry_count != 2'd0 && beat_go);
+  end
 
   // Lane input registers
   scan_one_lane: assert property (@(posedge clk) disable iff (rst || checks_armed !== 1'b1)

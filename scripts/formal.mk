@@ -8,7 +8,7 @@
 FORMAL_DIR ?= $(BUILD)/formal
 FORMAL_SOURCE ?= $(CURDIR)
 FORMAL_PROOFS ?= scanner dispatch lane macro_clock replay_flag egress_output
-FORMAL_TIMEOUT ?= 300
+FORMAL_TIMEOUT ?= 600
 
 formal_runs_scanner = scanner
 formal_runs_dispatch = dispatch_prove dispatch_cover
