@@ -25,7 +25,7 @@ check-bench-xprop:
 	  $(call sim_run,$(BENCH_TOP),$(BENCH_RUN)/files.f,$(subst $(comma), ,$(run)),$(BENCH_RUN)/$(call bench_name,$(run)).log);) \
 	python3 scripts/sim_judge.py bench $(foreach run,$(BENCH_RUNS),--label $(call bench_name,$(run)) --log $(BENCH_RUN)/$(call bench_name,$(run)).log)
 
-# BENCH AT TWO LANES
+# BENCH AT TWO OR THREE LANES
 # Every run of the bench on the RTL at BENCH_LANES lanes. The bench never sets LANES: a
 # library configuration gives the design's instance its parameter, and the bench reads
 # the lane count from ID. A run that reports another lane count fails, since a rule that

@@ -31,8 +31,9 @@ step function signoff run signoff/buteo_rte.toml --only lock,design,bench,mutant
 # OWN CHECKS ON BAD INPUTS
 step check_cases bash tests/run_check_cases.sh
 
-# BENCH AT TWO LANES AND UNITS ACROSS THEIR CROSSINGS
+# BENCH AT TWO AND THREE LANES AND UNITS ACROSS THEIR CROSSINGS
 step bench_lanes make check-bench-lanes
+step bench_lanes3 make check-bench-lanes BENCH_LANES=3
 step crossing_units make check-crossing-units
 
 # PROOFS OF THE INVARIANTS

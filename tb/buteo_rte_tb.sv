@@ -32,6 +32,7 @@ module buteo_rte_tb;
     int           epoch;
     int           state;
     longint       out_cycle;
+    bit           carried;      // three lanes: issued a cycle after the first slots of its beat
     beat_group    group;
     resend_entry  pending;
   endclass
@@ -42,6 +43,13 @@ module buteo_rte_tb;
     longint   in_cycle;
     int       front = -1;       // core cycles from the in_* transfer to L0, -1 where an edge of each clock met
     bit       after_heads;      // an earlier part of the beat holds heads, so this part is dispatched a cycle later
+
+    // Three lanes, where the group is a whole input beat. A position counts stream slots
+    // from a cycle boundary, so slot k stands at offset + k and leaves in lane position % 3.
+    int       serial;           // every beat taken from the link counts, empty ones too
+    int       fresh_serial;     // first beat taken after the latest reset, which starts the stream
+    int       offset = -1;      // position of slot 0, known once a head has left
+    int       closed = -1;      // last position of the cycles already issued
   endclass
 
   class resend_entry;
@@ -194,6 +202,12 @@ module buteo_rte_tb;
   // SCOREBOARD STATE
   sent_head     by_tag[int];
   beat_group    waiting_groups[$];
+  int           stream_serial = 0;
+  int           stream_fresh_serial = 0;
+  bit           stream_fresh_due = 1;
+  beat_group    stream_known;        // latest beat whose offset is known
+  int           stream_joins = 0;
+  int           stream_offsets_seen[3];
   resend_entry  waiting_resends[$];
   resend_entry  flow_naks[256][$];
   int           drop_new_min = 0;
@@ -297,6 +311,9 @@ module buteo_rte_tb;
     $display("RUN %s seed %0d, LANES %0d, %0d core cycles", test_name, seed, lanes, cycle);
     $display("checked: heads in %0d, new heads out %0d, resends out %0d, beats out %0d, NAKs %0d",
              heads_in, heads_out, resends_out, beats_out, naks_accepted);
+    if (lanes == 3)
+      $display("checked: stream at three lanes, %0d output beats with heads of two input beats, slot 0 in lanes 0, 1, 2: %0d, %0d, %0d beats",
+               stream_joins, stream_offsets_seen[0], stream_offsets_seen[1], stream_offsets_seen[2]);
     foreach (checked[i])
       $display("checked: %s", checked[i]);
     if (errors == 0)
@@ -450,25 +467,33 @@ module buteo_rte_tb;
   endfunction
 
   // SCOREBOARD: HEADS FROM THE LINK
+  // At three lanes the whole beat is one group, and its lanes follow from the stream.
   function automatic void take_beat(logic [511:0] beat);
     int mark = LOSS_NONE;
+    int parts = lanes == 3 ? 1 : 2;
     bit earlier_heads = 0;
     if (!rst_link_n || !rst_core_n) mark = loss_marks;
-    for (int part = 0; part < 2; part++) begin
+    if (mark == LOSS_NONE && stream_fresh_due) begin
+      stream_fresh_serial = stream_serial;
+      stream_fresh_due = 0;
+    end
+    for (int part = 0; part < parts; part++) begin
       beat_group group = new();
       group.loss_mark = mark;
       group.in_cycle = cycle;
       group.after_heads = earlier_heads;
       group.front = core_edge_now() ? -1 : -2;
+      group.serial = stream_serial;
+      group.fresh_serial = stream_fresh_serial;
       for (int k = 0; k < 4; k++) begin
         logic [127:0] slot = beat_slot(beat, k);
-        if (k / lanes != part || !slot[HEAD_BIT]) continue;
+        if ((lanes != 3 && k / lanes != part) || !slot[HEAD_BIT]) continue;
         begin
           sent_head head = new();
           head.data = slot;
           head.tag = int'(slot[115:84]);
           head.slot = k;
-          head.lane = k % lanes;
+          head.lane = lanes == 3 ? -1 : k % lanes;
           head.in_cycle = cycle;
           head.in_nak_cycles = nak_cycles;
           head.epoch = epoch;
@@ -486,6 +511,7 @@ module buteo_rte_tb;
         earlier_heads = 1;
       end
     end
+    stream_serial++;
     last_activity = cycle;
   endfunction
 
@@ -569,6 +595,153 @@ module buteo_rte_tb;
       fail($sformatf("%s: unstamped fields changed, sent %h, got %h", what, sent, slot));
   endfunction
 
+  // SCOREBOARD: THE STREAM AT THREE LANES
+  // Slot 0 of a beat continues the stream of the beat before, or stands at position 0 where
+  // the FIFO ran empty. The bench cannot see the FIFO, so it allows both, except for the
+  // first beat after a reset.
+  function automatic bit [2:0] stream_offsets(beat_group group);
+    bit [2:0] reach;
+    int from;
+    if (stream_known != null && stream_known.serial >= group.fresh_serial && stream_known.serial < group.serial) begin
+      reach = 3'b001 << stream_known.offset;
+      from = stream_known.serial;
+    end else if (group.serial >= group.fresh_serial) begin
+      reach = 3'b001;
+      from = group.fresh_serial;
+    end else
+      return 3'b111;
+    for (int n = from; n < group.serial; n++) reach = {reach[1:0], reach[2]} | 3'b001;
+    return reach;
+  endfunction
+
+  // A cycle already issued with the last slots of the beat before may have held the first
+  // slots of this one, if this one continues the stream.
+  function automatic void set_stream_offset(beat_group group, int offset);
+    group.offset = offset;
+    stream_offsets_seen[offset]++;
+    if (stream_known != null && stream_known.serial == group.serial - 1 &&
+        offset == (stream_known.offset + 1) % 3 && stream_known.closed > stream_known.offset + 3)
+      group.closed = stream_known.closed - stream_known.offset - 4 + offset;
+    stream_known = group;
+  endfunction
+
+  function automatic bit listed(sent_head head, sent_head list[$]);
+    foreach (list[i])
+      if (list[i] == head) return 1;
+    return 0;
+  endfunction
+
+  // Heads of the issued cycles that did not come out were dropped, or lost to a flush
+  function automatic void close_stream(beat_group group, int last, sent_head news[$]);
+    foreach (group.heads[j])
+      if (group.heads[j].state == HEAD_WAITING && group.offset + group.heads[j].slot <= last &&
+          !listed(group.heads[j], news)) begin
+        bit lost = 0;
+        resolve_missing_head(group.heads[j], cycle, group.loss_mark != LOSS_NONE, lost);
+        if (lost) lost_mark[group.loss_mark] = 1;
+      end
+    if (last > group.closed) group.closed = last;
+  endfunction
+
+  // The oldest new head fixes the cycle of three stream positions, and every other new
+  // head must stand in that cycle, in the lane of its position.
+  function automatic void place_stream_heads(sent_head news[$], int new_slots[$], output bit [3:0] busy);
+    sent_head  first = news[0];
+    beat_group group = first.group;
+    beat_group next = null;
+    int        index = -1;
+    int        offset;
+    int        start;
+    busy = '0;
+
+    // Arrival order
+    for (int i = 1; i < news.size(); i++)
+      if (news[i].group.serial < news[i - 1].group.serial ||
+          (news[i].group == news[i - 1].group && news[i].slot < news[i - 1].slot))
+        fail($sformatf("head tag %0d in output slot %0d arrived before head tag %0d in output slot %0d",
+                       news[i].tag, new_slots[i], news[i - 1].tag, new_slots[i - 1]));
+    foreach (waiting_groups[i])
+      if (waiting_groups[i] == group) begin
+        index = i;
+        break;
+      end
+    if (index < 0) begin
+      fail($sformatf("head tag %0d is out of order", first.tag));
+      foreach (news[i]) news[i].lane = new_slots[i];
+      return;
+    end
+    for (int i = 0; i < index; i++) resolve_missing_group(waiting_groups[i], cycle);
+    if (group.loss_mark != LOSS_NONE && lost_mark.exists(group.loss_mark))
+      fail($sformatf("beat with head tag %0d came out after an older beat was lost to a flush", first.tag));
+    for (int i = 0; i < index; i++) void'(waiting_groups.pop_front());
+
+    // Position of the oldest head
+    offset = ((new_slots[0] - first.slot) % 3 + 3) % 3;
+    if (group.offset < 0) begin
+      bit [2:0] allowed = stream_offsets(group);
+      if (!allowed[offset])
+        fail($sformatf("head tag %0d from input slot %0d left in slot %0d, so slot 0 of its beat took lane %0d, of lanes %s",
+                       first.tag, first.slot, new_slots[0], offset,
+                       allowed == 3'b001 ? "0" : allowed == 3'b011 ? "0, 1" : allowed == 3'b101 ? "0, 2" : "0 to 2"));
+      set_stream_offset(group, offset);
+    end
+    if (group.offset + first.slot <= group.closed)
+      fail($sformatf("head tag %0d from input slot %0d left after the cycle that issued its stream position",
+                     first.tag, first.slot));
+    start = (group.offset + first.slot) / 3 * 3;
+
+    // Every head in the cycle of the oldest, which reaches into the next beat only if that continues the stream
+    foreach (news[i]) begin
+      sent_head head = news[i];
+      int position = -1;
+      if (head.group == group) position = group.offset + head.slot;
+      else if (head.group.serial == group.serial + 1) begin
+        if (next == null) begin
+          next = head.group;
+          stream_joins++;
+          if (next.loss_mark != LOSS_NONE && lost_mark.exists(next.loss_mark))
+            fail($sformatf("beat with head tag %0d came out after an older beat was lost to a flush", head.tag));
+          if (next.serial == next.fresh_serial)
+            fail($sformatf("head tag %0d of the first beat after a reset shares a cycle with the beat before", head.tag));
+          if (next.offset < 0) set_stream_offset(next, (group.offset + 1) % 3);
+          else if (next.offset != (group.offset + 1) % 3)
+            fail($sformatf("head tag %0d joins the cycle of the beat before after its beat started the stream again",
+                           head.tag));
+        end
+        position = group.offset + 4 + head.slot;
+      end
+      if (position < start || position > start + 2) begin
+        fail($sformatf("head tag %0d from input slot %0d left with head tag %0d, which the stream issues in another cycle",
+                       head.tag, head.slot, first.tag));
+        head.lane = new_slots[i];
+      end else begin
+        head.lane = position % 3;
+        head.carried = head.group.offset + head.slot >= 3;
+      end
+    end
+
+    // Lanes of the cycle's heads, dropped ones included
+    foreach (group.heads[j])
+      if (group.offset + group.heads[j].slot >= start && group.offset + group.heads[j].slot <= start + 2)
+        busy[(group.offset + group.heads[j].slot) % 3] = 1'b1;
+    if (next != null)
+      foreach (next.heads[j])
+        if (group.offset + 4 + next.heads[j].slot <= start + 2) busy[(group.offset + 4 + next.heads[j].slot) % 3] = 1'b1;
+
+    close_stream(group, start + 2, news);
+    if (next != null) close_stream(next, start + 2 - group.offset - 4 + next.offset, news);
+  endfunction
+
+  // Beats leave the queue once every head has come out or been resolved
+  function automatic void retire_stream_groups();
+    while (waiting_groups.size() > 0) begin
+      beat_group oldest = waiting_groups[0];
+      foreach (oldest.heads[j])
+        if (oldest.heads[j].state == HEAD_WAITING) return;
+      void'(waiting_groups.pop_front());
+    end
+  endfunction
+
   // SCOREBOARD: BEATS TO THE CROSSBAR
   function automatic void take_output(logic [511:0] beat);
     sent_head    news[$];
@@ -578,6 +751,7 @@ module buteo_rte_tb;
     beat_group   group;
     int          group_index;
     int          head_count = 0;
+    bit [3:0]    busy = '0;
     group = null;
     group_index = -1;
     beats_out++;
@@ -615,23 +789,27 @@ module buteo_rte_tb;
     out_log_new.push_back(news.size());
     out_log_resends.push_back(resends.size());
 
-    // New heads: one beat part, in arrival order
+    // New heads: one beat part, or at three lanes one cycle of the stream, in arrival order
     if (news.size() > 0) begin
-      group = news[0].group;
-      foreach (news[i])
-        if (news[i].group != group)
-          fail($sformatf("heads of two input beats (tags %0d, %0d) share one output beat", news[0].tag, news[i].tag));
-      foreach (waiting_groups[i])
-        if (waiting_groups[i] == group) begin
-          group_index = i;
-          break;
-        end
-      if (group_index < 0) fail($sformatf("head tag %0d is out of order", news[0].tag));
+      if (lanes == 3) place_stream_heads(news, new_slots, busy);
       else begin
-        for (int i = 0; i < group_index; i++) resolve_missing_group(waiting_groups[i], cycle);
-        if (group.loss_mark != LOSS_NONE && lost_mark.exists(group.loss_mark))
-          fail($sformatf("beat with head tag %0d came out after an older beat was lost to a flush", news[0].tag));
-        for (int i = 0; i <= group_index; i++) void'(waiting_groups.pop_front());
+        group = news[0].group;
+        foreach (news[i])
+          if (news[i].group != group)
+            fail($sformatf("heads of two input beats (tags %0d, %0d) share one output beat", news[0].tag, news[i].tag));
+        foreach (waiting_groups[i])
+          if (waiting_groups[i] == group) begin
+            group_index = i;
+            break;
+          end
+        if (group_index < 0) fail($sformatf("head tag %0d is out of order", news[0].tag));
+        else begin
+          for (int i = 0; i < group_index; i++) resolve_missing_group(waiting_groups[i], cycle);
+          if (group.loss_mark != LOSS_NONE && lost_mark.exists(group.loss_mark))
+            fail($sformatf("beat with head tag %0d came out after an older beat was lost to a flush", news[0].tag));
+          for (int i = 0; i <= group_index; i++) void'(waiting_groups.pop_front());
+        end
+        foreach (group.heads[j]) busy[group.heads[j].lane] = 1'b1;
       end
       foreach (news[i]) begin
         sent_head head = news[i];
@@ -644,7 +822,7 @@ module buteo_rte_tb;
           fail($sformatf("head tag %0d from input slot %0d left in slot %0d, lane %0d expected",
                          head.tag, head.slot, new_slots[i], head.lane));
         check_fields(slot, head.data, $sformatf("head tag %0d", head.tag));
-        if (head.epoch == epoch && group.loss_mark == LOSS_NONE) begin
+        if (head.epoch == epoch && head.group.loss_mark == LOSS_NONE) begin
           if (!allowed_route(slot, head_dest(head.data), 0, head.in_cycle + FRONT_CYCLES - MARGIN,
                              dispatch_last(cycle), detail))
             fail($sformatf("head tag %0d stamped rank %0d route %h; %s", head.tag, head_rank(slot), slot[63:0], detail));
@@ -682,7 +860,11 @@ module buteo_rte_tb;
             resolve_missing_head(group.heads[i], cycle, group.loss_mark != LOSS_NONE, lost);
             if (lost) lost_mark[group.loss_mark] = 1;
           end
-      note_check("new heads in arrival order, in lane slot k mod LANES, unstamped fields unchanged");
+      if (lanes == 3) begin
+        retire_stream_groups();
+        note_check("new heads in arrival order, in the lane of their stream position, three a cycle, unstamped fields unchanged");
+      end else
+        note_check("new heads in arrival order, in lane slot k mod LANES, unstamped fields unchanged");
       note_check("rank and route of every new head from the lowest usable stack");
     end
 
@@ -723,10 +905,8 @@ module buteo_rte_tb;
           stall_tag = -1;
         end
         check_fields(slot, entry.data, $sformatf("resend of tag %0d", entry.origin.tag));
-        if (group != null)
-          foreach (group.heads[j])
-            if (group.heads[j].lane == resend_slots[i])
-              fail($sformatf("resend of tag %0d took lane %0d, which its beat uses", entry.origin.tag, resend_slots[i]));
+        if (busy[resend_slots[i]])
+          fail($sformatf("resend of tag %0d took lane %0d, which its beat uses", entry.origin.tag, resend_slots[i]));
         if (entry.epoch == epoch && entry.loss_mark == LOSS_NONE) begin
           if (head_rank(entry.data) >= RANKS - 1)
             fail($sformatf("resend of tag %0d left although it was sent on rank 3", entry.origin.tag));
@@ -1391,6 +1571,7 @@ module buteo_rte_tb;
       loss_marks++;
       foreach (waiting_groups[i])
         if (waiting_groups[i].loss_mark == LOSS_NONE) waiting_groups[i].loss_mark = loss_marks;
+      stream_fresh_due = 1;
     end
     if (core) begin
       foreach (waiting_resends[i])
@@ -1713,6 +1894,10 @@ module buteo_rte_tb;
     return int'(head.out_cycle - 1 - head.in_cycle) - front - BACK_CYCLES;
   endfunction
 
+  function automatic int stated_latency(sent_head head);
+    return 7 + int'(lanes == 3 ? head.carried : head.group.after_heads);
+  endfunction
+
   // Latency from dispatch to the transfer on out_*, for a head that left without waiting
   function automatic int dispatch_latency(sent_head head);
     return lookup_latency(head) + BACK_CYCLES;
@@ -1738,8 +1923,9 @@ module buteo_rte_tb;
 
     // Isolated beats give the latency without contention. The figure takes 5 cycles to L0
     // for every beat, so it is an upper bound. Each head is held to the interface's latency
-    // with its own cycles to L0: 7 cycles, and 8 for the heads of a beat's second part at
-    // two or three lanes.
+    // with its own cycles to L0: 7 cycles, and 8 for the heads that leave a cycle after the
+    // first slots of their beat (a beat's second part at two lanes, the slots past the first
+    // cycle of stream positions at three).
     for (int i = 0; i < 16; i++) begin
       logic [511:0] beat = stim.beat_to(4'hF, dest, dice.range(0, 255));
       int tag = tag_of(beat, 3);
@@ -1754,9 +1940,9 @@ module buteo_rte_tb;
         for (int k = 0; k < 4; k++) begin
           sent_head head = by_tag[tag_of(beat, k)];
           if (head.state != HEAD_LEFT) continue;
-          if (lookup_latency(head) > 7 + int'(head.group.after_heads))
+          if (lookup_latency(head) > stated_latency(head))
             fail($sformatf("head tag %0d in slot %0d: lookup latency %0d cycles, %0d stated", head.tag, k,
-                           lookup_latency(head), 7 + int'(head.group.after_heads)));
+                           lookup_latency(head), stated_latency(head)));
           if (lookup_latency(head) > lookup_worst) lookup_worst = lookup_latency(head);
           if (head.group.front > 0) exact_samples++;
         end
@@ -1768,7 +1954,7 @@ module buteo_rte_tb;
     $display("isolated heads: lookup latency at most %0d cycles, %0d heads with their cycles to L0 known", lookup_worst,
              exact_samples);
     if (lookup_worst > 8) fail("lookup latency above 8 cycles");
-    note_check("lookup latency of isolated heads, 7 cycles and 8 for second parts");
+    note_check("lookup latency of isolated heads, 7 cycles and 8 for slots issued a cycle after their beat's first");
 
     // Full rate from a full FIFO
     reg_write(REG_CTRL, 16'h0000);
@@ -2679,13 +2865,15 @@ module buteo_rte_tb;
     if (core && !link && !ring) test_route_command_reset();
   endtask
 
-  // LINK RESET BETWEEN THE PARTS OF A BEAT
-  // At two and three lanes a beat leaves in two parts. Flow 11 drains, so a beat whose last
-  // slot holds a head of flow 11 sends its first part and waits in L0 with the second, and
-  // a link reset flushes it there. The first beat taken after the reset holds heads in
-  // slots 0 and 1 only and is offered from the first cycle in which in_ready is high, with
-  // 20 beats behind it. At four lanes the whole beat waits. Full-rate beats of four heads
-  // then meet link resets at random moments.
+  // LINK RESET WITH SLOTS OF A BEAT NOT YET ISSUED
+  // Flow 11 drains, so a beat whose last slot holds a head of flow 11 issues only its first
+  // slots and keeps the rest waiting in dispatch: slots 2 and 3 at two lanes, slot 3 at three
+  // lanes, where the beat starts the stream again because the FIFO ran empty before it. A
+  // link reset must lose the waiting slots. The first beat taken after the reset holds heads
+  // in slots 0 and 1 only and is offered from the first cycle in which in_ready is high, with
+  // 20 beats behind it. Its heads must all leave, at three lanes from a stream that starts
+  // again at slot 0. At four lanes the whole beat waits. Full-rate beats of four heads then
+  // meet link resets at random moments.
   task automatic test_link_reset_parts();
     int dest = stim.spare_dests[4];
     out_ready_pct = 100;
@@ -2696,9 +2884,10 @@ module buteo_rte_tb;
     for (int round = 0; round < 2; round++) begin
       logic [511:0] beat;
       int drain_tag;
-      int low_tag;
       int high_tag;
       int first_tag;
+      int second_tag;
+      int tags[4];
       int waited = 0;
       beat = stim.beat_to(4'h1, dest, 11);
       drain_tag = tag_of(beat, 0);
@@ -2713,13 +2902,15 @@ module buteo_rte_tb;
       beat[128 + FLOW_LSB +: 8] = 8'd42;
       beat[256 + FLOW_LSB +: 8] = 8'd43;
       beat[384 + FLOW_LSB +: 8] = 8'd11;
-      low_tag = tag_of(beat, 0);
       high_tag = tag_of(beat, 3);
+      for (int k = 0; k < 4; k++) tags[k] = tag_of(beat, k);
       link_plan.push_back(beat);
       wait_taken(high_tag, 400);
       while (cycle < by_tag[high_tag].in_cycle + 20) @(posedge clk_core);
-      if (lanes < 4 && by_tag[low_tag].state != HEAD_LEFT)
-        fail("first part of the beat did not leave before the link reset");
+      if (lanes < 4)
+        for (int k = 0; k < lanes; k++)
+          if (by_tag[tags[k]].state != HEAD_LEFT)
+            fail($sformatf("slot %0d of the beat did not leave with slot 0 before the link reset", k));
       if (by_tag[high_tag].state != HEAD_WAITING) fail("head of the draining flow 11 left before the link reset");
       fork
         reset_pins(0, 1, 0, 16 * link_period + 0.02);
@@ -2727,17 +2918,27 @@ module buteo_rte_tb;
           while (in_ready !== 1'b0) @(posedge clk_link);
           beat = stim.beat_to(4'h3, dest, 44);
           first_tag = tag_of(beat, 0);
+          second_tag = tag_of(beat, 1);
           link_plan.push_back(beat);
           for (int i = 0; i < 20; i++) link_plan.push_back(stim.make_beat(stim.random_mask(70), 0, 100, 255));
         end
       join
       wait_left(first_tag, 2000);
-      if (by_tag[first_tag].state != HEAD_LEFT)
-        fail($sformatf("first beat after a link reset between the parts of a beat: head tag %0d never left", first_tag));
+      wait_left(second_tag, 200);
+      if (by_tag[first_tag].state != HEAD_LEFT || by_tag[second_tag].state != HEAD_LEFT)
+        fail($sformatf("first beat after a link reset with slots not yet issued: head tags %0d and %0d did not both leave",
+                       first_tag, second_tag));
+      if (lanes < 4)
+        for (int k = lanes; k < 4; k++)
+          if (by_tag[tags[k]].state == HEAD_LEFT)
+            fail($sformatf("slot %0d of the beat, not yet issued at the link reset, left after it", k));
       wait_link_drained(4000);
       wait_cycles(200);
     end
-    note_check("link reset between the parts of a beat: the heads of the next beat all leave");
+    if (lanes < 4)
+      note_check("link reset with slots of a beat not yet issued: they are lost, the next beat's heads all leave");
+    else
+      note_check("link reset with a beat waiting in dispatch: the heads of the next beat all leave");
 
     for (int round = 0; round < 4; round++) begin
       for (int i = 0; i < 60; i++) link_plan.push_back(stim.make_beat(4'hF, 0, 100, 255));
