@@ -13,7 +13,10 @@ revision 1 section was written. The text was corrected from them, while
 the testbench patch, begun from the first text, was being written. O1 to
 O12 are a review of the output stage of release 2.0, read from the first
 text of its Egress section and the interface while the RTL change was
-being written.
+being written. H1 to H3 and S1 to S4 are a review of release 2.2's register
+ring handshake through resets and its stream dispatch at three lanes, read
+from the first text of the plan's Resets and Lookup pipeline sections while
+the RTL was being changed.
 
 .. list-table::
    :header-rows: 1
@@ -591,3 +594,77 @@ being written.
      - RTL freeze: release 2.0, its reason and its reruns.
      - the sign-off run of release 2.0
      - fixed in plan
+   * - H1
+     - The first text let the ring side take a request while its reset was
+       high and its flag still low. A request taken in the first cycle of a
+       ring reset would change the toggle at the edge where the flag rises,
+       and a sample of only the toggle would start an access with no flag.
+     - high
+     - Resets: no request is taken while the reset or the flag is high, so
+       the toggle and the flag never change at one edge. The RTL took no
+       request under its reset already.
+     - ``reset_overlap`` (``make check-crossing-units``); ``make model``
+       (ring, and ring_take_under_flag as a counterexample)
+     - fixed in text
+   * - H2
+     - The text did not say that the synchronizers keep following the other
+       side through a reset of their own, nor that the core copies the
+       toggle in every cycle of its reset. With either missing, a core reset
+       alone, or one released just after a ring reset's flag, repeats the
+       last access.
+     - medium
+     - Resets: the synchronizer flops have no reset, and the core copies the
+       toggle in every cycle of its reset and while it sees the flag.
+     - ``reset_overlap``; ``make model`` (ring)
+     - fixed in text
+   * - H3
+     - The text did not say when the core takes the request fields. Taken a
+       cycle after it first sees the toggle, they could be cleared by a
+       ring reset 4 ns after the toggle.
+     - low
+     - Resets: the request fields are never reset and change only when a
+       request is taken, and the core loads them in the first cycle in
+       which it sees the toggle.
+     - ``answer`` and ``reset_overlap`` (``make check-crossing-units``)
+     - fixed in text
+   * - S1
+     - At two and three lanes the last slots of a beat reach L7 in cycle 8,
+       so the bound is met with no cycle in reserve. The testbench's
+       port-to-port figure, less its 5 and 1 cycles, can then read 9 when
+       the link-to-L0 phase takes 6 cycles.
+     - medium
+     - Lookup pipeline: at two and three lanes the bound is met with no
+       cycle in reserve. The testbench's figure is an upper bound, and its
+       latency check is made on isolated beats.
+     - ``workload`` at 2, 3 and 4 lanes (``make check-bench-lanes``)
+     - fixed in text
+   * - S2
+     - The core reset list named no carry or position within the L0 beat,
+       so a carried slot could survive a core reset and leave ahead of the
+       first new beat.
+     - medium
+     - Resets: ``rst_core_n`` clears the position within the L0 beat and
+       the carried slots. Lookup pipeline: a link flush clears them too,
+       and the position is cleared whenever L0 is empty.
+     - ``reset_core`` and ``reset_link`` at 3 lanes; ``make formal``
+       (dispatch at 3 lanes)
+     - fixed in text
+   * - S3
+     - Only the drain hold was said to hold the carried slots. If the age
+       hold, a table operation or a missing credit held only the L0 beat, a
+       scan read could wait 17 cycles and a table operation could not take
+       every lane.
+     - low
+     - Lookup pipeline: carried slots are held with the L0 beat by every
+       hold that applies to it.
+     - ``make formal`` (dispatch at 3 lanes); ``events`` and ``saturate`` at
+       3 lanes
+     - fixed in text
+   * - S4
+     - No testbench run went at three lanes, where the stream is the only
+       new logic, so the stream's reset cases were untested.
+     - medium
+     - Every run also goes at three lanes in CI, and ``reset_link`` covers a
+       partly issued beat at two and three lanes.
+     - ``make check-bench-lanes BENCH_LANES=3`` (in CI)
+     - fixed

@@ -121,7 +121,8 @@ beats through the lanes with a fixed latency, so the order per flow at
 
 The latency from the core-side FIFO output register to the egress register is
 7 core cycles at four lanes and 8 cycles for the last slots of a beat at two
-or three lanes. The bound is 8 cycles.
+or three lanes. The bound is 8 cycles. Lookups per cycle equal the lane count while
+the FIFO is backlogged with heads in every slot.
 
 Output beats
 ------------
@@ -129,8 +130,13 @@ Output beats
 Each cycle in which dispatch issues at least one head produces one output
 beat. The head handled by lane i stands in slot i of the output beat. At four
 lanes an input slot k leaves in output slot k, unless it was empty and a
-resend took its lane. At two or three lanes an input beat leaves as two output
-beats, slots 0 to LANES-1 first. Output beats without a head are never sent.
+resend took its lane. At two lanes an input beat leaves as two output beats,
+slots 0 and 1 first. At three lanes dispatch takes the input slots, empty ones
+included, as one stream, three slots a cycle with the oldest in lane 0, so an
+output beat can hold slots of two input beats. The stream starts again at
+slot 0 of the next input beat when the FIFO runs empty with slots of a beat
+still to issue, which are then issued alone, and after a reset. Output beats
+without a head are never sent.
 
 ``out_valid`` stays high until ``out_ready`` takes the beat, and ``out_data``
 does not change while ``out_valid`` is high and ``out_ready`` is low. A core
@@ -179,8 +185,9 @@ sent on. A resend with no such stack is dropped and counted by
 While a flow has NAKs in the replay queue it is draining. A NAK accepted in
 cycle n holds the new heads of its flow from the dispatch decision of cycle
 n+1 on. A new head of a draining flow, and the rest of its beat, wait at
-dispatch. At two or three lanes each of the beat's two output beats waits on
-its own, so the first can leave while the second waits. A flow stops
+dispatch. At two lanes each of the beat's two output beats waits on its own,
+so the first can leave while the second waits. At three lanes the heads of
+one output beat wait together, and the input slots behind them wait too. A flow stops
 draining when all three of these hold:
 
 - its newest resend has been dispatched,
@@ -241,7 +248,8 @@ carries a hop count of 0 and the request's address and write bit. A core
 reset ends an open access at once: the node answers it with ``done`` at 1 and
 its read data if the access was performed before the reset, and with ``done``
 at 0 if not. A request in flight at a ring reset is dropped
-without a response. The ring master then sees the access as not done. An
+without a response, and a request that arrives during a ring reset or in the
+first ring cycle after the node leaves it is not taken and gets no response. The ring master then sees the access as not done. An
 access is never performed twice, and a reset never starts one.
 
 Registers
@@ -369,13 +377,14 @@ route write, scan read or clear in flight       the write waits until no scan re
 scan clear, route write health write, one word  never in the same cycle, because of the row above
 NAK of a head that was itself a resend          queued again, and resent above its new rank
 new heads of a draining flow                    wait at dispatch with the rest of their beat,
-                                                at two or three lanes with the rest of their
-                                                output beat only
+                                                at two lanes with the rest of their output beat
+                                                only, at three lanes with the rest of their
+                                                output beat and the slots behind it
 two events with the same prefix                 both pending, each retires on its own pass
 ring request that arrives during a core reset   answered with ``done`` at 0
 ring access open when a core reset begins       answered at once, ``done`` at 1 if it was
                                                 performed and at 0 if not
-ring access during a ring reset                 not taken; no response
+ring access during or right after a ring reset  not taken; no response
 ring request while one is open                  answered at once with ``done`` at 0
 queue high in cycle n, ``STATUS`` clear         revision 1: the set wins; the bit is 1 in cycle
 performed in cycle n                            n+1
@@ -410,8 +419,8 @@ Reset        Effect
 ============ ==================================================================
 rst_link_n   flushes the beat FIFO on both sides by handshake; beats in the
              FIFO are lost; ``in_ready`` low until the flush has finished; at
-             two or three lanes a beat of which dispatch has issued only the
-             first output beat is lost with the FIFO, its second part included
+             two or three lanes the slots of a beat that dispatch has not yet
+             issued are lost with the FIFO
 rst_core_n   flushes the FIFO; discards pending events, the replay queue, the
              egress buffer and all heads in the lanes; keeps the route tables;
              clears every health bit after the reset; answers an open ring

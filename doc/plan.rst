@@ -78,10 +78,22 @@ L7    7     egress register
 ===== ===== =================================================================
 
 Latency is 7 cycles against the bound of 8, so one cycle is held in reserve.
-Slot k of a beat goes to lane k mod ``LANES``. At four lanes a beat takes one
-cycle. At two and three lanes it takes two, and its last slots reach L7 in
-cycle 8. The lanes never stall. Everything that could stop them is decided at
-L1.
+At four lanes slot k of a beat goes to lane k and a beat takes one cycle. At
+two lanes a beat takes two cycles, slots 0 and 1 in lanes 0 and 1 and then
+slots 2 and 3. At three lanes dispatch takes the slots of successive beats as
+one stream, three a cycle and the oldest in lane 0, so that three lookups a
+cycle go on while the FIFO is backlogged. The slots of a beat that are left
+when L0 is taken (one or two) wait in a carry register in dispatch, and the
+next cycle issues them ahead of the slots of the new L0 beat. When two slots
+are carried, the one L0 slot beside them is issued and the beat stays in L0
+with a position of 1, which is cleared whenever L0 is empty. Carried slots
+are held with the L0 beat by every hold that applies to it. A link flush
+clears the carry and the position, because slots not yet issued are lost
+with the FIFO. With nothing held, four beats take 16 slots in 5 1/3 cycles
+and no slot waits more than one cycle behind its beat, so at two and three
+lanes the last slots of a beat reach L7 in cycle 8 and the latency bound is
+met with no cycle in reserve. The lanes never stall. Everything that could
+stop them is decided at L1.
 
 Outside these stages, a beat takes 5 or 6 core cycles from its transfer on
 ``in_*`` to L0 (link pin register, FIFO write, the write pointer's
@@ -103,8 +115,10 @@ In each cycle dispatch fills the lanes in this order of preference:
 
 - the slots of the FIFO beat, when ``CTRL.enable`` is 1, no head of the beat
   belongs to a draining flow and the replay queue holds fewer than 96 entries
-  (at two or three lanes each of the beat's two output beats waits on its
-  own, so the first can leave while the second waits),
+  (at two or three lanes only the heads issued in the cycle are checked, so
+  at two lanes the first half of a beat can leave while the second waits, and
+  at three lanes the carried slots and the slots of L0 that share their
+  cycle wait together),
 - one resend from the replay queue, whose macros have one read port,
 - one scan read.
 
@@ -450,7 +464,8 @@ stays low until both sides are out of reset and the flush is done, and
 
 ``rst_core_n`` clears the core side: the FIFO read side (through the same
 flush handshake), the L0 to L7 valid bits, dispatch state (age counters,
-credits, drain mirror, hold counter), the event table and its lane copies,
+credits, drain mirror, hold counter, and at two or three lanes the position
+within the L0 beat and the carried slots), the event table and its lane copies,
 the scan position, the replay queue pointers, the egress buffer and output
 register, the CSR registers and the core side of the ring handshake. The
 route tables keep their contents. On release the block clears every health
@@ -461,9 +476,23 @@ manager has rewritten its routes and set it.
 ``rst_ring_n`` clears the ring node's frame registers and the ring side of the
 handshake. An open access is dropped without a response.
 
-The ring and core sides exchange peer resets. A side leaving reset loads its
-toggle from the synchronized toggle of the other side, so a reset of one side
-never starts or repeats an access. The clock controllers have no reset.
+The ring side sends its reset flag, a register of its synchronized reset, to
+the core with the request toggle. The ring side clears its toggle only while
+both its reset and the flag are high, and takes no request while either is
+high, so the toggle and the flag never change at the same ring edge and the
+core samples only states that the ring side has held. The request fields are
+never reset. They change only when a request is taken, and the core loads
+them in the first cycle in which it sees the toggle. In every cycle of a core
+reset, and in every cycle in which it sees the ring's flag, the core copies
+the request toggle into its acknowledge toggle. The synchronizer flops have
+no reset, so they follow the other side through a reset of their own. A
+core reset therefore answers an open access at once, a ring reset leaves
+both toggles at 0, and no order or overlap of the two resets leaves the
+toggles unequal, so a reset never starts or repeats an access. An access
+that is open in the core when it sees the ring's flag is withdrawn. It runs
+to its end but is never acknowledged, even when a request taken after the
+ring reset brings the toggle back to the access's own value, so that request
+is performed in turn. The clock controllers have no reset.
 
 The resets may be asserted and released together, in any order and with any
 overlap. A FIFO side that is in reset counts as stopped and acknowledges the
@@ -1230,7 +1259,7 @@ Run              Stimulus and checks
                  a ``ROUTE_CMD`` write met by a core reset answers ``done`` at 1
                  exactly when the table word changed.
 ``reset_link``   link reset alone in every cycle of a pointer transfer, and at
-                 two or three lanes between the two halves of a beat.
+                 two or three lanes while a beat is partly issued.
 ``reset_ring``   ring reset alone with an access open.
 ``reset_all``    all three resets together with random overlap, and the core
                  reset swept across the link flush. It begins in test mode:
@@ -1248,15 +1277,22 @@ Every reset run holds each reset for exactly its minimum length, starts from a
 random state of the flops, and ends with an access in the first cycle in which
 the ready is high.
 
-Every run also goes at two lanes on the RTL (``make check-bench-lanes``, in
-CI): a SystemVerilog configuration sets LANES on the design's instance and
+Every run also goes at two and at three lanes on the RTL (``make
+check-bench-lanes`` with ``BENCH_LANES`` 2 or 3, both in CI): a SystemVerilog
+configuration sets LANES on the design's instance and
 the testbench reads the lane count from ``ID``. The crossings that a
 simulation without delays cannot upset have unit benches
 (``make check-crossing-units``, in CI). ``ingress`` and ``beat_fifo`` meet a
 core reset at the end of a link flush with the core wait bit 300 ps behind
 the acknowledge, and the read pointer's bits spread by the bound of the
 constraints plus 84 ps of clock skew. ``csr`` and ``ring_node`` meet a core
-reset swept across the acknowledge with one data bit 600 ps late. With a
+reset swept across the acknowledge with one data bit 600 ps late
+(``answer``). In ``reset_overlap`` they meet ring and core resets of minimum
+length swept across each other in every order, with either bit of the ring's
+toggle and flag 300 or 600 ps late, with and without an access open, and
+then an access that must be performed exactly once. The same run holds a
+route write open across a ring reset and sends a request right after it,
+which must be performed and answered on its own. With a
 709 ps bound the read-pointer run samples values that the core side never
 held, but in simulation no beat is ever admitted into a full FIFO, so the
 run judges the samples rather than an overwrite.
