@@ -11,10 +11,14 @@
 # violation. M2 gives up 12% rather than 15%, since with hold repair of
 # missed ends only (run hold-1) one M2 edge ended a track over its adjusted
 # capacity with free tracks left. At 12% (run hold-1b) global route ended
-# with no overflow and detailed routing with no violation.
+# with no overflow and detailed routing with no violation. M4 gives up 8%
+# rather than 10%: on run 16 the timing repair of this stage left two
+# horizontal edges beside the CSR two tracks over their adjusted capacity,
+# with free tracks. M2 at 10% left one (trial 17a), M4 at 8% none (trial
+# 17b), and detailed routing ended with no violation in all three.
 set_global_routing_layer_adjustment M2 0.12
 set_global_routing_layer_adjustment M3 0.18
-set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M4 0.08
 set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M6 0.00
 set_global_routing_layer_adjustment M7 0.05
