@@ -806,6 +806,84 @@ stage was not reached or the figure was not taken.
      - 12,833
      - 79,699
      - `sign-off on run 15 <signoff_13.rst>`_
+   * - 16a
+     - trial of release 2.2 with the first handshake change only (no
+       ``withdrawn`` register, dispatch of release 2.1), whole flow;
+       ``signoff run --only slack,electrical`` gave setup +20.3 ps and
+       hold +7.2 ps
+     - +11.0
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 12,879
+     - 79,958
+     - `sign-off on run 17 <signoff_14.rst>`_
+   * - run 16
+     - release 2.2 from a clean checkout of 1028a6c; global route ended
+       with 2 tracks of overflow, which fails the flow's own check
+     - +10.2
+     - 0
+     - +10.5
+     - 2
+     - 0
+     - 12,839
+     - 79,420
+     - `sign-off on run 17 <signoff_14.rst>`_
+   * - signoff-14
+     - whole sign-off of run 16: SIGNOFF PASS, 27 checks; its own checks
+       missed the clk_core insertion aim (353.6 ps against 350) and one
+       views hold arc (5.2 ps against 3)
+     - +18.7 (sign-off)
+     - 0
+     - +6.2 (sign-off, every mode)
+     - -
+     - 0
+     - 12,878
+     - 80,309
+     - `sign-off on run 17 <signoff_14.rst>`_
+   * - 17a
+     - run 16's tree through global route and on, with M2's global-route
+       adjustment at 10%
+     - +16.0
+     - 0
+     - +10.5
+     - 1
+     - 0
+     - 12,832
+     - 79,482
+     - `sign-off on run 17 <signoff_14.rst>`_
+   * - 17b
+     - run 16's tree through global route and on, with M4's global-route
+       adjustment at 8%
+     - +16.0
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 12,820
+     - 79,469
+     - `sign-off on run 17 <signoff_14.rst>`_
+   * - run 17
+     - release 2.2 from a clean checkout of 242f328, the flow of 17b
+     - +16.0
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 12,820
+     - 79,469
+     - `sign-off on run 17 <signoff_14.rst>`_
+   * - signoff-15
+     - whole sign-off of run 17: SIGNOFF PASS, 27 checks
+     - +23.1 (sign-off)
+     - 0
+     - +6.2 (sign-off, every mode)
+     - -
+     - 0
+     - 12,859
+     - 80,358
+     - `sign-off on run 17 <signoff_14.rst>`_
 
 Runs 11a to 11f, the steps to release 1.3's layout: `release 1.3 layout
 <closure_4.rst>`_. Trials 13a to 13k, the clock structure of release 2.0
@@ -813,7 +891,11 @@ on its own placement and on a die one row taller: `release 2.0 clock trees
 <closure_5.rst>`_. Trials 14a to 14d, the outline, the ``out_ready`` select
 and the replay power of release 2.1: `release 2.1 layout <closure_6.rst>`_.
 Trials 15a and 15b and run 15, the link tree's delay in shift: `release 2.1
-shift skew <closure_7.rst>`_. Trials T1 to T6 of a designed clk_core trunk on run 10's
+shift skew <closure_7.rst>`_. Trial 16a, runs 16 and 17 and trials 17a and 17b, the
+register ring handshake and the three-lane stream of release 2.2 and the
+global-route overflow of run 16: `register ring handshake
+<handshake_1.rst>`_, `lookup rate at three lanes <stream_1.rst>`_ and
+`sign-off on run 17 <signoff_14.rst>`_. Trials T1 to T6 of a designed clk_core trunk on run 10's
 placement: `designed trunk <clock_trunk_1.rst>`_.
 
 Power on the workload by group: `release 1.1 <power_1.rst>`_ (signoff-7) and
