@@ -882,7 +882,12 @@ passes, one at a time until the earliest link sink is within 44 ps of the
 latest other sink at SS on the ECO's extraction (flow/eco.tcl). Release
 2.1 (run 15) takes two, and measures 343.4 ps and 46.6 ps in func and
 capture, 344.2 ps and 46.6 ps in shift (41.3 ps at FF), 32.7 ps of skew on
-clk_link and 20.6 ps on clk_ring (runs/closure_7.rst). The link port
+clk_link and 20.6 ps on clk_ring (runs/closure_7.rst). Release 2.2 (run 17)
+takes none, because its link sinks already lie within the core tree's
+spread, and measures 352.7 ps and 45.5 ps in func and capture, 352.1 ps and
+45.5 ps in shift (38.3 ps at FF), 25.0 ps on clk_link and 11.6 ps on
+clk_ring. Its latest clk_core sinks, lane 2's dispatch lane-op registers,
+miss the insertion aim by 2.7 ps, which signoff/pending lists. The link port
 registers then clock about 28 ps later in shift while the shift budget of
 their inputs still counts from scan_clk's mean arrival, so the ECO's hold
 repair adds about 480 buffers on ``in_*`` and at the link synchronizers. The own clock-tree check reports each aim at SS
@@ -1521,3 +1526,16 @@ these rules and nothing else changes in them. Synthesis, the whole layout
 flow, the sign-off run with coverage and mutants, and the own checks run
 again from the new RTL. The release layout is run 15, whose routed ECO
 delays the link tree in shift to meet the skew limit (runs/closure_7.rst).
+
+Release 2.2 changes the RTL after the freeze of release 2.1 to mend two
+rules that failing tests showed: a ring and a core reset of minimum length
+could start a register access that no master sent, shown by a unit bench
+with a delay inside the crossing's bound (runs/handshake_1.rst), and at
+three lanes the testbench's lookup rate was two heads a cycle
+(runs/stream_1.rst). The unit bench also showed a withdrawn access
+answering the next request, which the same change mends. Dispatch at two
+and four lanes keeps its logic. The testbench gains the stream rule at
+three lanes, and the crossing unit bench its reset overlaps. Synthesis, the
+whole layout flow, the sign-off run with coverage and mutants, and the own
+checks run again from the new RTL. The release layout is run 17, whose
+global routing leaves M4 a little more room than before (runs/signoff_14.rst).

@@ -1,7 +1,7 @@
 Unit and clock pictures
 =======================
 
-The committed pictures show the routed layout of run 15, release 2.1, by
+The committed pictures show the routed layout of run 17, release 2.2, by
 unit. The figures below were taken on run 7, drawn the same way. In
 ``runs/place_units.png`` every standard cell is coloured by its top-level
 unit, with each lane in its own colour, and the 47 macros are filled by role.
@@ -16,7 +16,7 @@ legend title wider than the die is drawn smaller.
 
 .. code-block:: sh
 
-   make pictures PICTURE_DIR=runs PICTURE_TITLE="run 15, release 2.1"
+   make pictures PICTURE_DIR=runs PICTURE_TITLE="run 17, release 2.2"
 
 Two runs of the command gave the same bytes. The log goes to
 ``build/reports/picture_units.log``.
