@@ -153,6 +153,16 @@ the core tree's spread. At FF the scan_clk skew in shift is 38.3 ps.
 The same own checks on run 16 gave the same verdicts, with the clk_core
 insertion at 353.6 ps and the views' hold arcs 5.2 ps below flat timing.
 
+Analyses after the run
+----------------------
+
+``make capture-exceptions`` on run 17's sign-off folder in the release
+clone: 24 of 24. Every excepted crossing in func, shift and capture ends at
+a synchronizer or at a field that a synchronized toggle qualifies, no false
+or multicycle path within one clock lacks its proof or assertion, and the
+table holds the 36 exception sites and 6,384 excepted endpoints that the
+report gives (func 138, shift 3,060, capture 3,186).
+
 Not run
 -------
 
@@ -160,5 +170,4 @@ Not run
   built, and of the crossing unit benches, which run on the RTL.
 - ``make check-eco-timing``, which belongs to the metal ECO of release 1.4
   and does not apply to a new layout.
-- ``signoff run --release`` on run 17, and the analyses of run 15's record
-  (``make capture-exceptions`` and ``make hold-need``).
+- ``signoff run --release`` on run 17, and ``make hold-need``.
