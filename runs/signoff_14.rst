@@ -163,6 +163,25 @@ or multicycle path within one clock lacks its proof or assertion, and the
 table holds the 36 exception sites and 6,384 excepted endpoints that the
 report gives (func 138, shift 3,060, capture 3,186).
 
+``make hold-need THREADS=4`` on the sign-off run's FF parasitics, margin
+0 ps, worst hold slack 6.16 ps in each mode:
+
+==================================== ======== ======== ======== ====== =======
+Class                                func     capture  shift    none   total
+==================================== ======== ======== ======== ====== =======
+scan Q to SI                         383      383      383      554    937
+short functional paths, flop to flop 1,785    1,785    1,894    754    2,648
+functional paths ending in logic     387      387      387      214    601
+SRAM data, mask and address pins     663      663      663      90     753
+link and ring inputs                 2,761    2,761    2,770    80     2,850
+total                                5,979    5,979    6,097    1,692  7,789
+==================================== ======== ======== ======== ====== =======
+
+A chain counts in each mode that needs it. The 1,692 chains that no mode
+needs by this estimate are left in place. Against run 15 (6,773 buffers,
+1,862 needed by none) the flop-to-flop class grows most, from 1,803 to
+2,648.
+
 Not run
 -------
 
@@ -170,4 +189,4 @@ Not run
   built, and of the crossing unit benches, which run on the RTL.
 - ``make check-eco-timing``, which belongs to the metal ECO of release 1.4
   and does not apply to a new layout.
-- ``signoff run --release`` on run 17, and ``make hold-need``.
+- ``signoff run --release`` on run 17.
