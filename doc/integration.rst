@@ -226,12 +226,12 @@ The fabric manager offers only events of length 1 to 8 hops.
 
 The ring master needs a timeout. A request in flight at a ring reset is dropped
 without a response, and the core may or may not have performed it. A request
-that reaches the node during a ring reset or in the ring cycle after it is
-not taken and gets no response either. The node
-answers every other request within about 24 ring cycles (est.) once an empty
-frame reaches it, so the timeout must cover that time and the ring's round
-trip. Every register access can be repeated without harm, so the master
-repeats an access that timed out.
+that reaches the node during a ring reset, or before the fourth ``clk_ring``
+rise after ``rst_ring_n`` rises (Buteo-RTE interface, Resets), is not taken
+and gets no response either. The node answers every other request within
+about 24 ring cycles (est.) once an empty frame reaches it, so the timeout
+must cover that time and the ring's round trip. Every register access can be
+repeated without harm, so the master repeats an access that timed out.
 
 Test mode
 ---------
@@ -351,8 +351,10 @@ and changes some behaviour of the register ring:
   withdrew is still open in the core, is performed and answered on its own.
   Release 2.1 could answer it with the withdrawn access's result and not
   perform it.
-- A request that reaches the node in the ring cycle after a ring reset is
-  not taken and gets no response, as during the reset.
+- The node takes requests from the fourth ``clk_ring`` rise after
+  ``rst_ring_n`` rises (Buteo-RTE interface, Resets). A request that
+  reaches it at the third rise is not taken and gets no response, as during
+  the reset; frames still pass from the third rise.
 - At three lanes an output beat can hold heads of two input beats. The
   release is built at four lanes, where nothing changes.
 - Every mask, the GDS, the LEF, the Liberty models and the SPEF are new,

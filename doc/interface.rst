@@ -248,9 +248,10 @@ carries a hop count of 0 and the request's address and write bit. A core
 reset ends an open access at once: the node answers it with ``done`` at 1 and
 its read data if the access was performed before the reset, and with ``done``
 at 0 if not. A request in flight at a ring reset is dropped
-without a response, and a request that arrives during a ring reset or in the
-first ring cycle after the node leaves it is not taken and gets no response. The ring master then sees the access as not done. An
-access is never performed twice, and a reset never starts one.
+without a response, and a request that arrives during a ring reset, or
+before the node takes requests again (Resets), is not taken and gets no
+response. The ring master then sees the access as not done. An access is
+never performed twice, and a reset never starts one.
 
 Registers
 ---------
@@ -363,49 +364,74 @@ A route read takes the two stacks of lane 0 into the holding register.
 Where requests meet
 -------------------
 
-=============================================== ==================================================
-Case                                            Outcome
-=============================================== ==================================================
-health clear in cycle n, lookup of that word    applied if the lookup's L4 is in n+1 or later
-event accepted in cycle n, lookup               compared if the lookup's L4 is in n+2 or later
-route write, lookup dispatched before it        reads the old stacks and the old health bits
-route write, lookup dispatched after it         reads the new stacks and their new health bits
-route write, pending event                      the new stacks are compared against it
-route write, scan read or clear in flight       the write waits until no scan read or clear is
-                                                outstanding, and no scan read starts until the
-                                                write's health bits are written
-scan clear, route write health write, one word  never in the same cycle, because of the row above
-NAK of a head that was itself a resend          queued again, and resent above its new rank
-new heads of a draining flow                    wait at dispatch with the rest of their beat,
-                                                at two lanes with the rest of their output beat
-                                                only, at three lanes with the rest of their
-                                                output beat and the slots behind it
-two events with the same prefix                 both pending, each retires on its own pass
-ring request that arrives during a core reset   answered with ``done`` at 0
-ring access open when a core reset begins       answered at once, ``done`` at 1 if it was
-                                                performed and at 0 if not
-ring access during or right after a ring reset  not taken; no response
-ring request while one is open                  answered at once with ``done`` at 0
-queue high in cycle n, ``STATUS`` clear         revision 1: the set wins; the bit is 1 in cycle
-performed in cycle n                            n+1
-``STATUS`` clear while the queue stays high     revision 1: no effect; answered with ``done`` at 1
-``STATUS`` read performed in cycle n, queue     revision 1: the read returns the bit as it stood
-first high since the last clear in cycle n      before, 0; the bit is 1 from cycle n+1 on
-``STATUS`` read performed in cycle n+1, queue   revision 1: the read returns 1
-first high in cycle n
-beat offered during a link or core reset        not accepted; ``in_ready`` is low until both
-                                                FIFO sides are out of reset and the flush is done
-event or NAK offered during a core reset        not accepted; ``evt_ready`` and ``nak_ready`` low
-full FIFO                                       ``in_ready`` low; the link layer holds the beat;
-                                                with dispatch stopped, ``in_*`` takes 67 beats
-                                                before ``in_ready`` falls (64 entries, the FIFO
-                                                output register and its two skid registers)
-full event table                                ``evt_ready`` low until an event retires
-full replay queue                               ``nak_ready`` low until a resend leaves the queue
-no egress credit                                dispatch waits; no lane stalls
-``out_ready`` low                               the beat on ``out_data`` holds; dispatch stops when
-                                                the credits run out
-=============================================== ==================================================
++------------------------------------------------+-----------------------------------------------------+
+| Case                                           | Outcome                                             |
++================================================+=====================================================+
+| health clear in cycle n, lookup of that word   | applied if the lookup's L4 is in n+1 or later       |
++------------------------------------------------+-----------------------------------------------------+
+| event accepted in cycle n, lookup              | compared if the lookup's L4 is in n+2 or later      |
++------------------------------------------------+-----------------------------------------------------+
+| route write, lookup dispatched before it       | reads the old stacks and the old health bits        |
++------------------------------------------------+-----------------------------------------------------+
+| route write, lookup dispatched after it        | reads the new stacks and their new health bits      |
++------------------------------------------------+-----------------------------------------------------+
+| route write, pending event                     | the new stacks are compared against it              |
++------------------------------------------------+-----------------------------------------------------+
+| route write, scan read or clear in flight      | the write waits until no scan read or clear is      |
+|                                                | outstanding, and no scan read starts until the      |
+|                                                | write's health bits are written                     |
++------------------------------------------------+-----------------------------------------------------+
+| scan clear, route write health write, one word | never in the same cycle, because of the row above   |
++------------------------------------------------+-----------------------------------------------------+
+| NAK of a head that was itself a resend         | queued again, and resent above its new rank         |
++------------------------------------------------+-----------------------------------------------------+
+| new heads of a draining flow                   | wait at dispatch with the rest of their beat,       |
+|                                                | at two lanes with the rest of their output beat     |
+|                                                | only, at three lanes with the rest of their         |
+|                                                | output beat and the slots behind it                 |
++------------------------------------------------+-----------------------------------------------------+
+| two events with the same prefix                | both pending, each retires on its own pass          |
++------------------------------------------------+-----------------------------------------------------+
+| ring request that arrives during a core reset  | answered with ``done`` at 0                         |
++------------------------------------------------+-----------------------------------------------------+
+| ring access open when a core reset begins      | answered at once, ``done`` at 1 if it was           |
+|                                                | performed and at 0 if not                           |
++------------------------------------------------+-----------------------------------------------------+
+| ring access during a ring reset or before the  | not taken; no response                              |
+| fourth ``clk_ring`` rise after it              |                                                     |
++------------------------------------------------+-----------------------------------------------------+
+| ring request while one is open                 | answered at once with ``done`` at 0                 |
++------------------------------------------------+-----------------------------------------------------+
+| queue high in cycle n, ``STATUS`` clear        | revision 1: the set wins; the bit is 1 in cycle     |
+| performed in cycle n                           | n+1                                                 |
++------------------------------------------------+-----------------------------------------------------+
+| ``STATUS`` clear while the queue stays high    | revision 1: no effect; answered with ``done`` at 1  |
++------------------------------------------------+-----------------------------------------------------+
+| ``STATUS`` read performed in cycle n, queue    | revision 1: the read returns the bit as it stood    |
+| first high since the last clear in cycle n     | before, 0; the bit is 1 from cycle n+1 on           |
++------------------------------------------------+-----------------------------------------------------+
+| ``STATUS`` read performed in cycle n+1, queue  | revision 1: the read returns 1                      |
+| first high in cycle n                          |                                                     |
++------------------------------------------------+-----------------------------------------------------+
+| beat offered during a link or core reset       | not accepted; ``in_ready`` is low until both        |
+|                                                | FIFO sides are out of reset and the flush is done   |
++------------------------------------------------+-----------------------------------------------------+
+| event or NAK offered during a core reset       | not accepted; ``evt_ready`` and ``nak_ready`` low   |
++------------------------------------------------+-----------------------------------------------------+
+| full FIFO                                      | ``in_ready`` low; the link layer holds the beat;    |
+|                                                | with dispatch stopped, ``in_*`` takes 67 beats      |
+|                                                | before ``in_ready`` falls (64 entries, the FIFO     |
+|                                                | output register and its two skid registers)         |
++------------------------------------------------+-----------------------------------------------------+
+| full event table                               | ``evt_ready`` low until an event retires            |
++------------------------------------------------+-----------------------------------------------------+
+| full replay queue                              | ``nak_ready`` low until a resend leaves the queue   |
++------------------------------------------------+-----------------------------------------------------+
+| no egress credit                               | dispatch waits; no lane stalls                      |
++------------------------------------------------+-----------------------------------------------------+
+| ``out_ready`` low                              | the beat on ``out_data`` holds; dispatch stops when |
+|                                                | the credits run out                                 |
++------------------------------------------------+-----------------------------------------------------+
 
 Resets
 ------
@@ -428,9 +454,10 @@ rst_core_n   flushes the FIFO; discards pending events, the replay queue, the
              if not; resets the registers, ``replay_high`` of revision 1 to 0
 rst_ring_n   drops an open ring access without a response; does not reach
              the core registers, so ``replay_high`` of revision 1 keeps its
-             value; the node passes and takes frames from the third
-             ``clk_ring`` rise after ``rst_ring_n`` rises, and a frame that
-             reaches it at the first or second rise is lost
+             value; the node passes frames from the third ``clk_ring`` rise
+             after ``rst_ring_n`` rises and takes requests from the fourth;
+             a frame that reaches it at the first or second rise, and a
+             request for it at the third, are lost without a response
 ============ ==================================================================
 
 A reset pin is synchronized before it acts, so a reset takes effect a few
